@@ -1,0 +1,151 @@
+==========================
+Snowbell-RFA design review
+==========================
+
+The plan of Snowbell-RFA was reviewed before design work, from the
+requirements and the plan alone, by working concrete cases through it. The
+first review found R1 to R9, and a second review of the same plan found S1 to
+S6. Each fix below is part of the *Snowbell-RFA specification*. The bench runs
+are named by their plusarg. None of the tests or runs has been run yet.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 27 9 27 19 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The pointer round trip keeps the writer's view of the fill 3 to 5
+       entries above the true fill. Idle insertion at a fill of 1 never
+       fired, and one extra register in a pointer path made the writer drop
+       pairs.
+     - serious
+     - Each pointer crosses through exactly two flops. The reader inserts an
+       idle pair when it finds the FIFO empty in lock after a packet end.
+       The deletion level is set by S6.
+     - ``rate``
+     - test written, not yet run
+   * - R2
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old
+       word, so every row after a branch's first wrap comes out wrong.
+     - serious
+     - The project's own overwrite model is named as the macro's model for
+       sign-off, and read data is captured only in the cycle after a read.
+     - ``workload``, long enough for every branch to wrap twice, on the RTL
+       and the netlists
+     - test written, not yet run
+   * - R3
+     - A confirming frame made the hunt take five frames at
+       ``FAW_OFFSETS`` = 16, one more than allowed.
+     - moderate
+     - Lock is declared on the first match, and the miss rule catches a
+       false lock.
+     - ``hunt``, with the FAW in the last searched offsets
+     - test written, not yet run
+   * - R4
+     - After a lock loss the write pointer froze behind the closed deframer
+       gate, so a client reset cleared only the read pointer and stale pairs
+       went out with the fiber down.
+     - serious
+     - A reset opens the gates of the flops it clears. The deframer gate
+       stays open until the write side has cleared, and the reader waits for
+       the cleared write pointer.
+     - ``reset_cli``, with the line unlocked
+     - test written, not yet run
+   * - R5
+     - Clearing CONTROL.enable in lock froze the framer with its row valid
+       high while the downstream gates ran, so garbage rows went out.
+     - serious
+     - A disable is handled as a lock loss, the ingress gate closes last,
+       and setting the bit again starts a fresh hunt.
+     - ``disable``
+     - test written, not yet run
+   * - R6
+     - A timeout or a one-sided reset left the two ends of a toggle
+       handshake out of step, so a retry returned stale data and an APB
+       reset alone made a phantom write.
+     - serious
+     - An access to a domain with a request outstanding fails at once and
+       toggles nothing. Each end is reset by its own reset and by the other
+       end's, as refined by S3.
+     - ``regs`` with stopped clocks, ``reset_line``, ``reset_cli``,
+       ``reset_apb``
+     - test written, not yet run
+   * - R7
+     - The size model left out hold delay cells, scan hold buffers and the
+       clock tree, so a choice made at synthesis would place about 65,000
+       instances at 61 to 66% utilization.
+     - serious
+     - ``FAW_OFFSETS`` is chosen from the placed count after scan, the clock
+       tree and hold repair, and the outline from the area after hold repair.
+     - The trial placement's run record and the floorplan check
+     - test written, not yet run
+   * - R8
+     - At ``FAW_OFFSETS`` = 64 ingress needs about 77% local density in the
+       west strip.
+     - moderate
+     - Above 60% ingress also takes the band above group A, and the
+       deinterleaver's control moves east.
+     - The trial placement's run record and the floorplan check
+     - test written, not yet run
+   * - R9
+     - Hold at a bank input at the fast corner needs 58 ps against 33 ps
+       given, and clock lead alone would use most of the skew window.
+     - moderate
+     - The bank clock pins count in the window at its early side, and delay
+       cells in the pin channels cover the rest.
+     - Hold at the fast corner on every bank input, and the region report
+     - test written, not yet run
+   * - S1
+     - With ``line_valid`` held low no FAW check fails, so lock is never
+       lost and the downstream gates stay open with the fiber down.
+     - serious
+     - 1024 line cycles without a compacted word while locked are a lock
+       loss.
+     - ``lockloss`` with the line held idle, ``gaps`` for legal gaps
+     - test written, not yet run
+   * - S2
+     - The reset synchronizer's output asserted asynchronously into
+       synchronous logic and the gate enables, so assertion near a clock
+       edge could leave them inconsistent.
+     - serious
+     - Two flops cleared asynchronously are followed by two plain flops, so
+       the output asserts and releases synchronously.
+     - ``reset_line``, ``reset_cli``, ``reset_apb``
+     - test written, not yet run
+   * - S3
+     - A line reset shorter than a pclk period is missed by pclk, so the
+       next APB write is lost but completes without error.
+     - serious
+     - Each domain holds a reset flag until the pclk end acknowledges it,
+       and an access in progress completes with ``apb_pslverr``.
+     - ``reset_line`` with a short reset during a write, ``reset_cli``
+     - test written, not yet run
+   * - S4
+     - A lock found during the four-cycle drain let the enables fall anyway,
+       leaving the regions stopped while locked.
+     - serious
+     - A lock during the drain cancels the closing, and every lock restarts
+       the downstream regions with ``run`` low for at least one cycle.
+     - ``lockloss`` with a re-lock during the drain
+     - test written, not yet run
+   * - S5
+     - After a line reset the configuration in use could differ from the one
+       that APB reads back.
+     - moderate
+     - CONTROL survives line and client resets and returns to its reset
+       values only on an APB reset, in every domain.
+     - ``reset_line``, ``reset_cli``, ``reset_apb``
+     - test written, not yet run
+   * - S6
+     - With idles deleted only at a full FIFO, a slow client clock lets data
+       pairs meet a full FIFO and be dropped.
+     - serious
+     - Idle blocks are deleted whenever the writer's view is at least four
+       entries.
+     - ``rate`` with the client clock slow
+     - test written, not yet run

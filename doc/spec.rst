@@ -1,0 +1,1116 @@
+==========================
+Snowbell-RFA specification
+==========================
+
+Snowbell-RFA is the receive frame adapter of a 400ZR coherent DSP. It takes
+512 hard-decision bits per line cycle from the inner decoder, finds the ZR
+frame, removes the training and pilot slots, and undoes the CFEC convolutional
+interleaver in eight single-port SRAM banks before it sends the rows to the
+staircase decoder. Corrected rows come back on a return port. The block drops
+their overhead, rebuilds 257b-transcoded 400GbE blocks, adapts the rate with
+idle blocks and hands two blocks per client cycle to the host-side PCS. It is
+built flat as the level ``snowbell_rfa`` in ASAP7 at 1.0 GHz.
+
+The ports, the registers and the outcome wherever requests meet are given in
+the *Snowbell-RFA interface* document.
+
+
+Data flow
+=========
+
+A line word enters on the west edge and is registered at the pins. The
+compactor drops the flagged slots and packs the rest into 512-bit words, and
+the hunter and framer find the frame in that compacted stream. The framer
+passes each frame's rows to the deinterleaver, which writes them into the
+banks and reads them back in the original order. The decoder port registers
+the rows at the north edge and captures the returned rows. The deframer turns
+the returned rows into pairs of 257b blocks and writes them into the client
+FIFO, whose read side drives the client port on the east edge.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Line capture
+     - ``rfa_line_in``
+     - ``clk_ingress``
+     - Registers ``line_valid``, ``line_strip`` and ``line_data`` at the pins
+   * - Compactor
+     - ``rfa_compactor``
+     - ``clk_ingress``
+     - Drops flagged slots, packs the kept ones and slips by the found offset
+   * - FAW hunter
+     - ``rfa_faw_hunter``
+     - ``clk_ingress``
+     - Compares the FAW at ``FAW_OFFSETS`` symbol offsets per compacted word
+   * - Framer
+     - ``rfa_framer``
+     - ``clk_ingress``
+     - Hunt and lock states, frame count, FAW check, row numbering
+   * - Deinterleaver
+     - ``rfa_deinterleaver``
+     - ``clk_banks``
+     - Branch pointers, bank schedule, write and read crossbars, prefetch
+       buffer
+   * - Banks
+     - ``rfa_sram_256x128`` (``u_bank0`` to ``u_bank7``)
+     - ``clk_banks``
+     - Wrapper of the ``fakeram_256x128`` macro
+   * - Decoder ports
+     - ``rfa_dec_port``
+     - ``clk_decport``
+     - ``dec_out_*`` registers and ``dec_in_*`` capture
+   * - Deframer
+     - ``rfa_deframer``
+     - ``clk_deframer``
+     - Parity and padding removal, 257b gearbox, idle deletion, pairing
+   * - Client FIFO
+     - ``rfa_cli_fifo``
+     - ``clk_deframer`` and ``clk_cli``
+     - Six entries in flops, idle insertion at the read side
+   * - Clock control
+     - ``rfa_clock_control``
+     - ``clk_line``
+     - Region enables and the stop and drain sequence
+   * - Counters
+     - ``rfa_counters``
+     - ``clk_line`` and ``clk_cli``
+     - Event counters, the line domain's copy of CONTROL, the domain end of
+       the APB handshakes
+   * - APB registers
+     - ``rfa_apb_regs``
+     - ``pclk``
+     - Register decode, the pclk end of the handshakes
+   * - Wrappers
+     - ``rfa_clock_gate``, ``rfa_clock_mux``, ``rfa_sync``,
+       ``rfa_reset_sync``
+     -
+     - Clock gate cell, scan clock mux, two-flop synchronizer, reset
+       synchronizer
+
+The four gated clocks come from ``clk_line`` through the regional gates, so
+they share its edges and a signal that passes between regions is an ordinary
+same-clock path. Shared constants are in the package ``rfa_pkg``.
+
+
+Frame format
+============
+
+The frame is this block's model of the ZR frame. Its fields fall on word
+boundaries, so each drop is a whole word or a whole row.
+
+A symbol is 8 bits, and slot ``i`` of a line word is ``line_data[8i+7:8i]``.
+The compactor removes each slot whose ``line_strip[i]`` is set and packs the
+kept symbols in order, lowest slot first, into a continuous stream of 512-bit
+words. Symbol 0 of a compacted word is its bits ``[7:0]``. Frames exist only
+in this compacted stream, and a word with ``line_valid`` low adds nothing to
+it.
+
+A frame is 1021 compacted words. Word 0 holds the 128-bit frame alignment word
+(``rfa_pkg::FAW``, symbol 0 in bits ``[7:0]``) in symbols 0 to 15, followed by
+48 symbols of overhead that the block ignores. Words 1 to 1020 are rows 0 to
+1019. A row carries four 128-bit blocks, and lane ``l`` of a row is its bits
+``[128l+127:128l]``.
+
+The decoder returns the same rows, in order, with ``dec_in_sof`` on row 0.
+Rows with ``r mod 5 = 4`` carry parity. The other rows are info rows, and
+their bits, taken in order from bit 0 of the first info row, form one stream
+that holds the frame's 257b blocks followed by padding.
+
+
+Search and lock
+===============
+
+Hunt
+----
+
+The hunter looks at the 128-symbol pair formed by the previous compacted word
+(symbols 0 to 63) and the current one (symbols 64 to 127). Candidate ``o`` is
+the window of 16 symbols that starts at symbol ``o`` of the pair. In each word
+the hunter compares the candidates of the current searched set with the FAW.
+Set ``i`` holds offsets ``i*P`` to ``i*P + P - 1``, where ``P`` is the
+parameter ``FAW_OFFSETS``. A candidate matches when at most ``T`` of its 128
+bits differ from the FAW, where you set ``T`` in CONTROL.threshold. When
+several candidates match in one word, the lowest offset wins.
+
+With ``P`` below 64, the searched set moves to the next one, wrapping after
+the last, after each run of 1021 compacted words without a match. Any 1021
+consecutive words contain one FAW, so the FAW is found within ``64/P`` frame
+periods of the start of the hunt. The allowed values of ``P`` and their lock
+times are listed below.
+
+.. list-table:: Lock time by FAW_OFFSETS
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``FAW_OFFSETS``
+     - Longest hunt, in frame periods
+   * - 16
+     - 4
+   * - 32
+     - 2
+   * - 64
+     - 1
+
+Lock
+----
+
+The framer declares lock on the first match. No confirming frame is needed,
+because a random 128-bit window matches within 15 bits with a probability of
+about 4.5e-20, and the miss rule below catches a false lock. On a match at
+offset ``o`` the compactor slips once by ``o`` symbols, so the FAW stands at
+bit 0 of word 0 of each later frame. The FAW pattern is chosen so that for
+any shift of 1 to 15 symbols its overlapping bits differ from themselves in
+at least 32 bits or half the overlap, whichever is less. A candidate 1 to 12
+symbols off the true one therefore differs in more than 15 bits, and one
+further off differs mostly in random data.
+
+After lock the framer sends rows from row 0 of the first frame that begins
+after the lock. It raises ``row_sof`` on row 0, sends rows 0 to 1019 of each
+frame and drops each FAW word. The rows keep the gaps of the compacted
+stream.
+
+In lock, the FAW is checked at offset 0 of word 0 of each frame, with the
+same threshold. A check that fails counts in FAW_MISS, and a good check clears
+the count of consecutive misses.
+
+Loss of lock
+------------
+
+The framer returns to hunt, with searched set 0 and its own counts cleared, in
+any of these cases:
+
+* A failed check brings the consecutive misses to CONTROL.miss_limit or
+  more, which also makes a value of 0 act as 1.
+* 1024 consecutive line cycles pass without a compacted word while locked
+  (``rfa_pkg::LOS_LIMIT``), which catches a line that has stopped sending.
+* CONTROL.enable is 0.
+
+The first two count once each in LOCK_LOSS. If both happen in one cycle, one
+lock loss is counted. A disable counts nothing. The framer stops sending rows
+in the cycle it leaves lock, and a half-sent frame is not completed.
+
+
+Deinterleaver
+=============
+
+Branches and delays
+-------------------
+
+The interleaver has 16 branches of 128-bit blocks. Rows are counted in row
+slots, and only valid rows advance the slot count, so the FAW word and idle
+cycles do not move the commutator. In row slot ``s``, with ``g = s mod 4``,
+block ``l`` of the row belongs to branch ``j = 4g + l``. The deinterleaver
+delays branch ``j`` by ``(15 - j) * 64`` row slots, which is ``(15 - j) * 16``
+visits of that branch. The transmitter delays branch ``j`` by ``j * 64`` row
+slots, so each block leaves 960 row slots after it entered the transmitter's
+interleaver, and rows leave in their original order. A frame of 1020 rows is a
+whole number of commutator rounds, so ``g = 0`` on row 0 of each frame.
+
+Branch ``j`` keeps its delay line in a circular buffer of ``(15 - j) * 16``
+entries. Bank ``k`` holds branches ``k`` and ``15 - k``, which is 240 entries
+in each bank of 256 words. Branch 15 has no delay and bypasses the banks.
+
+Bank schedule
+-------------
+
+In row slot ``s`` the four blocks of the row are written to branches ``4g`` to
+``4g + 3``, and the oldest entries of the branches of slot ``s + 2`` are read
+into the prefetch buffer. The entry read is the one that slot ``s + 2`` will
+overwrite, and no other slot touches that branch in between. Reading two slots
+early keeps each bank to one access per slot.
+
+.. list-table:: Bank schedule
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - ``g``
+     - Banks written (branches ``4g`` to ``4g + 3``)
+     - Banks read (branches of slot ``s + 2``)
+   * - 0
+     - 0, 1, 2, 3
+     - 7, 6, 5, 4
+   * - 1
+     - 4, 5, 6, 7
+     - 3, 2, 1 (branch 15 bypasses)
+   * - 2
+     - 7, 6, 5, 4
+     - 0, 1, 2, 3
+   * - 3
+     - 3, 2, 1 (branch 15 bypasses)
+     - 4, 5, 6, 7
+
+Lanes 0 and 3 use only banks 0, 3, 4 and 7 (group A), and lanes 1 and 2 use
+only banks 1, 2, 5 and 6 (group B). Each output lane selects among the four
+banks of its group. The bank read, its wire and this four-way select reach the
+capture flop in one cycle, and the read data is captured only in the cycle
+after a read.
+
+Start and output
+----------------
+
+The deinterleaver starts at the first ``row_sof`` after ``run`` rises and
+clears whenever ``run`` is 0. ``dil_valid`` stays low for the first 960 row
+slots, while the delay lines fill. After that each row slot gives one output
+row, in which lane ``l`` is block ``l`` of the original row ``s - 960``.
+``dil_sof`` marks row 0 of each original frame, which is 960 row slots after
+the first input ``row_sof`` and once per 1020 row slots after that.
+
+SRAM model
+----------
+
+``rfa_sram_256x128`` wraps ``fakeram_256x128`` (ports ``clk``, ``ce_in``,
+``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``). The macro model installed
+with the kit ORs each write into the old word, starts unknown and drives
+``rd_out`` unknown after a cycle with ``ce_in`` low, which would corrupt all
+rows after the first wrap. The project therefore keeps its own simulation model
+of the macro, with plain overwrite and read before write, ``rd_out`` holding
+its value while ``ce_in`` is low, and the memory starting unknown. Sign-off
+names it as the macro's model.
+
+
+Deframer and rate adaptation
+============================
+
+Blocks
+------
+
+The deframer starts at the first ``ret_sof`` after ``run`` rises and ignores
+the returned rows before it. A ``ret_sof`` always restarts the frame, with
+row count 0, the block boundary at bit 0, and any partial block discarded.
+Without a new ``ret_sof``, the row after row 1019 is taken as row 0 of the
+next frame.
+The deframer drops the parity rows and takes block ``b`` as bits ``257b`` to
+``257b + 256`` of the info stream. The padding after the last block is
+dropped. Because 512 bits are 2 bits short of two blocks, the block boundary
+moves by 2 bits with each info row.
+
+The 257b layout used by the block follows. Bit 0 of a block is the first bit
+of the stream.
+
+.. list-table:: 257b block layout
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Content
+   * - ``[0]``
+     - 1 when all four sub-blocks are data, 0 otherwise
+   * - ``[256:1]``
+     - When bit 0 is 1, the four 64-bit payloads, sub-block 0 in ``[64:1]``
+   * - ``[4:1]``
+     - When bit 0 is 0, bit ``i + 1`` is 1 when sub-block ``i`` is data
+   * - ``[8:5]``
+     - When bit 0 is 0, the low nibble of the first control sub-block's type
+   * - ``[256:9]``
+     - When bit 0 is 0, sub-blocks 0 to 3 in order. A data sub-block is its 64
+       payload bits. The first control sub-block is its 56 payload bits. Each
+       later control sub-block is its type byte followed by its 56 payload
+       bits.
+
+The low nibble identifies a 64b/66b block type uniquely, which is why the
+first control sub-block needs no full type byte.
+
+An idle block (``rfa_pkg::IDLE_BLOCK``) is the transcoding of four 64b/66b
+idle control blocks.
+
+.. list-table:: IDLE_BLOCK
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[0]``
+     - All-data flag
+     - 0
+   * - ``[4:1]``
+     - Data flags of sub-blocks 3 to 0
+     - ``4'b0000``
+   * - ``[8:5]``
+     - Low nibble of sub-block 0's type
+     - ``4'hE``
+   * - ``[64:9]``
+     - Sub-block 0 payload
+     - 0
+   * - ``[72:65]``
+     - Sub-block 1 type
+     - ``8'h1E``
+   * - ``[128:73]``
+     - Sub-block 1 payload
+     - 0
+   * - ``[136:129]``
+     - Sub-block 2 type
+     - ``8'h1E``
+   * - ``[192:137]``
+     - Sub-block 2 payload
+     - 0
+   * - ``[200:193]``
+     - Sub-block 3 type
+     - ``8'h1E``
+   * - ``[256:201]``
+     - Sub-block 3 payload
+     - 0
+
+A block ends a packet when it equals IDLE_BLOCK, or when bits 0 and 4 are both
+0 (sub-block 3 is control) and sub-block 3's type is a terminate, an idle or
+an ordered set. Sub-block 3's type is the byte at ``[200:193]``, except when
+bits ``[3:1]`` are ``3'b111``. Sub-block 3 is then the first control
+sub-block, and only its low nibble at ``[8:5]`` is present.
+
+.. list-table:: Types that end a packet
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Block type
+     - Type byte
+     - Low nibble
+   * - Terminate
+     - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
+     - 7, 9, A, 4, C, 2, 1, F
+   * - Idle
+     - 0x1E
+     - E
+   * - Ordered set
+     - 0x4B
+     - B
+
+Idle deletion and pairing
+-------------------------
+
+The writer deletes a block equal to IDLE_BLOCK whenever ``fifo_view`` is at or
+above ``rfa_pkg::DELETE_LEVEL`` (4 entries), and counts it in IDLE_DELETED. At
+most two blocks complete in one cycle, so ``ev_idle_deleted`` is 0, 1 or 2.
+The blocks that remain are paired continuously, across frame boundaries, with
+the first block of a pair in bits ``[256:0]`` and the second in
+``[513:257]``. A half-built pair is discarded when ``run`` is 0 or on a line
+reset.
+
+Client FIFO
+-----------
+
+The FIFO holds six pairs of 514 bits in flops. It is written on
+``clk_deframer`` and read on ``clk_cli``. Each pointer is a 6-bit Johnson code
+with 12 states, so it changes one bit per step, and it crosses through exactly
+two synchronizer flops and no other register. ``fifo_view`` is the writer's
+view of the fill, the write pointer minus the synchronized read pointer, from
+0 to 6.
+
+The write side applies these rules:
+
+* A pair that arrives while the writer sees six entries is dropped whatever
+  it holds, and counted in OVERFLOW.
+* While the client reset, synchronized into ``clk_line``, is asserted, the
+  write side clears its pointer and drops arriving pairs without counting
+  them. It raises ``fifo_wr_clear`` once its pointer and its view of the read
+  pointer are both cleared.
+* After the line reset or the synchronized client reset ends, the write side
+  keeps its pointer cleared and drops pairs uncounted for 15 more line
+  cycles. The reader thus sees the cleared pointer before the writer moves
+  it, and does not wait for a state that has already passed.
+
+The read side takes one entry per ``clk_cli`` cycle whenever its synchronized
+view shows one, and drives ``cli_valid`` and ``cli_data`` from registers at
+the port. When it finds the FIFO empty, the outcome depends on the lock state
+(``locked`` synchronized into ``clk_cli``) and on the last block it sent.
+
+.. list-table:: Read side with the FIFO empty
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Condition
+     - ``cli_valid``
+     - Counter
+   * - Locked, and the last block sent ended a packet, or nothing was sent
+       since the reader last restarted
+     - 1, with two IDLE_BLOCKs
+     - IDLE_INSERTED
+   * - Locked, inside a packet
+     - 0
+     - UNDERRUN
+   * - Not locked
+     - 0
+     - none
+
+An inserted idle pair ends a packet like any other idle, so insertion goes on
+until data arrives. The reader restarts its packet state, as after a reset,
+when it sees the line leave lock. A packet cut short by a lock loss therefore
+does not make each empty cycle after the next lock count as an underrun.
+
+After the client reset or the synchronized line reset, the reader keeps its
+pointer cleared and ``cli_valid`` low for two ``clk_cli`` cycles after the
+reset ends, while its write-pointer synchronizer refills, and then until the
+synchronized write pointer shows the cleared state. The two cycles keep the
+synchronizer's reset value from passing for the cleared pointer, and they let
+a write launched just before the write side cleared reach the reader first.
+
+
+Clocks and regions
+==================
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 12 14 14 26 20
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Entry
+     - Modes
+   * - ``clk_line``
+     - 1.000 ns
+     - 30 ps
+     - 8 ps
+     - west edge, middle
+     - ``func``
+   * - ``clk_cli``
+     - 1.250 ns
+     - 38 ps
+     - 8 ps
+     - east edge
+     - ``func``
+   * - ``pclk``
+     - 10.0 ns
+     - 30 ps
+     - 8 ps
+     - south edge
+     - ``func``
+   * - ``scan_clk``
+     - 10.0 ns
+     - 30 ps
+     - 8 ps
+     - south edge
+     - ``shift``
+
+The three functional clocks are mutually asynchronous. ``clk_line`` comes
+from the DSP's recovered-clock PLL, ``clk_cli`` from the host-side PLL.
+
+Regions
+-------
+
+``clk_line`` runs through a planned trunk to four regional gates that are
+placed together within 15 um of its entry.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 16 22 20 42
+
+   * - Region
+     - Gate instance
+     - Gated clock
+     - Open when
+   * - ingress
+     - ``u_gate_ingress``
+     - ``clk_ingress``
+     - CONTROL.enable is 1
+   * - banks
+     - ``u_gate_banks``
+     - ``clk_banks``
+     - locked
+   * - decport
+     - ``u_gate_decport``
+     - ``clk_decport``
+     - locked
+   * - deframer
+     - ``u_gate_deframer``
+     - ``clk_deframer``
+     - locked, or while a client reset clears the FIFO's write side
+
+While the line hunts only ingress runs, which keeps the module's power down
+while the fiber is down. You can follow the four enables in STATUS. Only
+clock control, the reset synchronizers, the line-domain counters, the
+configuration copy and the crossing flops outside the FIFO run on the ungated
+root.
+
+Every enable is a register of ``rfa_clock_control`` on the ungated root
+clock, placed beside its gate with nothing but wire between them. The enable
+path therefore starts and ends near the root and closes setup and hold against
+its gate's own clock arrival with no timing exception. An enable launched from
+a leaf flop would lose most of the tree below its gate from its cycle.
+
+Clock control registers ``locked`` as ``run``. The three downstream regions
+treat ``run = 0`` as a restart. They clear their valid outputs and their state
+at once and start afresh when ``run`` returns to 1. Each event output of a
+gated region is a one-cycle pulse from a register of that region, and it is
+low by the time its gate closes, because the counters sit on the ungated clock
+and would otherwise count a held event every cycle.
+
+Gate sequencing
+---------------
+
+In the tables below, edge 0 is the ``clk_line`` edge at which the change that
+starts the sequence appears, and each later row is one cycle later. A gate
+passes an edge when its enable was 1 in the cycle before that edge.
+
+.. list-table:: Lock
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Clock control
+     - Downstream regions
+   * - 0
+     - The framer raises ``locked``.
+     - Gates closed.
+   * - 1
+     - ``run`` and the three downstream enables rise.
+     - Gates closed.
+   * - 2
+     -
+     - First edge through each gate. The regions see ``run = 1``.
+
+A gate therefore opens two cycles after lock. The deinterleaver then waits for
+the first ``row_sof``, which comes at least a frame later, so its gate is open
+long before its first row.
+
+.. list-table:: Lock loss
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Clock control
+     - Downstream regions
+   * - 0
+     - The framer lowers ``locked`` and stops sending rows.
+     - Running.
+   * - 1
+     - ``run`` falls.
+     - Running.
+   * - 2
+     -
+     - The regions see ``run = 0`` and clear their valid outputs and state.
+   * - 3 and 4
+     -
+     - Held clear.
+   * - 5
+     - The three downstream enables fall, provided ``locked`` stayed 0 in
+       cycles 1 to 4.
+     - Last edge through each gate.
+   * - 7
+     - ``en_ingress`` falls, when CONTROL.enable is 0.
+     - Gates closed.
+
+If ``locked`` is 1 in any of cycles 1 to 4, the closing is cancelled. The
+enables stay 1 and ``run`` rises at the next edge. Because ``run`` is a
+register of ``locked``, any lock loss gives the regions at least one edge
+with ``run = 0``, so a lock found during the drain is always an explicit
+restart. A lock after edge 5 opens the gates again as in the lock table.
+
+When you clear CONTROL.enable, the block handles it as a lock loss. The framer
+leaves lock at the first edge at which it sees the cleared bit, which is edge 0
+of the lock loss table, and the ingress gate closes last at edge 7. If the
+downstream gates are already closed, ``en_ingress`` falls at the second edge
+after the cleared bit reaches clock control. When you set the bit again,
+``en_ingress`` rises at the next edge and the framer starts a fresh hunt.
+
+Resets and the gates
+--------------------
+
+A reset must reach flops whose clock is stopped, so it opens their gates.
+While the line reset is asserted every enable is 1. While the client reset,
+synchronized into ``clk_line``, is asserted, the deframer enable is held at 1
+until ``fifo_wr_clear`` shows that the FIFO's write side has cleared. The
+hold lasts at least four cycles, because ``fifo_wr_clear`` is a register
+behind the closed gate and can still show an earlier reset.
+
+Clock control raises an enable at the first edge at which it sees the line
+reset or the synchronized client reset. The gated region then gets its first
+edge while a reset of the shortest length, two cycles, still holds. No cycle
+of margin is left, so no register may be added on this path. When the line
+reset ends, the enables take their hunting values at the next edge, with
+``en_ingress`` equal to CONTROL.enable and the three downstream enables 0.
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin (``rst_line_n``, ``rst_cli_n``,
+``presetn``). An ``rfa_reset_sync`` per domain has two flops that the pin
+clears asynchronously, followed by two plain flops. Its output therefore
+asserts and releases synchronously to the clock. It asserts at the second edge
+after the pin falls and releases at the fourth or fifth edge after the pin
+rises. A pin pulse of any length that clears the first two flops gives an
+output pulse of at least two cycles, provided the clock runs. In scan mode the
+output is forced to the released state. Registers use the output
+synchronously, and only state is reset (valids, counts, state machines and
+pointers), not wide data registers.
+
+After power-up you must assert all three resets together once, with all
+clocks running.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - Line
+     - The framer (back to hunt, searched set 0), the deinterleaver, the
+       decoder ports (``dec_out_valid`` low), the deframer and any half-built
+       pair, the FIFO write pointer and, through its synchronizer, the read
+       pointer (``cli_valid`` low). It clears the line-domain counters and the
+       line end of the APB handshake, and raises the line reset flag.
+     - The line copy of CONTROL. The client counters.
+   * - Client
+     - The read side (``cli_valid`` low), the client counters and the client
+       end of the APB handshake, and it raises the client reset flag. Through
+       its synchronizer it clears the FIFO write pointer and opens the
+       deframer gate if it is closed. Pairs that arrive meanwhile are dropped
+       without being counted.
+     - Everything in the line domain, including the lock and the rows on the
+       decoder ports. The configuration.
+   * - APB
+     - The APB registers, the pclk copy of CONTROL and the pclk ends of both
+       handshakes. Through the APB reset flags it clears the line copy of
+       CONTROL and the domain ends of the handshakes.
+     - All counters. The data path, which then runs with the reset values of
+       CONTROL.
+
+The configuration (CONTROL) survives line and client resets. It returns to its
+reset values only on an APB reset, in every domain. The line copy is reset by
+the APB reset's flag, not by the line reset.
+
+A reset of one domain alone never leaves a handshake toggle behind, however
+short it is. The domain end raises a reset flag while its reset is asserted
+and holds it until the pclk end acknowledges that it has reset its end.
+The pclk end, on seeing the flag, clears its end of that handshake, completes
+any access in progress to that domain with ``apb_pslverr`` and acknowledges.
+An APB reset works the same way in the other direction. The pclk end raises a
+flag to each domain, which resets its end of the handshake, and in the line
+domain its copy of CONTROL, and then acknowledges.
+
+
+Clock-domain crossings
+======================
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 18 18 36 28
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``clk_line``
+     - ``clk_cli``
+     - FIFO write pointer, line reset state, ``locked``
+     - Two-flop synchronizer
+   * - ``clk_cli``
+     - ``clk_line``
+     - FIFO read pointer, client reset state
+     - Two-flop synchronizer
+   * - ``clk_line``
+     - ``clk_cli``
+     - FIFO entries
+     - Qualified by the synchronized write pointer
+   * - ``pclk``
+     - ``clk_line``, ``clk_cli``
+     - CONTROL writes, counter requests
+     - Toggle handshake, data qualified by the toggle
+   * - ``clk_line``, ``clk_cli``
+     - ``pclk``
+     - Counter snapshots, CONTROL write acknowledge
+     - Toggle handshake, data qualified by the toggle
+   * - ``clk_line``, ``clk_cli``
+     - ``pclk``
+     - Domain reset flags, acknowledges of the APB reset flags
+     - Two-flop synchronizer, level handshake
+   * - ``pclk``
+     - ``clk_line``, ``clk_cli``
+     - APB reset flags, acknowledges of the domain reset flags
+     - Two-flop synchronizer, level handshake
+   * - ``clk_line``, ``clk_cli``
+     - ``pclk``
+     - STATUS bits (``locked``, the four enables, both reset states)
+     - Two-flop synchronizer per bit
+   * - Pins
+     - All domains
+     - ``rst_line_n``, ``rst_cli_n``, ``presetn``
+     - ``rfa_reset_sync``
+
+STATUS bits are synchronized one by one, so a read can combine bits from
+different ``clk_line`` cycles. The read pointer's synchronizer on the write
+side runs on ``clk_deframer`` and stops with its gate. It catches up within two
+cycles of the gate opening, long before the first pair after a lock.
+
+
+Modes and scan
+==============
+
+There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1. A clock mux at each domain's root then passes
+``scan_clk`` to all three trees, every clock gate is held open through its
+test enable (``scan_en``), and only ``scan_clk`` is defined. The reset
+synchronizers' outputs are forced to the released state.
+
+Every flop is a scan flop except the first two flops of each reset
+synchronizer. The 16 chains are stitched after placement by location. Each
+stays within one clock domain and holds at most 1,100 flops, and none ends on
+a synchronizer's first stage. Keeping each chain in one domain avoids hold
+paths between trees whose insertion delays differ. In the RTL, ``scan_in`` is
+unused and ``scan_out`` is tied to 0.
+
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+Utilization counts the standard cells and the banks against the core area.
+The core is a 1.6:1 rectangle at 56% utilization. Its size comes from the cell
+area estimate as follows.
+
+.. list-table:: Core outline (estimates)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - Low
+     - High
+   * - Standard cells after hold repair and the clock tree
+     - 10,000 um2
+     - 13,000 um2
+   * - Eight banks at 16.72 x 84 um
+     - 11,236 um2
+     - 11,236 um2
+   * - Core area at 56%
+     - 37,900 um2
+     - 43,300 um2
+   * - Core at 1.6:1
+     - 246 x 154 um
+     - 263 x 165 um
+
+The trial runs use the smaller outline. The outline is fixed at RTL freeze
+from the cell area measured after hold repair.
+
+Bank row
+--------
+
+The banks stand in one row flush with the south core edge, from about
+x = 52 um. The macro's pins are on M4 along its west edge. Each pair of banks
+faces a shared pin channel about 10 um wide, with the west bank flipped
+(``MY``, channel, ``R0``). A pair is 43.44 um wide, and the row of four pairs
+ends at about x = 226 um, at least 14 um short of the east core edge so that
+the rows beside it get tap cells. The tap step skips rows shorter than 14 um
+beside a macro, and the channels are narrower, so the floorplan script places
+the taps in the channel rows itself.
+
+.. list-table:: Bank row, west to east
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Group
+     - Pair (``MY`` bank, channel, ``R0`` bank)
+     - Lane captured in the channel
+   * - A
+     - ``u_bank0``, ``u_bank3``
+     - 0
+   * - A
+     - ``u_bank4``, ``u_bank7``
+     - 3
+   * - B
+     - ``u_bank1``, ``u_bank2``
+     - 1
+   * - B
+     - ``u_bank5``, ``u_bank6``
+     - 2
+
+Each channel holds its pair's write-data, address and enable registers, the
+capture register of one lane, and the hold delay cells of the bank inputs.
+Group A is west and group B east, so each crossbar spans half the row.
+
+Regions and edges
+-----------------
+
+Ingress fills the west strip, 52 um wide, with the line pins on the west edge
+and ``clk_line`` entering at mid-height beside the four gates. Where its
+placed density there passes 60%, as it will at ``FAW_OFFSETS`` above 16,
+ingress also takes the band above group A, and the deinterleaver's control
+moves east. The band above the banks holds the deinterleaver's control and
+prefetch buffers above each group, and the decoder output registers along the
+north edge above the group that feeds each lane. The return capture and the
+deframer take the north-east. The FIFO and client registers take the east
+strip beside the client pins. APB, test and reset logic sit in the south-west
+corner beside their pins.
+
+.. list-table:: Edges
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Edge
+     - Ports
+     - Order
+   * - West
+     - ``clk_line``, ``rst_line_n``, ``line_*``
+     - Slots south to north, each ``line_strip`` bit beside its slot, the
+       clock at mid-height
+   * - North
+     - ``dec_out_*``, ``dec_in_*``
+     - ``dec_out_data`` lanes 0 and 3 above group A, lanes 1 and 2 above
+       group B, ``dec_in_*`` east of them
+   * - East
+     - ``clk_cli``, ``rst_cli_n``, ``cli_*``
+     - Bit order, south to north
+   * - South
+     - ``pclk``, ``presetn``, ``apb_*``, ``scan_*``
+     - West of the bank row
+
+Clock trees
+-----------
+
+The four gates' trunk arrivals lie within 25 ps of each other. The trunk to
+the east regions runs in the band just north of the bank row and crosses no
+pin channel. Clock buffers are LVT, because RVT buffers would reach about
+365 ps of insertion. ``clk_cli`` is built from the east edge and ``pclk`` from
+the south, each with its scan mux at the root.
+
+Layers and power
+----------------
+
+Signals route on M1 to M7. M4 is blocked over the banks, so only M5 to M7 cross
+them. The grid has rails on M1 and M2, a M5 and M6 mesh that also reaches the
+banks' M4 supply pins, and M8 and M9 straps, which are the block's supply pins
+and carry power alone. The block is flat, so the whole static IR drop limit of
+3% per rail belongs to this level. The analysis assumes 3 mW per bank at 1 GHz,
+which is an estimate.
+
+Targets
+-------
+
+.. list-table:: Physical and clock targets
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Limit
+   * - Insertion delay on ``clk_line`` and ``clk_cli``
+     - 350 ps or less
+   * - Skew per domain, across all four regions and the bank clock pins
+     - 80 ps or less
+   * - Spread of the four gates' trunk arrivals
+     - 25 ps or less
+   * - Share of ``clk_line`` flops behind a regional gate
+     - 90% or more
+   * - Gate opening after lock
+     - within 4 line cycles
+   * - SLVT share of cells
+     - 35% or less
+   * - Utilization
+     - 56%
+
+A short script reports, for each region, the insertion delay, the skew and the
+gate's trunk arrival, and the share of gated ``clk_line`` flops.
+
+
+Sizes and margins
+=================
+
+Frame arithmetic
+----------------
+
+.. list-table:: Frame arithmetic
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Derivation
+   * - 1021 words per frame
+     - 1 FAW word and 1020 rows
+   * - 1020 rows
+     - 255 commutator rounds of 4 row slots, so each frame starts at
+       ``g = 0``
+   * - 816 info rows
+     - 1020 rows less the 204 rows with ``r mod 5 = 4``
+   * - 1625 blocks
+     - 816 x 512 = 417,792 info bits, and 1625 x 257 = 417,625
+   * - 167 padding bits
+     - ``417,792 - 417,625``
+   * - 960 row slots of delay
+     - ``j * 64`` at the transmitter plus ``(15 - j) * 64`` here, for any
+       branch
+   * - 240 entries per bank
+     - ``(15 - k) * 16 + k * 16`` for branches ``k`` and ``15 - k``
+   * - 2 blocks per cycle at most
+     - A residue below 257 bits plus 512 new bits is below 771 = 3 x 257
+
+Rates
+-----
+
+With one row every line cycle on the return port, 1625 blocks arrive per
+1020 ns, or 1.593 blocks per ns. This is an upper bound, because the FAW word
+and the stripped slots leave gaps. The client port carries two blocks per
+1.25 ns, or 1.6 blocks per ns, so the client side has at least 0.43% of spare
+capacity, far more than the offset of two PLLs. Idle insertion fills the
+spare cycles.
+
+Timing budgets
+--------------
+
+At the slow corner a register-to-register path of ``clk_line`` has about 850 ps
+for logic and wire. The flop and derate figures below are estimates. The
+compactor, the hunter's popcount and the gearbox are pipelined to that budget,
+which is about 12 to 15 gate levels.
+
+.. list-table:: Register path at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1000
+   * - Setup uncertainty
+     - 30
+   * - Clock to output and setup of the flops
+     - 80
+   * - 5% derate on the data path
+     - 40
+   * - Left for logic and wire
+     - 850
+
+A bank read reaches a flop through its wire and the four-way select in one
+cycle. The SRAM figures come from the kit's typical-only model, so this budget
+is an estimate.
+
+.. list-table:: Bank read path at the slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock to ``rd_out``, 218 ps in the typical-only model, derated 10%
+     - 240
+   * - Wire to the capture flop, within 60 um, buffered
+     - 50
+   * - Four-way bank select
+     - 70
+   * - Setup of the capture flop
+     - 30
+   * - Total, against 970 ps after uncertainty
+     - 390
+
+FIFO view offset
+----------------
+
+Between the write of a pair and the moment the writer sees it read, the write
+pointer crosses two ``clk_cli`` flops (1.25 to 2.5 ns), the reader takes the
+entry at its next edge (1.25 ns), and the read pointer crosses two
+``clk_line`` flops (1 to 2 ns). That round trip is 3.5 to 5.75 ns. At
+1.593 blocks per ns, pairs arrive at 0.797 per ns, so 2.8 to 4.6 pairs are
+written during the round trip. Because the client is faster, the true fill
+stays at 0 or 1, and ``fifo_view`` sits 3 to 5 entries above it. An extra
+register in either pointer path would move the view to 6 and make the writer
+drop pairs, which is why each pointer crosses through exactly two flops.
+
+Idle deletion at a view of 4 entries therefore runs in ordinary traffic, and
+the reader inserts idle pairs where the FIFO then runs empty between packets.
+The view reaches 6, and a data pair is lost, only when the client clock runs
+slower than the return rate and no idle is left to delete.
+
+Skew window and bank hold
+-------------------------
+
+The banks' clock pins count in the 80 ps skew window like any register. A bank
+input needs 50 ps of hold in the typical-only model, so 58 ps with the hold
+uncertainty, and the register in the pin channel gives about 33 ps at the fast
+corner. That leaves 25 ps to cover, which is an estimate. Covering it with
+clock lead alone would need the bank clock 25 to 38 ps early at the fast
+corner and 42 to 62 ps early at the slow one, which would leave too little of
+the window for the other sinks. The tree therefore places the bank clock pins
+at the early side of the window without widening it, and delay cells in the
+pin channels cover the rest on each of the 1,104 bank inputs (8 banks of 128
+data, 8 address, write and enable pins). The bank read path above has ample
+margin for a clock that arrives early.
+
+Gated flops
+-----------
+
+Of about 14,600 ``clk_line`` flops, about 13,700 are in the four regions,
+counting the FIFO's storage in the deframer region. The ungated ones are at
+most the 900 of APB, counters, clock control and crossings, so at least 93% of
+``clk_line`` flops sit behind a regional gate.
+
+Size and FAW_OFFSETS
+--------------------
+
+.. list-table:: Size at FAW_OFFSETS = 64 (estimates)
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Unit
+     - Flops
+     - Cells
+   * - Line capture and framer
+     - 700
+     - 1,200
+   * - Compactor
+     - 2,600
+     - 9,000
+   * - FAW hunter
+     - 1,200
+     - 22,000
+   * - Deinterleaver
+     - 3,200
+     - 6,400
+   * - Decoder ports
+     - 1,030
+     - 1,100
+   * - Deframer
+     - 1,900
+     - 7,500
+   * - Client FIFO and output
+     - 3,650
+     - 5,200
+   * - APB, counters, clock control, crossings
+     - 900
+     - 2,500
+   * - Total at synthesis
+     - 15,200
+     - 55,000
+   * - Hold delay cells at the bank inputs
+     -
+     - 2,500
+   * - Scan shift hold buffers
+     -
+     - 2,000 to 4,000
+   * - Clock tree
+     -
+     - 800
+
+The hunter scales with ``FAW_OFFSETS``. It is about 6,000 cells at 16, and
+about 11,300 at 32 by linear scaling. The placed instance count is counted
+after scan, the clock tree and hold repair, excluding taps, filler and decap.
+The table gives these estimates for the three allowed values.
+
+.. list-table:: Placed instances by FAW_OFFSETS (estimates)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``FAW_OFFSETS``
+     - Cells at synthesis
+     - Placed instances
+   * - 16
+     - 39,000
+     - 44,300 to 46,300
+   * - 32
+     - 44,300
+     - 49,600 to 51,600
+   * - 64
+     - 55,000
+     - 60,300 to 62,300
+
+``FAW_OFFSETS`` is a parameter of ``snowbell_rfa`` with the allowed values 16,
+32 and 64. It is chosen as the allowed value that brings the placed instances
+nearest 50,000, using the growth from synthesis to placement measured at the
+trial placement and this table for whatever the trial does not measure. The
+value in use is set from the trial placement's count.
