@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+"""Floorplan and scan target check"""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+
+def read_config(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
+    lines = open(path).read().replace("\\\n", " ").splitlines()
+    for line in lines:
+        line = line.split("#", 1)[0]
+        match = pattern.match(line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    sizes = {}
+    classes = {}
+    layers = []
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and macro is None and len(words) == 2:
+                layers.append(words[1])
+            elif words[0] in ("MACRO", "SITE") and len(words) == 2 and macro is None:
+                macro = words[1] if words[0] == "MACRO" else "SITE:" + words[1]
+            elif macro and words[0] == "CLASS":
+                classes[macro] = " ".join(words[1:]).rstrip(" ;")
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro.replace("SITE:", ""):
+                macro = None
+    return sizes, classes, layers
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special_pins": {}, "routed_layers": set()}
+    section = None
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = [v / units for v in die]
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, orient, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units, orient, site))
+    for block in re.finditer(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S):
+        for entry in block.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", rest)
+            design["components"][name.replace("\\", "")] = {
+                "master": master,
+                "placed": place is not None,
+                "x": int(place.group(2)) / units if place else None,
+                "y": int(place.group(3)) / units if place else None,
+                "orient": place.group(4) if place else None,
+                "halo": [int(v) / units for v in halo.groups()] if halo else None,
+            }
+    for block in re.finditer(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S):
+        for entry in block.group(1).split(";\n"):
+            match = re.search(r"-\s+(\S+)\s+\+ NET (\S+)(.*)", entry, re.S)
+            if not match:
+                continue
+            name, net, rest = match.groups()
+            name = name.replace("\\", "")
+            layer = re.findall(r"\+ LAYER (\S+)", rest)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            special = "+ SPECIAL" in rest or "USE POWER" in rest or "USE GROUND" in rest
+            record = {
+                "layer": layer[0] if layer else None,
+                "layers": layer,
+                "x": int(place.group(2)) / units if place else None,
+                "y": int(place.group(3)) / units if place else None,
+                "net": net,
+            }
+            if special:
+                design["special_pins"].setdefault(net, []).append(record)
+            else:
+                design["pins"][name] = record
+    for block in re.finditer(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S):
+        for entry in block.group(1).split(";\n"):
+            match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            terms = re.findall(r"\( (\S+) (\S+) \)", rest)
+            design["nets"][name.replace("\\", "")] = [(a.replace("\\", ""), b) for a, b in terms]
+            for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", rest):
+                design["routed_layers"].add(layer)
+    return design
+
+
+class Report:
+    def __init__(self, pending):
+        self.pending = pending
+        self.misses = []
+        self.pending_misses = []
+
+    def result(self, key, passed, figure):
+        if passed:
+            print(f"  pass     {key:<16} {figure}")
+            return
+        pending_key = f"floorplan_{key}"
+        if pending_key in self.pending:
+            print(f"  pending  {key:<16} {figure} ({self.pending[pending_key]})")
+            self.pending_misses.append(key)
+        else:
+            print(f"  MISS     {key:<16} {figure}")
+            self.misses.append(key)
+
+
+def read_pending(path):
+    rows = {}
+    if path and os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def edge_of(pin, die, tolerance=0.5):
+    x, y = pin["x"], pin["y"]
+    if x is None:
+        return None
+    if x <= die[0] + tolerance:
+        return "west"
+    if x >= die[2] - tolerance:
+        return "east"
+    if y <= die[1] + tolerance:
+        return "south"
+    if y >= die[3] - tolerance:
+        return "north"
+    return "inside"
+
+
+def planned_edge(name):
+    if name.startswith(("line_", "clk_line", "rst_line_n")):
+        return "west"
+    if name.startswith("dec_"):
+        return "north"
+    if name.startswith(("cli_", "clk_cli", "rst_cli_n")):
+        return "east"
+    if name.startswith(("apb_", "pclk", "presetn", "scan_")):
+        return "south"
+    return None
+
+
+def bit_of(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limits", default="signoff/snowbell_rfa.limits.toml")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    print(f"check_floorplan: reading {args.def_file}")
+    config = read_config(args.config)
+    sizes, classes, layers = read_lefs(args.lef)
+    design = read_def(args.def_file)
+    report = Report(read_pending(args.pending))
+    die = design["die"]
+    components = design["components"]
+    macro_name = config["MACRO_NAME"]
+
+    # Core outline from the rows
+    if not design["rows"]:
+        print("check_floorplan: the design has no rows")
+        return 2
+    row_height = sizes["SITE:" + design["rows"][0][4]][1]
+    core = [
+        min(r[0] for r in design["rows"]),
+        min(r[1] for r in design["rows"]),
+        max(r[0] + r[2] for r in design["rows"]),
+        max(r[1] for r in design["rows"]) + row_height,
+    ]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    print(f"check_floorplan: core {core_width:.3f} x {core_height:.3f} um at ({core[0]:.3f} {core[1]:.3f}), "
+          f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+
+    # Utilization: cells, taps and banks over the core
+    missing = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
+    if missing:
+        print(f"check_floorplan: no LEF size for {missing[:5]}")
+        return 2
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values())
+    utilization = 100.0 * area / (core_width * core_height)
+    target = float(config["CORE_UTILIZATION"])
+    tolerance = float(config.get("CORE_UTILIZATION_TOLERANCE", "4"))
+    cells = sum(1 for c in components.values() if classes.get(c["master"], "") == "CORE")
+    report.result("utilization", abs(utilization - target) <= tolerance,
+                  f"{utilization:.1f}% of the core, target {target:.0f} +- {tolerance:.0f} ({cells} cells)")
+
+    # Aspect of core and die
+    aspect = 1.0 / float(config["CORE_ASPECT_RATIO"])
+    core_aspect = core_width / core_height
+    die_aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.result("aspect", abs(core_aspect / aspect - 1) < 0.01 and abs(die_aspect / aspect - 1) < 0.01,
+                  f"core {core_aspect:.3f}:1, die {die_aspect:.3f}:1, target {aspect:.2f}:1")
+
+    # Banks: orientation, south edge, row order and east margin
+    banks = {}
+    for name, comp in components.items():
+        match = re.search(r"(u_bank\d)", name)
+        if comp["master"] == macro_name and match:
+            banks[match.group(1)] = dict(comp, name=name)
+    order = config["BANK_PAIRS"].split()
+    width, height = sizes[macro_name]
+    problems = []
+    if sorted(banks) != sorted(order):
+        problems.append(f"found {sorted(banks)}")
+    else:
+        for index, bank in enumerate(order):
+            comp = banks[bank]
+            want = "FN" if index % 2 == 0 else "N"
+            if not comp["placed"] or comp["orient"] != want:
+                problems.append(f"{bank} is {comp['orient']}, not {want}")
+            if comp["placed"] and abs(comp["y"] - core[1]) > 0.001:
+                problems.append(f"{bank} stands {comp['y'] - core[1]:.3f} um above the south edge")
+        xs = [banks[b]["x"] for b in order if banks[b]["placed"]]
+        if xs != sorted(xs):
+            problems.append("banks out of the planned west-to-east order")
+    report.result("bank_orient", not problems, "; ".join(problems) or "pairs MY, R0 flush with the south edge in order")
+
+    if sorted(banks) == sorted(order) and all(banks[b]["placed"] for b in order):
+        channels = [banks[order[i + 1]]["x"] - banks[order[i]]["x"] - width for i in range(0, 8, 2)]
+        planned = float(config["BANK_CHANNEL"])
+        report.result("bank_channel", all(abs(c - planned) <= 1.0 for c in channels),
+                      "channels " + " ".join(f"{c:.2f}" for c in channels) + f" um, planned {planned:.0f}")
+        row_end = max(banks[b]["x"] + width for b in order)
+        margin = core[2] - row_end
+        report.result("bank_row_end", margin >= float(config["BANK_EAST_MARGIN"]) - 1e-6,
+                      f"row ends {margin:.2f} um short of the east core edge, at least {config['BANK_EAST_MARGIN']}")
+
+    # Keep-outs: each bank has a halo, and no row or cell enters it
+    halo_x, halo_y = [float(v) for v in config["MACRO_PLACE_HALO"].split()]
+    problems = []
+    for bank, comp in sorted(banks.items()):
+        if comp["halo"] is None or min(comp["halo"][0], comp["halo"][2]) < halo_x - 1e-6 or \
+                min(comp["halo"][1], comp["halo"][3]) < halo_y - 1e-6:
+            problems.append(f"{bank} has halo {comp['halo']}")
+            continue
+        box = (comp["x"] - halo_x, comp["y"] - halo_y, comp["x"] + width + halo_x, comp["y"] + height + halo_y)
+        for row in design["rows"]:
+            if row[0] < box[2] - 1e-6 and row[0] + row[2] > box[0] + 1e-6 and \
+                    row[1] < box[3] - 1e-6 and row[1] + row_height > box[1] + 1e-6:
+                problems.append(f"a row at y {row[1]:.3f} enters the halo of {bank}")
+                break
+    report.result("keep_outs", not problems, "; ".join(problems[:4]) or f"halos of {halo_x} x {halo_y} um, no rows inside")
+
+    # Pins on their edges, lanes above their groups
+    problems = []
+    for name, pin in sorted(design["pins"].items()):
+        want = planned_edge(name)
+        have = edge_of(pin, die)
+        if want is None:
+            problems.append(f"{name} has no planned edge")
+        elif have != want:
+            problems.append(f"{name} on {have}, not {want}")
+    group_a = [banks[b] for b in order[:4]] if len(banks) == 8 else []
+    group_b = [banks[b] for b in order[4:]] if len(banks) == 8 else []
+    if group_a and group_b:
+        span_a = (min(b["x"] for b in group_a) - 3, max(b["x"] for b in group_a) + width + 1)
+        span_b = (min(b["x"] for b in group_b) - 1, max(b["x"] for b in group_b) + width + 1)
+        for name, pin in design["pins"].items():
+            bit = bit_of(name)
+            if name.startswith("dec_out_data") and bit is not None:
+                lane = bit // 128
+                span = span_a if lane in (0, 3) else span_b
+                if not span[0] <= pin["x"] <= span[1]:
+                    problems.append(f"{name} of lane {lane} is not above its group")
+    report.result("pin_edges", not problems, "; ".join(problems[:4]) or f"{len(design['pins'])} pins on their planned edges")
+
+    # Clock gates beside clk_line
+    clock_pin = design["pins"].get("clk_line")
+    gates = {n: c for n, c in components.items() if re.match(r"u_gate_\w+[./]", n)}
+    radius = float(config.get("CLOCK_GATE_RADIUS", "15"))
+    if clock_pin is None or len(gates) != 4:
+        report.result("clock_gates", False, f"clk_line pin {'found' if clock_pin else 'missing'}, {len(gates)} gates")
+    else:
+        far = max(math.hypot(g["x"] - clock_pin["x"], g["y"] - clock_pin["y"]) for g in gates.values())
+        report.result("clock_gates", far <= radius, f"four gates within {far:.1f} um of clk_line, at most {radius:.0f}")
+
+    # Routing layers: signals on M1 to M7, supplies on M8 and M9 only
+    top_layer = config["MAX_ROUTING_LAYER"]
+    limits_top = None
+    if os.path.exists(args.limits):
+        match = re.search(r'^top_layer\s*=\s*"(\S+)"', open(args.limits).read(), re.M)
+        limits_top = match.group(1) if match else None
+    rank = {name: index for index, name in enumerate(layers)}
+    signal_layers = {p["layer"] for p in design["pins"].values()} | design["routed_layers"]
+    too_high = sorted(l for l in signal_layers if l in rank and rank[l] > rank[top_layer])
+    supply_layers = {l for pins in design["special_pins"].values() for p in pins for l in p["layers"]}
+    problems = []
+    if limits_top and limits_top != top_layer:
+        problems.append(f"the flow routes to {top_layer}, the specification to {limits_top}")
+    if too_high:
+        problems.append(f"signal shapes on {too_high}")
+    if not supply_layers or not supply_layers <= {"M8", "M9"}:
+        problems.append(f"supply pins on {sorted(supply_layers)}")
+    report.result("routing_layers", not problems,
+                  "; ".join(problems) or f"signals up to {top_layer}, supply pins on {'/'.join(sorted(supply_layers))}")
+
+    # Scan: every flop but the reset synchronizers' first stages is a scan flop
+    flops = {n: c for n, c in components.items() if re.match(r"(DFF|SDF|ASYNC_DFF)", c["master"])}
+    plain = sorted(n for n, c in flops.items() if not c["master"].startswith("SDF") and
+                   not (n.startswith("u_rst_") and c["master"].startswith("DFFASRHQN")))
+    scan_count = sum(1 for c in flops.values() if c["master"].startswith("SDF"))
+    report.result("scan_flops", not plain,
+                  f"{scan_count} scan flops of {len(flops)}" + (f"; plain: {plain[:3]}" if plain else ""))
+
+    # Chains: 16 scan-in and scan-out ports, stitched through the scan flops
+    chains = int(config.get("SCAN_CHAINS", "16"))
+    ins = [f"scan_in[{i}]" for i in range(chains)]
+    outs = [f"scan_out[{i}]" for i in range(chains)]
+    absent = [p for p in ins + outs if p not in design["pins"]]
+    stitched = 0
+    for port in ins:
+        net = design["pins"].get(port, {}).get("net")
+        if net and any(pin == "SI" for inst, pin in design["nets"].get(net, [])):
+            stitched += 1
+    if absent:
+        report.result("chains", False, f"ports missing: {absent[:4]}")
+    else:
+        report.result("chains", stitched == chains,
+                      f"{chains} scan-in and scan-out ports present; {stitched} of {chains} chains stitched"
+                      + ("" if stitched == chains else ", not stitched yet"))
+
+    if report.misses:
+        print(f"check_floorplan: FAIL, {len(report.misses)} targets missed: {' '.join(report.misses)}")
+        return 1
+    if report.pending_misses:
+        print(f"check_floorplan: OPEN, every miss is pending: {' '.join(report.pending_misses)}")
+        return 0
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
