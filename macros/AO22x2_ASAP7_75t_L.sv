@@ -1,6 +1,6 @@
-// Simulation model of the AO22x2_ASAP7_75t_R cell
+// Simulation model of the AO22x2_ASAP7_75t_L cell
 
-module AO22x2_ASAP7_75t_R (
+module AO22x2_ASAP7_75t_L (
   input  logic A1,
   input  logic A2,
   input  logic B1,

@@ -1,6 +1,6 @@
-// Simulation model of the ICGx1_ASAP7_75t_R clock gate
+// Simulation model of the ICGx1_ASAP7_75t_L clock gate
 
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   input  logic ENA,
   input  logic SE,
   input  logic CLK,

@@ -7,7 +7,7 @@ module rfa_clock_gate (
   output logic clk_gated
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx1_ASAP7_75t_L u_cell (
     .CLK (clk),
     .ENA (enable),
     .SE  (test_en),

@@ -12,7 +12,7 @@ module rfa_clock_mux (
   assign func_mode = ~scan_mode;
 
   // Select with one AND-OR cell so that the clock path stays a single kit cell
-  AO22x2_ASAP7_75t_R u_cell (
+  AO22x2_ASAP7_75t_L u_cell (
     .A1(clk_func),
     .A2(func_mode),
     .B1(clk_scan),

@@ -3,7 +3,7 @@
 module snowbell_rfa
   import rfa_pkg::*;
 #(
-  parameter int FAW_OFFSETS = 64
+  parameter int FAW_OFFSETS = 16
 ) (
   // Line port
   input  logic         clk_line,
