@@ -39,7 +39,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hunt",
+      "+test=lockloss",
+      "+test=disable",
+      "+test=gaps",
+      "+test=rate +cli_ppm=-11000",
+      "+test=rate +cli_ppm=11000",
+      "+test=reset_line",
+      "+test=reset_cli",
+      "+test=reset_apb",
+      "+test=regs"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rfa_model_pkg.sv",
