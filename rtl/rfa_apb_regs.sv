@@ -203,7 +203,19 @@ module rfa_apb_regs
   assign status_word = {24'b0, status_seen[4:1], 1'b0, !domain_rst_seen_n[CLIENT], !domain_rst_seen_n[LINE], status_seen[0]};
 
   // Decode the setup phase
-  assign start = rst_n && apb_psel && !apb_penable && !busy && !apb_pready;
+  // A transfer whose setup phase fell inside the synchronized reset is taken
+  // from its access phase in the first cycles after the reset ends.
+  logic missed_setup;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      missed_setup <= 1'b1;
+    end else if (!(apb_psel && apb_penable) || start) begin
+      missed_setup <= 1'b0;
+    end
+  end
+
+  assign start = rst_n && apb_psel && (!apb_penable || missed_setup) && !busy && !apb_pready;
 
   always_comb begin
     to_line = 1'b0;
