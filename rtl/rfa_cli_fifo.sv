@@ -6,18 +6,20 @@ module rfa_cli_fifo
   // Write side, line clock
   input  logic         wr_clk,
   input  logic         wr_rst_n,
-  input  logic         wr_cli_rst_n,
+  input  logic         wr_reader_ready,
   input  logic         pair_valid,
   input  logic [513:0] pair_data,
   output logic [2:0]   fifo_view,
   output logic         wr_clear,
+  output logic         wr_ready,
   output logic         ev_overflow,
 
   // Read side, client clock
   input  logic         rd_clk,
   input  logic         rd_rst_n,
-  input  logic         rd_line_rst_n,
+  input  logic         rd_writer_ready,
   input  logic         rd_locked,
+  output logic         rd_ready,
   output logic         cli_valid,
   output logic [513:0] cli_data,
   output logic         ev_idle_inserted,
@@ -70,6 +72,7 @@ module rfa_cli_fifo
   logic [FIFO_ENTRIES-1:0] wr_entry;
   logic                    wr_full;
   logic                    wr_open;
+  logic [1:0]              wr_settle;
   logic [3:0]              wr_clear_count;
   logic                    wr_accept;
   logic [5:0]              wr_distance;
@@ -116,7 +119,7 @@ module rfa_cli_fifo
   // Accept a pair unless the writer sees six entries. State s + 6 of a
   // Johnson code is the complement of state s, so full is a bitwise compare.
   assign wr_full = wr_ptr == ~wr_rd_ptr;
-  assign wr_open = wr_cli_rst_n && (wr_clear_count == 4'd0);
+  assign wr_open = wr_ready && wr_reader_ready && (wr_clear_count == 4'd0);
   assign wr_accept = pair_valid && wr_open && !wr_full;
   assign wr_entry = johnson_entry(wr_ptr);
 
@@ -145,10 +148,28 @@ module rfa_cli_fifo
   // about six client cycles after the reset ends. A writer that resumed at
   // once could move the pointer first and leave the reader waiting for good.
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n || !wr_cli_rst_n) begin
+    if (!wr_rst_n || !wr_reader_ready) begin
       wr_clear_count <= 4'(CLEAR_EXTENSION);
     end else if (wr_clear_count != 4'd0) begin
       wr_clear_count <= wr_clear_count - 4'd1;
+    end
+  end
+
+  // Hold the writer after a line reset until it sees the cleared read
+  // pointer. The reader clears its pointer while it sees the writer not
+  // ready, so a line reset reaches the read side even when it falls
+  // entirely inside a stop of the client clock. Two settling cycles keep the
+  // reset value of the synchronizers from passing as the cleared pointer.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_ready <= 1'b0;
+      wr_settle <= 2'd0;
+    end else if (!wr_ready) begin
+      if (wr_settle != 2'd2) begin
+        wr_settle <= wr_settle + 2'd1;
+      end else if (wr_rd_ptr == 6'd0) begin
+        wr_ready <= 1'b1;
+      end
     end
   end
 
@@ -166,7 +187,7 @@ module rfa_cli_fifo
         wr_ptr <= johnson_next(wr_ptr);
       end
       fifo_view <= wr_view_next;
-      wr_clear <= !wr_cli_rst_n && (wr_ptr == 6'd0) && (wr_rd_ptr == 6'd0);
+      wr_clear <= !wr_reader_ready && (wr_ptr == 6'd0) && (wr_rd_ptr == 6'd0);
       ev_overflow <= pair_valid && wr_open && wr_full;
     end
   end
@@ -192,9 +213,10 @@ module rfa_cli_fifo
   // and show the cleared write pointer. Waiting two cycles keeps the reset
   // value of the synchronizers from passing as the cleared pointer.
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n || !rd_line_rst_n) begin
+    if (!rd_rst_n || !rd_writer_ready) begin
       rd_ptr <= 6'd0;
       rd_hold <= 1'b1;
+      rd_ready <= 1'b0;
       rd_settle <= 2'd0;
       last_ended <= 1'b1;
       cli_valid <= 1'b0;
@@ -206,6 +228,7 @@ module rfa_cli_fifo
           rd_settle <= rd_settle + 2'd1;
         end else if (rd_wr_ptr == 6'd0) begin
           rd_hold <= 1'b0;
+          rd_ready <= 1'b1;
         end
       end
       if (rd_take) begin

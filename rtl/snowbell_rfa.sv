@@ -137,26 +137,31 @@ module snowbell_rfa
     .clk_gated(clk_deframer)
   );
 
-  // Reset states across domains
-  logic cli_rst_in_line_n;
-  logic line_rst_in_cli_n;
+  // FIFO side readiness across domains
+  // Each side stays not ready from its reset until it has seen the other
+  // side's cleared pointer, so a reset on one side alone reaches the other
+  // side even while that side's clock is stopped.
+  logic fifo_wr_ready;
+  logic fifo_rd_ready;
+  logic reader_ready_line;
+  logic writer_ready_cli;
 
   rfa_sync #(
     .RESET_VALUE(1'b0)
-  ) u_sync_cli_rst_line (
+  ) u_sync_reader_ready (
     .clk  (clk_line_root),
     .rst_n(line_rst_n),
-    .d    (cli_rst_n),
-    .q    (cli_rst_in_line_n)
+    .d    (fifo_rd_ready),
+    .q    (reader_ready_line)
   );
 
   rfa_sync #(
     .RESET_VALUE(1'b0)
-  ) u_sync_line_rst_cli (
+  ) u_sync_writer_ready (
     .clk  (clk_cli_root),
     .rst_n(cli_rst_n),
-    .d    (line_rst_n),
-    .q    (line_rst_in_cli_n)
+    .d    (fifo_wr_ready),
+    .q    (writer_ready_cli)
   );
 
   // Configuration and events in the line domain
@@ -415,16 +420,18 @@ module snowbell_rfa
   rfa_cli_fifo u_cli_fifo (
     .wr_clk          (clk_deframer),
     .wr_rst_n        (line_rst_n),
-    .wr_cli_rst_n    (cli_rst_in_line_n),
+    .wr_reader_ready (reader_ready_line),
     .pair_valid      (pair_valid),
     .pair_data       (pair_data),
     .fifo_view       (fifo_view),
     .wr_clear        (fifo_wr_clear),
+    .wr_ready        (fifo_wr_ready),
     .ev_overflow     (ev_overflow),
     .rd_clk          (clk_cli_root),
     .rd_rst_n        (cli_rst_n),
-    .rd_line_rst_n   (line_rst_in_cli_n),
+    .rd_writer_ready (writer_ready_cli),
     .rd_locked       (locked_cli),
+    .rd_ready        (fifo_rd_ready),
     .cli_valid       (cli_valid),
     .cli_data        (cli_data),
     .ev_idle_inserted(ev_idle_inserted),
@@ -437,7 +444,7 @@ module snowbell_rfa
     .rst_n        (line_rst_n),
     .cfg_enable   (cfg_enable),
     .locked       (locked),
-    .cli_rst_n    (cli_rst_in_line_n),
+    .cli_rst_n    (reader_ready_line),
     .fifo_wr_clear(fifo_wr_clear),
     .run          (line_run),
     .en_ingress   (en_ingress),
