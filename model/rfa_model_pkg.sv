@@ -254,6 +254,17 @@ package rfa_model_pkg;
       return value;
     endfunction
 
+    // Put junk symbols into the stream after those already built
+    function void insert_junk(int count);
+      row_t junk;
+      junk = random.row();
+      for (int i = 0; i < count; i++) begin
+        symbols[8*(symbol_count + i) +: 8] = junk[8*i +: 8];
+      end
+      symbol_count += count;
+      symbols_in += count;
+    endfunction
+
     // Kept symbols in order, lowest slot first, with junk in the stripped slots
     function row_t line_word(logic [63:0] strip);
       row_t value;

@@ -132,6 +132,7 @@ module rfa_tb;
   bit return_send;
   bit return_close_request;
   bit return_closing;
+  bit return_drop_sof;
   int return_gap_percent;
   longint return_rows;
   longint return_frames;
@@ -329,6 +330,11 @@ module rfa_tb;
         return_closing = 1'b1;
       end
       return_source.next_row(sof, data);
+      if (sof && return_drop_sof) begin
+        sof = 1'b0;
+        return_drop_sof = 1'b0;
+        note("return row 0 sent without dec_in_sof");
+      end
       dec_in_valid = 1'b1;
       dec_in_sof = sof;
       dec_in_data = data;
@@ -675,9 +681,10 @@ module rfa_tb;
     check(idle_block() == IDLE_BLOCK, "model idle block equals IDLE_BLOCK");
 
     power_up();
-    start_line(5, 2, 0);
+    reg_write(ADDR_CONTROL, control_value(1'b1, 0, 3));
+    start_line(13, 2, 0);
     expected_first_frame = 1;
-    wait_lock(2 * FRAME_CYCLES, "lock", cycles);
+    wait_lock(2 * FRAME_CYCLES, "lock at threshold 0", cycles);
     start_return(48, 6);
     cli_gap_check = 1'b1;
     window_on = 1'b1;
@@ -718,6 +725,7 @@ module rfa_tb;
     int frame;
     int lock_frame;
     int sets;
+    longint longest;
 
     power_up();
     reg_write(ADDR_CONTROL, control_value(1'b1, 15, 3));
@@ -757,27 +765,56 @@ module rfa_tb;
     reg_expect(ADDR_FAW_MISS, 32'h0, "FAW_MISS after two frames in lock");
     expect_status(STATUS_LOCKED, STATUS_LOCKED, "still locked");
 
-    // Start a fresh hunt at threshold 0 just after a FAW has passed
+    // Hunt afresh at threshold 0 from several stream phases
     line_source.default_faw_errors = 0;
+    longest = 0;
+    hunt_again(57, longest);
+    hunt_again(20, longest);
+    hunt_again(40, longest);
+    $display("FIGURE hunt_lock_cycles %0d", longest);
+  endtask
+
+  // Disable after a FAW, shift the stream while ingress is closed, then enable and lock afresh
+  // The phase that the compactor keeps across a disable is not specified, so only the bound is checked.
+  task automatic hunt_again(input int junk, inout longint longest);
+    longint cycles;
+    longint start;
+    int frame;
+    int lock_frame;
+    int alignments;
+
+    // Disable just after a FAW has passed
     frame = next_faw_frame();
     wait_faw(frame);
     reg_write(ADDR_CONTROL, control_value(1'b0, 0, 3));
+    expect_dec_restart(line_cycle + 4, 3 * FRAME_CYCLES);
     wait_status(STATUS_RUNNING, 32'h0, 400, "disable", cycles);
+    line_source.insert_junk(junk);
+    note($sformatf("%0d junk symbols put into the stream while disabled", junk));
     wait_faw(frame + 1);
     wait_lines(30);
+
+    // Enable and expect a fresh hunt
     start = line_cycle;
-    expected_first_frame = -1;
+    alignments = dec_alignments;
     reg_write(ADDR_CONTROL, control_value(1'b1, 0, 3));
-    wait_lock(HUNT_BOUND + 200, "lock at threshold 0 from the worst start phase", cycles);
+    expect_status(STATUS_LOCKED | STATUS_INGRESS, STATUS_INGRESS, "hunting after the enable");
+    wait_lock(HUNT_BOUND + 200, "lock at threshold 0 after the enable", cycles);
     cycles = line_cycle - start;
     lock_frame = faw_before(line_cycle);
-    note($sformatf("hunt started %0d cycles after the FAW of frame %0d", start - faw_cycle[frame + 1], frame + 1));
-    $display("FIGURE hunt_lock_cycles %0d", cycles);
+    note($sformatf("hunt started %0d cycles after the FAW of frame %0d and locked on frame %0d",
+                   start - faw_cycle[frame + 1], frame + 1, lock_frame));
+    if (cycles > longest) longest = cycles;
     check(cycles <= HUNT_BOUND, $sformatf("lock %0d cycles after the hunt started (bound %0d, four frames plus latency)", cycles, HUNT_BOUND));
-    check(lock_frame == frame + 1 + sets,
-          $sformatf("fresh hunt from searched set 0 locks on the FAW of frame %0d (expected frame %0d with %0d sets)",
-                    lock_frame, frame + 1 + sets, sets));
     reg_expect(ADDR_LOCK_LOSS, 32'h0, "LOCK_LOSS after a disable");
+    reg_expect(ADDR_FAW_MISS, 32'h0, "FAW_MISS after the fresh lock");
+
+    // Check rows from the first frame after the new lock
+    while (dec_alignments == alignments && line_cycle - start < HUNT_BOUND + 3 * FRAME_CYCLES) @(line_tick);
+    check(dec_alignments != alignments, "decoder output restarted after the fresh lock");
+    check(dec_alignment_frame == lock_frame + 1,
+          $sformatf("output restarts at frame %0d, the first after the lock on frame %0d", dec_alignment_frame, lock_frame));
+    wait_dec_rows(row_checker.rows + 64, 200, "rows after the fresh lock");
   endtask
 
   // Lock loss run
@@ -791,7 +828,7 @@ module rfa_tb;
     reg_write(ADDR_CONTROL, control_value(1'b1, 8, 2));
 
     // Put T errors in every FAW and corrupt frames 2, 4 and 5
-    start_line(5, 2, 8);
+    start_line(1, 2, 8);
     line_source.faw_errors[2] = 128;
     line_source.faw_errors[4] = 128;
     line_source.faw_errors[5] = 128;
@@ -855,9 +892,9 @@ module rfa_tb;
     int frame;
 
     power_up();
-    start_line(5, 2, 0);
+    start_line(6, 2, 8);
     expected_first_frame = 1;
-    wait_lock(2 * FRAME_CYCLES, "lock", cycles);
+    wait_lock(2 * FRAME_CYCLES, "lock with threshold errors", cycles);
     start_return(48, 6);
     cli_gap_check = 1'b1;
     wait_dec_rows(200, 3 * FRAME_CYCLES, "before disable");
@@ -898,13 +935,14 @@ module rfa_tb;
     longint cycles;
     longint stop_cycle;
     longint matched;
+    longint frame;
     logic [31:0] data;
 
     power_up();
     strip_mode = 1;
     line_gap_percent = 8;
     return_gap_percent = 15;
-    start_line(37, 3, 0);
+    start_line(44, 3, 8);
     wait_lock(8 * FRAME_CYCLES, "lock with strips and gaps", cycles);
     start_return(48, 6);
 
@@ -917,6 +955,12 @@ module rfa_tb;
     wait_dec_rows(200, 6 * FRAME_CYCLES, "with strips and gaps");
     check(client_checker.dropped == 0 && client_checker.matched > 0,
           $sformatf("client stream intact across cut frames (%0d blocks matched, %0d skipped)", client_checker.matched, client_checker.dropped));
+
+    // Send the next return frame without dec_in_sof, so it follows row 1019 of the last
+    frame = return_frames;
+    return_drop_sof = 1'b1;
+    while (return_frames < frame + 2) @(line_tick);
+    check(client_checker.dropped == 0, $sformatf("client stream intact across a frame without dec_in_sof (%0d blocks matched)", client_checker.matched));
 
     // Stop the line well short of the limit
     line_send = 1'b0;
@@ -953,9 +997,9 @@ module rfa_tb;
     int steps [3] = '{250, 440, 130};
 
     power_up();
-    start_line(5, 2, 0);
+    start_line(cli_high_ps > 625 ? 2 : 11, 2, 8);
     expected_first_frame = 1;
-    wait_lock(2 * FRAME_CYCLES, "lock", cycles);
+    wait_lock(2 * FRAME_CYCLES, "lock with threshold errors", cycles);
     start_return(48, 6);
     cli_gap_check = 1'b1;
     window_on = 1'b1;
@@ -995,6 +1039,7 @@ module rfa_tb;
   task automatic run_reset_line();
     longint cycles;
     longint reset_cycle;
+    longint relock_cycle;
     logic [31:0] before_inserted;
     logic [31:0] data;
     int frame;
@@ -1005,7 +1050,7 @@ module rfa_tb;
 
     power_up();
     reg_write(ADDR_CONTROL, control_value(1'b1, 3, 2));
-    start_line(5, 2, 0);
+    start_line(14, 2, 3);
     line_source.faw_errors[2] = 128;
     expected_first_frame = 1;
     wait_lock(2 * FRAME_CYCLES, "lock", cycles);
@@ -1016,11 +1061,17 @@ module rfa_tb;
     reg_read(ADDR_IDLE_INSERTED, before_inserted);
     wait_dec_rows(100, 2 * FRAME_CYCLES, "before the line reset");
 
-    // Reset the line in mid-traffic while both ports keep sending
-    @(line_tick);
+    // Reset the line just after a FAW word, while the return port keeps sending
+    // The line pauses first, so the last compacted word before the reset holds the FAW and a hunter
+    // that compared against it after the reset would lock on a stale word.
+    frame = next_faw_frame();
+    wait_faw(frame);
+    wait_lines(1);
+    line_send = 1'b0;
+    wait_lines(20);
     rst_line_n = 1'b0;
     reset_cycle = line_cycle;
-    note("rst_line_n asserted");
+    note($sformatf("rst_line_n asserted 20 cycles after the FAW word of frame %0d", frame));
     expect_dec_restart(reset_cycle + 8, 3 * FRAME_CYCLES);
     client_checker.skip_allowed = 1'b1;
     wait_clis(12);
@@ -1029,6 +1080,7 @@ module rfa_tb;
     reg_expect_error(1'b0, ADDR_FAW_MISS, 2, "read of FAW_MISS during the line reset");
     while (line_cycle - reset_cycle < 120) @(line_tick);
     rst_line_n = 1'b1;
+    line_send = 1'b1;
     note("rst_line_n released, line word in the next cycle");
     frame = next_faw_frame();
     line_source.faw_errors[frame] = 4;
@@ -1054,7 +1106,8 @@ module rfa_tb;
     cli_must_be_low = 1'b0;
     wait_lock(HUNT_BOUND, "re-lock after the line reset", cycles);
     alignments = dec_alignments;
-    while (dec_alignments == alignments && line_cycle - reset_cycle < 7 * FRAME_CYCLES) @(line_tick);
+    relock_cycle = line_cycle;
+    while (dec_alignments == alignments && line_cycle - relock_cycle < 2 * FRAME_CYCLES + LOCK_LATENCY) @(line_tick);
     check(dec_alignments != alignments, "decoder output restarted after the line reset");
     wait_dec_rows(row_checker.rows + 64, 200, "rows after the line reset");
     check(dec_alignment_frame > frame, $sformatf("output restarts at frame %0d, after the FAW of frame %0d", dec_alignment_frame, frame));
@@ -1097,10 +1150,15 @@ module rfa_tb;
     logic [31:0] before_inserted;
     logic [31:0] data;
     longint matched;
+    longint pulse_cycle;
+    longint dropped;
+    bit error;
+    int waits;
+    int offsets [4] = '{3, 8, 14, 30};
 
     power_up();
-    reg_write(ADDR_CONTROL, control_value(1'b1, 5, 4));
-    start_line(5, 2, 0);
+    reg_write(ADDR_CONTROL, control_value(1'b1, 0, 4));
+    start_line(3, 2, 0);
     expected_first_frame = 1;
     wait_lock(2 * FRAME_CYCLES, "lock", cycles);
     start_return(48, 6);
@@ -1133,12 +1191,40 @@ module rfa_tb;
     reg_read(ADDR_UNDERRUN, data);
     check(data <= cli_cycle - released, $sformatf("UNDERRUN cleared by the client reset (%0d)", data));
     reg_expect(ADDR_OVERFLOW, 32'h0, "OVERFLOW: pairs dropped in the reset are not counted");
-    reg_expect(ADDR_CONTROL, control_value(1'b1, 5, 4), "CONTROL after the client reset");
+    reg_expect(ADDR_CONTROL, control_value(1'b1, 0, 4), "CONTROL after the client reset");
     reg_expect(ADDR_LOCK_LOSS, 32'h0, "LOCK_LOSS after the client reset");
     expect_status(STATUS_RUNNING | STATUS_CLI_RESET, STATUS_RUNNING, "line still locked, client out of reset");
     matched = client_checker.matched;
     wait_lines(600);
     check(client_checker.matched > matched, $sformatf("client blocks after the client reset (%0d)", client_checker.matched - matched));
+
+    // Pulse the client reset for 1 ns during client counter reads
+    foreach (offsets[i]) begin
+      client_checker.skip_allowed = 1'b1;
+      fork
+        begin
+          apb_access(1'b0, ADDR_IDLE_INSERTED, 32'h0, data, error, waits);
+        end
+        begin
+          #(offsets[i] * 1ns);
+          @(negedge clk_cli);
+          rst_cli_n = 1'b0;
+          pulse_cycle = cli_cycle;
+          #(1ns);
+          rst_cli_n = 1'b1;
+        end
+      join
+      client_checker.last_ended = 1'b1;
+      note($sformatf("read of IDLE_INSERTED across a 1 ns client reset %0d ns into the access: pslverr %0d, %0d waits, data %0d",
+                     offsets[i], error, waits, data));
+      matched = client_checker.matched;
+      wait_lines(400);
+      reg_read(ADDR_UNDERRUN, data);
+      check(data <= cli_cycle - pulse_cycle, $sformatf("UNDERRUN cleared by the 1 ns client reset (%0d)", data));
+      check(client_checker.matched > matched,
+            $sformatf("client blocks resume after a 1 ns client reset (%0d)", client_checker.matched - matched));
+    end
+    client_checker.skip_allowed = 1'b0;
 
     // Stop the line, then reset the client while unlocked
     line_send = 1'b0;
@@ -1150,22 +1236,26 @@ module rfa_tb;
     cli_must_be_low = 1'b1;
     @(cli_tick);
     rst_cli_n = 1'b0;
+    note("client reset while unlocked");
+    wait_status(STATUS_CLI_RESET | 32'h80, STATUS_CLI_RESET, 150,
+                "client reset while unlocked: deframer gate closed again once the write side cleared", cycles);
     wait_clis(20);
     rst_cli_n = 1'b1;
-    note("client reset while unlocked");
     client_checker.close_epochs();
+    dropped = client_checker.dropped;
     client_checker.last_ended = 1'b1;
     wait_clis(300);
     expect_status(STATUS_CLI_RESET | STATUS_LOCKED, 32'h0, "client out of reset, still unlocked");
 
-    // Lock again with a new return stream
+    // Lock again with a new return stream, which must arrive whole from its first block
     cli_must_be_low = 1'b0;
     line_send = 1'b1;
     wait_lock(HUNT_BOUND, "re-lock", cycles);
     start_return(48, 6);
     matched = client_checker.matched;
     wait_lines(800);
-    check(client_checker.matched > matched, $sformatf("client blocks after re-lock (%0d)", client_checker.matched - matched));
+    check(client_checker.matched > matched && client_checker.dropped == dropped,
+          $sformatf("client blocks after re-lock (%0d), none skipped", client_checker.matched - matched));
     reg_expect(ADDR_LOCK_LOSS, 32'd1, "LOCK_LOSS after the line stop");
   endtask
 
@@ -1174,13 +1264,15 @@ module rfa_tb;
     longint cycles;
     logic [31:0] before_inserted;
     logic [31:0] data;
+    logic [11:0] first_addresses [4] = '{ADDR_ID, ADDR_CONTROL, ADDR_FAW_MISS, ADDR_IDLE_INSERTED};
+    bit fresh;
     bit error;
     int waits;
     int frame;
 
     power_up();
     reg_write(ADDR_CONTROL, control_value(1'b1, 6, 2));
-    start_line(5, 2, 0);
+    start_line(5, 2, 6);
     line_source.faw_errors[2] = 128;
     expected_first_frame = 1;
     wait_lock(2 * FRAME_CYCLES, "lock", cycles);
@@ -1191,34 +1283,43 @@ module rfa_tb;
     reg_expect(ADDR_FAW_MISS, 32'd1, "FAW_MISS before the APB reset");
     reg_read(ADDR_IDLE_INSERTED, before_inserted);
 
-    // Reset APB and set up a read of ID in the first cycle after it
-    apb_edge();
-    presetn = 1'b0;
-    note("presetn asserted");
-    repeat (6) apb_edge();
-    presetn = 1'b1;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = ADDR_ID;
-    note("presetn released, ID read set up in the same cycle");
-    apb_edge();
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      #(apb_half_ps * 1ps);
-      if (apb_pready === 1'b1) break;
-      waits++;
-      if (waits > 200) break;
+    // Reset APB and set up a read 0 to 3 cycles after the release
+    foreach (first_addresses[i]) begin
+      if (i > 0) reg_write(ADDR_CONTROL, control_value(1'b1, 6, 2));
       apb_edge();
+      presetn = 1'b0;
+      repeat (6) apb_edge();
+      presetn = 1'b1;
+      repeat (i) apb_edge();
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = first_addresses[i];
+      note($sformatf("presetn released, read of %h set up %0d cycles later", first_addresses[i], i));
+      apb_edge();
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        #(apb_half_ps * 1ps);
+        if (apb_pready === 1'b1) break;
+        waits++;
+        if (waits > 200) break;
+        apb_edge();
+      end
+      error = apb_pslverr;
+      data = apb_prdata;
+      apb_edge();
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      case (first_addresses[i])
+        ADDR_ID: fresh = data === ID_VALUE;
+        ADDR_CONTROL: fresh = data === CONTROL_RESET;
+        ADDR_FAW_MISS: fresh = data === 32'd1;
+        default: fresh = data >= before_inserted;
+      endcase
+      check(waits <= 200 && (error ? data === 32'h0 : fresh),
+            $sformatf("first access after the APB reset: pslverr %0d, data %h, %0d waits", error, data, waits));
     end
-    error = apb_pslverr;
-    data = apb_prdata;
-    apb_edge();
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    check(waits <= 200 && (error || data == ID_VALUE),
-          $sformatf("first access after the APB reset: pslverr %0d, data %h, %0d waits", error, data, waits));
 
     // Check configuration and counters
     reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the APB reset");
@@ -1226,12 +1327,16 @@ module rfa_tb;
     reg_read(ADDR_IDLE_INSERTED, data);
     check(data >= before_inserted, $sformatf("IDLE_INSERTED kept through the APB reset (%0d, before %0d)", data, before_inserted));
 
-    // Check the line copy with two misses and a FAW with 7 errors
+    // Check the line copy with a good FAW, two misses and a FAW with 7 errors
+    // The good FAW first clears the miss that was counted before the reset.
     frame = next_faw_frame();
-    line_source.faw_errors[frame] = 128;
     line_source.faw_errors[frame + 1] = 128;
-    line_source.faw_errors[frame + 2] = 7;
+    line_source.faw_errors[frame + 2] = 128;
+    line_source.faw_errors[frame + 3] = 7;
     wait_faw(frame + 2);
+    wait_lines(LOCK_LATENCY);
+    expect_status(STATUS_RUNNING, STATUS_RUNNING, "locked after two misses in a row at miss_limit 3");
+    wait_faw(frame + 3);
     wait_lines(LOCK_LATENCY);
     expect_status(STATUS_RUNNING, STATUS_RUNNING, "locked after two misses and a FAW with 7 errors");
     reg_expect(ADDR_LOCK_LOSS, 32'h0, "LOCK_LOSS after the APB reset");
@@ -1259,6 +1364,10 @@ module rfa_tb;
   task automatic run_regs();
     longint cycles;
     logic [31:0] data;
+    logic [513:0] frozen_dec;
+    logic [514:0] frozen_cli;
+    logic [33:0] frozen_apb;
+    int moved;
     bit error;
     int waits;
     logic [11:0] unmapped [5] = '{12'h00c, 12'h028, 12'h100, 12'h800, 12'hffc};
@@ -1274,7 +1383,8 @@ module rfa_tb;
     apb_access(1'b0, ADDR_ID, 32'h0, data, error, waits);
     check(!error && data == ID_VALUE && waits == 0, $sformatf("ID %h, error %0d, %0d waits", data, error, waits));
     apb_access(1'b0, ADDR_CONTROL, 32'h0, data, error, waits);
-    check(!error && data == CONTROL_RESET && waits == 0, $sformatf("CONTROL reset value %h, error %0d, %0d waits", data, error, waits));
+    check(!error && data == CONTROL_RESET && waits >= 1 && waits < APB_TIMEOUT,
+          $sformatf("CONTROL reset value %h through the line handshake, error %0d, %0d waits", data, error, waits));
     foreach (COUNTER_ADDRESSES[i]) reg_expect(COUNTER_ADDRESSES[i], 32'h0, $sformatf("counter %h after reset", COUNTER_ADDRESSES[i]));
 
     // Check errors that end at once
@@ -1298,7 +1408,7 @@ module rfa_tb;
     reg_write(ADDR_CONTROL, CONTROL_RESET);
 
     // Lock and miss one FAW
-    start_line(5, 2, 0);
+    start_line(7, 2, 0);
     line_source.faw_errors[1] = 128;
     line_source.faw_errors[2] = 128;
     wait_lock(2 * FRAME_CYCLES, "lock", cycles);
@@ -1339,11 +1449,12 @@ module rfa_tb;
     apb_access(1'b0, ADDR_ID, 32'h0, data, error, waits);
     check(!error && data == ID_VALUE, "ID reads with the clocks stopped");
     apb_access(1'b0, ADDR_CONTROL, 32'h0, data, error, waits);
-    check(!error && data == CONTROL_RESET && waits == 0,
-          $sformatf("CONTROL reads its pclk copy, unchanged by the failed write, with no wait state (%h, error %0d, %0d waits)", data, error, waits));
+    check(error && waits <= 1 && data === 32'h0,
+          $sformatf("read of CONTROL while a line request is outstanding: pslverr %0d after %0d waits, data %h", error, waits, data));
     line_clock_on = 1'b1;
     cli_clock_on = 1'b1;
     note("clocks restarted");
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL unchanged by the refused write");
 
     // Miss a second FAW and read it
     wait_faw(2);
@@ -1352,6 +1463,24 @@ module rfa_tb;
     reg_expect(ADDR_LOCK_LOSS, 32'h0, "LOCK_LOSS after the clocks restarted");
     reg_read(ADDR_IDLE_INSERTED, data);
     note($sformatf("IDLE_INSERTED %0d", data));
+
+    // Write CONTROL with clk_line stopped, so the write times out and lands late
+    @(line_tick);
+    line_clock_on = 1'b0;
+    note("clk_line stopped");
+    apb_access(1'b1, ADDR_CONTROL, control_value(1'b1, 9, 4), data, error, waits);
+    check(error && waits >= APB_TIMEOUT - 4 && waits <= APB_TIMEOUT + 8,
+          $sformatf("write of CONTROL with clk_line stopped: pslverr %0d after %0d waits", error, waits));
+    apb_access(1'b0, ADDR_CONTROL, 32'h0, data, error, waits);
+    check(error && waits <= 1 && data === 32'h0,
+          $sformatf("read of CONTROL while the timed-out write is outstanding: pslverr %0d after %0d waits", error, waits));
+    apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, waits);
+    check(!error && waits == 0 && (data & STATUS_RUNNING) == STATUS_RUNNING,
+          $sformatf("STATUS answers at once with clk_line stopped (%h, error %0d, %0d waits)", data, error, waits));
+    line_clock_on = 1'b1;
+    note("clk_line restarted");
+    reg_expect(ADDR_CONTROL, control_value(1'b1, 9, 4), "CONTROL after the late write");
+    reg_write(ADDR_CONTROL, CONTROL_RESET);
 
     // Reset the line after three line transfers
     reg_read(ADDR_FAW_MISS, data);
@@ -1394,6 +1523,29 @@ module rfa_tb;
     expect_status(STATUS_RUNNING, STATUS_RUNNING, "still enabled and locked after the APB reset");
     reg_write(ADDR_CONTROL, control_value(1'b1, 8, 4));
     reg_expect(ADDR_CONTROL, control_value(1'b1, 8, 4), "CONTROL written after the APB reset");
+
+    // Enter shift mode with scan_clk stopped while the client reset pin is asserted
+    // Only scan_clk reaches the trees in shift mode, so no port may move, although the
+    // reset synchronizers then show the released state.
+    @(cli_tick);
+    rst_cli_n = 1'b0;
+    wait_clis(40);
+    check(cli_valid === 1'b0, "cli_valid low in the client reset");
+    outputs_live = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    note("shift mode with scan_clk stopped");
+    frozen_dec = {dec_out_valid, dec_out_sof, dec_out_data};
+    frozen_cli = {cli_valid, cli_data};
+    frozen_apb = {apb_pready, apb_pslverr, apb_prdata};
+    moved = 0;
+    repeat (200) begin
+      @(cli_tick);
+      if ({dec_out_valid, dec_out_sof, dec_out_data} !== frozen_dec) moved++;
+      if ({cli_valid, cli_data} !== frozen_cli) moved++;
+      if ({apb_pready, apb_pslverr, apb_prdata} !== frozen_apb) moved++;
+    end
+    check(moved == 0, $sformatf("every output holds for 200 client cycles in shift mode with scan_clk stopped (%0d changes)", moved));
   endtask
 
   // Run selection
@@ -1458,6 +1610,7 @@ module rfa_tb;
     return_send = 1'b0;
     return_close_request = 1'b0;
     return_closing = 1'b0;
+    return_drop_sof = 1'b0;
     return_gap_percent = 0;
     return_rows = 0;
     return_frames = 0;
@@ -1484,7 +1637,7 @@ module rfa_tb;
 
     case (test_name)
       "workload": watchdog_ns = 12000.0;
-      "hunt": watchdog_ns = 30000.0;
+      "hunt": watchdog_ns = 48000.0;
       "lockloss": watchdog_ns = 24000.0;
       "disable": watchdog_ns = 16000.0;
       "gaps": watchdog_ns = 24000.0;
