@@ -5,12 +5,19 @@ Snowbell-RFA design review
 The plan of Snowbell-RFA was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. The
 first review found R1 to R9, and a second review of the same plan found S1 to
-S6. Each fix below is part of the *Snowbell-RFA specification*. The bench runs
-are named by their plusarg. None of the tests or runs has been run yet.
+S6. S7 was found later by a directed probe of the RTL. Each fix below is part
+of the *Snowbell-RFA specification*. The bench runs are named by their
+plusarg.
+
+The Status column gives the results on the current RTL. The sign-off bench
+check ran eleven bench runs (``rate`` once with the client clock fast and once
+with it slow), and all of them passed. The bank test writes two values to one
+bank word and reads back the second, and it passed in both simulators. The
+physical results come from the trial placement and the first routed run.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 6 27 9 27 19 12
+   :widths: 6 24 9 27 16 18
 
    * - Finding
      - Failing case
@@ -26,9 +33,11 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - serious
      - Each pointer crosses through exactly two flops. The reader inserts an
        idle pair when it finds the FIFO empty in lock after a packet end.
-       The deletion level is set by S6.
+       The deletion level of S6 deletes most idles at the nominal client
+       rate, so about 2% of client cycles in ``workload`` are empty cycles
+       inside packets, counted in UNDERRUN.
      - ``rate``
-     - test written, not yet run
+     - Passed
    * - R2
      - The kit's model of ``fakeram_256x128`` ORs each write into the old
        word, so every row after a branch's first wrap comes out wrong.
@@ -36,8 +45,9 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - The project's own overwrite model is named as the macro's model for
        sign-off, and read data is captured only in the cycle after a read.
      - ``workload``, long enough for every branch to wrap twice, on the RTL
-       and the netlists
-     - test written, not yet run
+       and the netlists, and the bank test
+     - Passed on the RTL, as did the bank test. Netlist runs are not among
+       these results.
    * - R3
      - A confirming frame made the hunt take five frames at
        ``FAW_OFFSETS`` = 16, one more than allowed.
@@ -45,7 +55,7 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - Lock is declared on the first match, and the miss rule catches a
        false lock.
      - ``hunt``, with the FAW in the last searched offsets
-     - test written, not yet run
+     - Passed
    * - R4
      - After a lock loss the write pointer froze behind the closed deframer
        gate, so a client reset cleared only the read pointer and stale pairs
@@ -55,7 +65,7 @@ are named by their plusarg. None of the tests or runs has been run yet.
        stays open until the write side has cleared, and the reader waits for
        the cleared write pointer.
      - ``reset_cli``, with the line unlocked
-     - test written, not yet run
+     - Passed
    * - R5
      - Clearing CONTROL.enable in lock froze the framer with its row valid
        high while the downstream gates ran, so garbage rows went out.
@@ -63,7 +73,7 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - A disable is handled as a lock loss, the ingress gate closes last,
        and setting the bit again starts a fresh hunt.
      - ``disable``
-     - test written, not yet run
+     - Passed
    * - R6
      - A timeout or a one-sided reset left the two ends of a toggle
        handshake out of step, so a retry returned stale data and an APB
@@ -74,7 +84,7 @@ are named by their plusarg. None of the tests or runs has been run yet.
        end's, as refined by S3.
      - ``regs`` with stopped clocks, ``reset_line``, ``reset_cli``,
        ``reset_apb``
-     - test written, not yet run
+     - Passed
    * - R7
      - The size model left out hold delay cells, scan hold buffers and the
        clock tree, so a choice made at synthesis would place about 65,000
@@ -83,7 +93,8 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - ``FAW_OFFSETS`` is chosen from the placed count after scan, the clock
        tree and hold repair, and the outline from the area after hold repair.
      - The trial placement's run record and the floorplan check
-     - test written, not yet run
+     - Over target. The trial placement gave 60,593 placed cells at 16,
+       against 50,000 planned, and 16 comes nearest.
    * - R8
      - At ``FAW_OFFSETS`` = 64 ingress needs about 77% local density in the
        west strip.
@@ -91,7 +102,8 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - Above 60% ingress also takes the band above group A, and the
        deinterleaver's control moves east.
      - The trial placement's run record and the floorplan check
-     - test written, not yet run
+     - Met. The density map put ingress in the west strip and the band
+       above group A with no region guides and no global-route overflow.
    * - R9
      - Hold at a bank input at the fast corner needs 58 ps against 33 ps
        given, and clock lead alone would use most of the skew window.
@@ -99,7 +111,9 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - The bank clock pins count in the window at its early side, and delay
        cells in the pin channels cover the rest.
      - Hold at the fast corner on every bank input, and the region report
-     - test written, not yet run
+     - Met on the first routed run. Worst hold slack at the fast corner is
+       +7.9 ps, and the banks skew is 55.5 ps with the bank clock pins
+       included.
    * - S1
      - With ``line_valid`` held low no FAW check fails, so lock is never
        lost and the downstream gates stay open with the fiber down.
@@ -107,7 +121,7 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - 1024 line cycles without a compacted word while locked are a lock
        loss.
      - ``lockloss`` with the line held idle, ``gaps`` for legal gaps
-     - test written, not yet run
+     - Passed
    * - S2
      - The reset synchronizer's output asserted asynchronously into
        synchronous logic and the gate enables, so assertion near a clock
@@ -116,7 +130,7 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - Two flops cleared asynchronously are followed by two plain flops, so
        the output asserts and releases synchronously.
      - ``reset_line``, ``reset_cli``, ``reset_apb``
-     - test written, not yet run
+     - Passed
    * - S3
      - A line reset shorter than a pclk period is missed by pclk, so the
        next APB write is lost but completes without error.
@@ -124,7 +138,7 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - Each domain holds a reset flag until the pclk end acknowledges it,
        and an access in progress completes with ``apb_pslverr``.
      - ``reset_line`` with a short reset during a write, ``reset_cli``
-     - test written, not yet run
+     - Passed
    * - S4
      - A lock found during the four-cycle drain let the enables fall anyway,
        leaving the regions stopped while locked.
@@ -132,20 +146,34 @@ are named by their plusarg. None of the tests or runs has been run yet.
      - A lock during the drain cancels the closing, and every lock restarts
        the downstream regions with ``run`` low for at least one cycle.
      - ``lockloss`` with a re-lock during the drain
-     - test written, not yet run
+     - Passed
    * - S5
      - After a line reset the configuration in use could differ from the one
        that APB reads back.
      - moderate
-     - CONTROL survives line and client resets and returns to its reset
-       values only on an APB reset, in every domain.
+     - CONTROL is held only in the line domain, and CONTROL reads return it
+       through the line handshake. It survives line and client resets and
+       returns to its reset values only on an APB reset.
      - ``reset_line``, ``reset_cli``, ``reset_apb``
-     - test written, not yet run
+     - Passed
    * - S6
      - With idles deleted only at a full FIFO, a slow client clock lets data
        pairs meet a full FIFO and be dropped.
      - serious
      - Idle blocks are deleted whenever the writer's view is at least four
-       entries.
+       entries. Deleting only when full loses packet data with the client
+       clock 1% slow, 300-block packets and equal idle gaps. An empty cycle
+       that is counted and accepted by the host PCS costs less than lost
+       data, so the underruns of R1 are accepted.
      - ``rate`` with the client clock slow
-     - test written, not yet run
+     - Passed
+   * - S7
+     - A client reset inside a ``clk_line`` stop left the client stream
+       dead. The writer never saw the reset, and the reader waited for a
+       cleared write pointer that never came.
+     - serious
+     - The FIFO's two sides cross ready flags instead of reset states. Each
+       flag stays low until its side has seen the other side's cleared
+       pointer, and a side that sees the other not ready clears itself.
+     - ``reset_cli`` and ``reset_line`` with the other clock stopped
+     - Test being added

@@ -281,10 +281,12 @@ Client port
 Each cycle with ``cli_valid`` high carries two 257b blocks, the first in
 ``cli_data[256:0]``. When the FIFO is empty while the line is locked, the
 block sends a pair of idle blocks if the last block sent ended a packet, and
-drives ``cli_valid`` low if it did not. ``cli_valid`` is also low while the
-line is not locked and the FIFO is empty, and while either the client or the
-line reset holds. The host PCS must accept a cycle with ``cli_valid`` low
-inside a packet. ``cli_data`` is undefined while ``cli_valid`` is low.
+drives ``cli_valid`` low if it did not. A packet cut off by a lock loss counts
+as ended once the FIFO has drained with the line unlocked. ``cli_valid`` is
+also low while the line is not locked and the FIFO is empty, and while either
+the client or the line reset holds and the FIFO restarts after it. The host
+PCS must accept a cycle with ``cli_valid`` low inside a packet. ``cli_data``
+is undefined while ``cli_valid`` is low.
 
 
 APB
@@ -314,22 +316,26 @@ cycle given below.
 
    * - Access
      - Completes
-   * - Read of ID, STATUS or CONTROL
+   * - Read of ID or STATUS
      - Cycle 1, without error
    * - Any access that fails at once (see the error table)
      - Cycle 1, with ``apb_pslverr``
-   * - CONTROL write, counter read
+   * - CONTROL read or write, counter read
      - When the domain's acknowledge returns, about cycle 4 with the domain's
        clock running, and no later than cycle 64
 
-A CONTROL write and every counter read go through the toggle handshake of
-their domain (``clk_line`` for CONTROL and the counters at 0x010 to 0x01C,
-``clk_cli`` for those at 0x020 and 0x024). The line domain takes a CONTROL
-write at the edge at which it sees the request, and the data path uses the new
-value from the next edge. A counter read returns a snapshot taken in the
-counter's domain when the request arrives there. The pclk copy of CONTROL,
-which CONTROL reads return, is updated only when a write completes without
-error.
+Every CONTROL access and every counter read goes through the toggle handshake
+of its domain (``clk_line`` for CONTROL and the counters at 0x010 to 0x01C,
+``clk_cli`` for those at 0x020 and 0x024). CONTROL is held in the line domain
+alone. A write changes it at the edge that sends the acknowledge, and the data
+path uses the new value from the next edge. A CONTROL read returns the value in
+use at that edge, and a counter read returns a snapshot taken in the counter's
+domain when the request arrives there.
+
+An access whose setup phase falls inside the synchronized APB reset, such as
+one started in the first pclk cycle after ``presetn`` rises, is taken from its
+access phase once the reset ends. Its first access-phase cycle after the reset
+counts as its setup phase, and the table counts on from there.
 
 Errors
 ------
@@ -365,9 +371,9 @@ Errors
 
 A read that completes with ``apb_pslverr`` returns 0 on ``apb_prdata``. A
 CONTROL write that fails after it was sent (by a timeout, or by a line reset
-during the access) can still take effect in the line domain, while CONTROL
-reads keep returning the value last written without error. You must write
-CONTROL again after such an error so that both copies agree.
+during the access) can still take effect in the line domain. A timed-out write
+that lands later is seen by the next CONTROL read, so read CONTROL after such
+an error to learn the value in use.
 
 
 Registers
@@ -395,7 +401,7 @@ Register map
    * - 0x004
      - CONTROL
      - RW
-     - ``clk_line``, read from its ``pclk`` copy
+     - ``clk_line``
      - 0x00000381
      - APB reset only
    * - 0x008
@@ -580,28 +586,33 @@ resets together once.
      - First cycles after it ends
    * - Line
      - Line words and returned rows are ignored. ``dec_out_valid`` and
-       ``cli_valid`` are low. Handshake accesses to the line domain fail.
+       ``cli_valid`` are low. Handshake accesses to the line domain, CONTROL
+       included, fail.
      - The block hunts from the first word after the synchronized release,
-       with the surviving configuration. Handshake accesses to the line
-       domain fail until the line reset flag has been acknowledged, a few
-       pclk cycles after the release.
+       with CONTROL unchanged. Handshake accesses to the line domain fail
+       until the line reset flag has been acknowledged, a few pclk cycles
+       after the release. ``cli_valid`` stays low until the FIFO's write
+       side is ready and the read side has seen it.
    * - Client
      - ``cli_valid`` is low. Pairs formed meanwhile are dropped without being
        counted. Handshake accesses to the client domain fail. The line side
        keeps running.
      - ``cli_valid`` stays low for at least three ``clk_cli`` cycles after
-       the reader's reset ends. The reader then sends idle pairs while the
-       FIFO is empty and the line is locked, and after that the pairs
-       written once the write side has left its reset and 15 further line
-       cycles, which may start inside a packet.
+       the reset ends, and until the reader has seen the cleared write
+       pointer. The reader then sends idle pairs while the FIFO is empty and
+       the line is locked, and after that the pairs written from 15 line
+       cycles after the write side sees the reader ready, which may start
+       inside a packet.
    * - APB
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low. An access
-       in progress is abandoned.
-     - CONTROL reads 0x00000381, and the line domain uses those values. ID,
-       STATUS and CONTROL reads answer at once. A handshake access completes
+       in progress gets no answer.
+     - CONTROL returns to its reset value once the line domain has seen the
+       APB reset flag, which needs ``clk_line`` running. ID and STATUS reads
+       answer at once. A handshake access, CONTROL included, completes
        normally, or with ``apb_pslverr`` if its domain has not yet
        acknowledged the APB reset flag. It never writes or returns stale
-       data.
+       data. An access still in its access phase when the reset ends is
+       taken from there (see Wait states).
 
 
 Where requests meet
@@ -617,30 +628,29 @@ says so, and either order is correct.
 
    * - Case
      - Outcome
-   * - CONTROL write while a counter snapshot request to the line domain is
-       still outstanding (after a timeout)
-     - The write completes at once with ``apb_pslverr`` and toggles nothing.
-       Both copies of CONTROL keep their values. The snapshot's acknowledge is
-       discarded when it returns, and accesses to the line domain then work
+   * - CONTROL read or write while a line request is still outstanding
+       (after a timeout)
+     - The access completes at once with ``apb_pslverr`` and toggles nothing,
+       and a write leaves CONTROL as it is. The earlier request's acknowledge
+       is discarded when it returns, and accesses to the line domain then work
        again.
-   * - CONTROL read while a line request is outstanding
-     - Completes at once without error, from the pclk copy.
    * - Access to one domain while the other domain's request is outstanding
      - Proceeds normally.
-   * - Line reset during a CONTROL write or a line counter read
+   * - Line reset during a CONTROL access or a line counter read
      - The access completes with ``apb_pslverr`` once the pclk end sees the
-       line reset flag. The CONTROL write may or may not have reached the
-       line copy (order free), so you must write CONTROL again.
+       line reset flag. A CONTROL write may or may not have taken effect
+       (order free), and a CONTROL read once the flag is acknowledged shows
+       which.
    * - Client reset during a client counter read
      - The access completes with ``apb_pslverr`` once the pclk end sees the
        client reset flag.
-   * - Line or client reset during an access to another domain or to ID,
-       STATUS or a CONTROL read
+   * - Line or client reset during an access to the other domain or to ID or
+       STATUS
      - Unaffected.
    * - APB reset during any access
-     - The access is abandoned. Both copies of CONTROL return to 0x00000381.
-       The handshake ends of both domains are cleared, so no request survives
-       the reset. Counters keep their values.
+     - The access gets no answer during the reset. CONTROL returns to its
+       reset value. The handshake ends of both domains are cleared, so no
+       request survives the reset. Counters keep their values.
    * - Line reset and APB reset together
      - Each takes its own effect. CONTROL returns to its reset values and
        the line counters clear.
@@ -648,8 +658,9 @@ says so, and either order is correct.
      - The half-built pair is discarded. Pairs already in the FIFO are sent.
        Until the reader sees the lock loss, up to three ``clk_cli`` cycles
        later, an empty FIFO can still give an inserted idle pair or an
-       UNDERRUN count. ``cli_valid`` then stays low until data arrives after
-       the next lock. The packet in flight ends without a terminate.
+       UNDERRUN count. ``cli_valid`` then stays low until the reader sees the
+       next lock, from which it sends idle pairs until data arrives. The
+       packet in flight ends without a terminate.
    * - Return rows after a lock loss
      - Rows in flight in the decoder are discarded, and the deframer waits
        for row 0 after the next lock.
@@ -660,9 +671,10 @@ says so, and either order is correct.
        which the framer leaves lock, the downstream enables fall at edge 5
        and the ingress enable at edge 7.
    * - CONTROL.enable set again
-     - The ingress gate opens at the next edge, and the framer starts a fresh
-       hunt with searched set 0. If this happens before the ingress gate has
-       closed, the gate stays open.
+     - The ingress gate opens at the next edge, or stays open if it has not
+       yet closed, and the framer starts a fresh hunt with searched set 0. The
+       compacted stream has kept its symbol phase, so on an unchanged line the
+       FAW may be found at offset 0 of that set.
    * - CONTROL.enable cleared in the cycle of a lock
      - The disable wins, and the lock is dropped.
    * - Lock found during the four-cycle drain
@@ -678,15 +690,20 @@ says so, and either order is correct.
    * - Client reset while the line is unlocked
      - The deframer gate opens until the FIFO's write side has cleared its
        pointer, then closes again. ``cli_valid`` stays low and nothing is
-       counted. The first pair sent after the next lock holds the first two
-       blocks kept from the first returned frame.
+       counted. The first data pair sent after the next lock holds the first
+       two blocks kept from the first returned frame.
    * - Client reset while the line is locked
-     - Pairs are dropped uncounted while the write side holds its reset. The
+     - Pairs are dropped uncounted until the write side has restarted. The
        client stream resumes with idle pairs and then the next pairs written,
        which may start inside a packet.
    * - Line and client resets together
      - Both pointers clear. The client side restarts only after the write
        side's pointer shows the cleared state.
+   * - Line or client reset that falls entirely inside a stop of the other
+       domain's clock
+     - The reset reaches the other side of the FIFO once that side's clock
+       runs again. That side clears its pointer and restarts as after a reset
+       with both clocks running.
    * - Return rows while the deframer waits for row 0
      - Ignored and not counted.
    * - ``dec_in_sof`` before row 1019 of the current frame
@@ -714,11 +731,8 @@ says so, and either order is correct.
      - Order free. The snapshot includes every earlier event, and it may or
        may not include that cycle's events, which the counter keeps in
        either case.
-   * - Counter read with the domain's clock stopped
+   * - CONTROL access or counter read with the domain's clock stopped
      - Completes with ``apb_pslverr`` in cycle 64. Later handshake accesses to
        that domain fail at once until the clock runs and the acknowledge
-       returns.
-   * - CONTROL write with ``clk_line`` stopped
-     - Completes with ``apb_pslverr`` in cycle 64. The line copy takes the
-       value when ``clk_line`` runs again, while CONTROL reads keep the old
-       value until you write it again.
+       returns. A CONTROL write takes effect when ``clk_line`` runs again,
+       and the next CONTROL read returns the written value.

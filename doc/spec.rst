@@ -79,8 +79,8 @@ FIFO, whose read side drives the client port on the east edge.
    * - Counters
      - ``rfa_counters``
      - ``clk_line`` and ``clk_cli``
-     - Event counters, the line domain's copy of CONTROL, the domain end of
-       the APB handshakes
+     - Event counters, the CONTROL register (line domain only), the domain
+       end of the APB handshakes
    * - APB registers
      - ``rfa_apb_regs``
      - ``pclk``
@@ -193,6 +193,11 @@ any of these cases:
 The first two count once each in LOCK_LOSS. If both happen in one cycle, one
 lock loss is counted. A disable counts nothing. The framer stops sending rows
 in the cycle it leaves lock, and a half-sent frame is not completed.
+
+The compactor keeps its slip across a lock loss and a disable, so the
+compacted stream keeps its symbol phase. Only a line reset clears the slip.
+The fresh hunt still starts at set 0, and on an unchanged line it may find the
+FAW at offset 0 of that first set.
 
 
 Deinterleaver
@@ -400,18 +405,8 @@ two synchronizer flops and no other register. ``fifo_view`` is the writer's
 view of the fill, the write pointer minus the synchronized read pointer, from
 0 to 6.
 
-The write side applies these rules:
-
-* A pair that arrives while the writer sees six entries is dropped whatever
-  it holds, and counted in OVERFLOW.
-* While the client reset, synchronized into ``clk_line``, is asserted, the
-  write side clears its pointer and drops arriving pairs without counting
-  them. It raises ``fifo_wr_clear`` once its pointer and its view of the read
-  pointer are both cleared.
-* After the line reset or the synchronized client reset ends, the write side
-  keeps its pointer cleared and drops pairs uncounted for 15 more line
-  cycles. The reader thus sees the cleared pointer before the writer moves
-  it, and does not wait for a state that has already passed.
+A pair that arrives while the writer sees six entries is dropped whatever it
+holds, and counted in OVERFLOW.
 
 The read side takes one entry per ``clk_cli`` cycle whenever its synchronized
 view shows one, and drives ``cli_valid`` and ``cli_data`` from registers at
@@ -425,8 +420,7 @@ the port. When it finds the FIFO empty, the outcome depends on the lock state
    * - Condition
      - ``cli_valid``
      - Counter
-   * - Locked, and the last block sent ended a packet, or nothing was sent
-       since the reader last restarted
+   * - Locked, between packets
      - 1, with two IDLE_BLOCKs
      - IDLE_INSERTED
    * - Locked, inside a packet
@@ -436,17 +430,48 @@ the port. When it finds the FIFO empty, the outcome depends on the lock state
      - 0
      - none
 
+The reader is between packets after a reset, after sending a block that ends
+a packet, and whenever it finds the FIFO empty while the line is not locked.
 An inserted idle pair ends a packet like any other idle, so insertion goes on
-until data arrives. The reader restarts its packet state, as after a reset,
-when it sees the line leave lock. A packet cut short by a lock loss therefore
-does not make each empty cycle after the next lock count as an underrun.
+until data arrives. A packet cut off by a lock loss is thus forgotten once the
+FIFO has drained, and the next lock starts with idle insertion rather than
+underruns.
 
-After the client reset or the synchronized line reset, the reader keeps its
-pointer cleared and ``cli_valid`` low for two ``clk_cli`` cycles after the
-reset ends, while its write-pointer synchronizer refills, and then until the
-synchronized write pointer shows the cleared state. The two cycles keep the
-synchronizer's reset value from passing for the cleared pointer, and they let
-a write launched just before the write side cleared reach the reader first.
+Restart after a reset
+---------------------
+
+Each side of the FIFO has a ready flag, and each flag crosses to the other
+side through a two-flop synchronizer (``u_sync_reader_ready`` into
+``clk_line``, ``u_sync_writer_ready`` into ``clk_cli``).
+
+.. list-table:: FIFO ready flags
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Flag
+     - Low from
+     - High again when
+   * - ``u_cli_fifo.wr_ready``
+     - A line reset
+     - The writer sees the read pointer at its cleared state, at the earliest
+       two cycles after the reset ends
+   * - ``u_cli_fifo.rd_ready``
+     - A client reset, or the reader seeing the writer not ready
+     - The reader sees the write pointer at its cleared state, at the
+       earliest two ``clk_cli`` cycles after both have ended
+
+The write side drops arriving pairs without counting them while its own flag
+is low. While it sees the reader not ready, it also clears its pointer, and it
+keeps the pointer cleared and drops pairs uncounted for 15 line cycles after
+it sees the reader ready again. It raises ``fifo_wr_clear`` while it sees the
+reader not ready with its pointer and its view of the read pointer both
+cleared.
+
+The read side clears its pointer and holds ``cli_valid`` low while its own
+flag is low, which covers every cycle in which it sees the writer not ready.
+The two settling cycles on each side keep a synchronizer's reset value from
+passing for the cleared pointer, and on the read side they let a write
+launched just before the write side cleared reach the reader first.
 
 
 Clocks and regions
@@ -522,13 +547,13 @@ placed together within 15 um of its entry.
    * - deframer
      - ``u_gate_deframer``
      - ``clk_deframer``
-     - locked, or while a client reset clears the FIFO's write side
+     - locked, or while the line side sees the FIFO reader not ready, until
+       the write side has cleared
 
 While the line hunts only ingress runs, which keeps the module's power down
 while the fiber is down. You can follow the four enables in STATUS. Only
-clock control, the reset synchronizers, the line-domain counters, the
-configuration copy and the crossing flops outside the FIFO run on the ungated
-root.
+clock control, the reset synchronizers, the line-domain counters with
+CONTROL and the crossing flops outside the FIFO run on the ungated root.
 
 Every enable is a register of ``rfa_clock_control`` on the ungated root
 clock, placed beside its gate with nothing but wire between them. The enable
@@ -615,15 +640,15 @@ Resets and the gates
 --------------------
 
 A reset must reach flops whose clock is stopped, so it opens their gates.
-While the line reset is asserted every enable is 1. While the client reset,
-synchronized into ``clk_line``, is asserted, the deframer enable is held at 1
-until ``fifo_wr_clear`` shows that the FIFO's write side has cleared. The
-hold lasts at least four cycles, because ``fifo_wr_clear`` is a register
-behind the closed gate and can still show an earlier reset.
+While the line reset is asserted every enable is 1. While the line side sees
+the FIFO reader not ready, the deframer enable is held at 1 until
+``fifo_wr_clear`` shows that the write side has cleared. The hold lasts at
+least four cycles, because ``fifo_wr_clear`` is a register behind the closed
+gate and can still show an earlier reset.
 
 Clock control raises an enable at the first edge at which it sees the line
-reset or the synchronized client reset. The gated region then gets its first
-edge while a reset of the shortest length, two cycles, still holds. No cycle
+reset or the reader not ready. The gated region then gets its first edge
+while a line reset of the shortest length, two cycles, still holds. No cycle
 of margin is left, so no register may be added on this path. When the line
 reset ends, the enables take their hunting values at the next edge, with
 ``en_ingress`` equal to CONTROL.enable and the three downstream enables 0.
@@ -654,30 +679,38 @@ clocks running.
      - What it clears
      - What it leaves
    * - Line
-     - The framer (back to hunt, searched set 0), the deinterleaver, the
-       decoder ports (``dec_out_valid`` low), the deframer and any half-built
-       pair, the FIFO write pointer and, through its synchronizer, the read
-       pointer (``cli_valid`` low). It clears the line-domain counters and the
-       line end of the APB handshake, and raises the line reset flag.
-     - The line copy of CONTROL. The client counters.
+     - The framer (back to hunt, searched set 0), the compactor's slip, the
+       deinterleaver, the decoder ports (``dec_out_valid`` low), the deframer
+       and any half-built pair, and the FIFO write side. Through the write
+       side's ready flag it clears the read side (``cli_valid`` low). It
+       clears the line-domain counters and the line end of the APB handshake,
+       and raises the line reset flag.
+     - CONTROL. The client counters.
    * - Client
      - The read side (``cli_valid`` low), the client counters and the client
        end of the APB handshake, and it raises the client reset flag. Through
-       its synchronizer it clears the FIFO write pointer and opens the
+       the read side's ready flag it clears the FIFO write side and opens the
        deframer gate if it is closed. Pairs that arrive meanwhile are dropped
        without being counted.
-     - Everything in the line domain, including the lock and the rows on the
-       decoder ports. The configuration.
+     - Everything else in the line domain, including the lock, the rows on
+       the decoder ports and CONTROL.
    * - APB
-     - The APB registers, the pclk copy of CONTROL and the pclk ends of both
-       handshakes. Through the APB reset flags it clears the line copy of
-       CONTROL and the domain ends of the handshakes.
+     - The APB registers and the pclk ends of both handshakes. Through the
+       APB reset flags it returns CONTROL to its reset values and clears the
+       domain ends of the handshakes.
      - All counters. The data path, which then runs with the reset values of
        CONTROL.
 
-The configuration (CONTROL) survives line and client resets. It returns to its
-reset values only on an APB reset, in every domain. The line copy is reset by
-the APB reset's flag, not by the line reset.
+CONTROL is held only in the line domain, and a CONTROL read returns that
+value. It survives line and client resets and returns to its reset values only
+through the APB reset flag, never through the line reset.
+
+A reset of one side of the client FIFO must reach the other side even when it
+falls entirely inside a stop of that side's clock. A reset state passed
+through a synchronizer breaks this rule, because the stopped synchronizer
+never samples it (a client reset inside a ``clk_line`` stop left the client
+stream dead). The FIFO's ready flags keep the rule, because each flag stays
+low until its side has seen the other side's pointer at its cleared state.
 
 A reset of one domain alone never leaves a handshake toggle behind, however
 short it is. The domain end raises a reset flag while its reset is asserted
@@ -686,7 +719,7 @@ The pclk end, on seeing the flag, clears its end of that handshake, completes
 any access in progress to that domain with ``apb_pslverr`` and acknowledges.
 An APB reset works the same way in the other direction. The pclk end raises a
 flag to each domain, which resets its end of the handshake, and in the line
-domain its copy of CONTROL, and then acknowledges.
+domain CONTROL, and then acknowledges.
 
 
 Clock-domain crossings
@@ -702,11 +735,11 @@ Clock-domain crossings
      - Scheme
    * - ``clk_line``
      - ``clk_cli``
-     - FIFO write pointer, line reset state, ``locked``
+     - FIFO write pointer, the write side's ready flag, ``locked``
      - Two-flop synchronizer
    * - ``clk_cli``
      - ``clk_line``
-     - FIFO read pointer, client reset state
+     - FIFO read pointer, the read side's ready flag
      - Two-flop synchronizer
    * - ``clk_line``
      - ``clk_cli``
@@ -714,11 +747,11 @@ Clock-domain crossings
      - Qualified by the synchronized write pointer
    * - ``pclk``
      - ``clk_line``, ``clk_cli``
-     - CONTROL writes, counter requests
+     - CONTROL reads and writes, counter reads
      - Toggle handshake, data qualified by the toggle
    * - ``clk_line``, ``clk_cli``
      - ``pclk``
-     - Counter snapshots, CONTROL write acknowledge
+     - Acknowledges, with counter snapshots and CONTROL read data
      - Toggle handshake, data qualified by the toggle
    * - ``clk_line``, ``clk_cli``
      - ``pclk``
@@ -741,6 +774,13 @@ STATUS bits are synchronized one by one, so a read can combine bits from
 different ``clk_line`` cycles. The read pointer's synchronizer on the write
 side runs on ``clk_deframer`` and stops with its gate. It catches up within two
 cycles of the gate opening, long before the first pair after a lock.
+
+No reset state crosses between ``clk_line`` and ``clk_cli``, because a
+synchronizer whose clock is stopped misses a reset that ends before the clock
+runs again. The two sides of the FIFO exchange their ready flags instead,
+through ``u_sync_reader_ready`` on the ungated ``clk_line`` root and
+``u_sync_writer_ready`` on ``clk_cli``. A side that sees the other not ready
+clears its own pointer.
 
 
 Modes and scan
@@ -834,14 +874,15 @@ Regions and edges
 
 Ingress fills the west strip, 52 um wide, with the line pins on the west edge
 and ``clk_line`` entering at mid-height beside the four gates. Where its
-placed density there passes 60%, as it will at ``FAW_OFFSETS`` above 16,
-ingress also takes the band above group A, and the deinterleaver's control
-moves east. The band above the banks holds the deinterleaver's control and
-prefetch buffers above each group, and the decoder output registers along the
-north edge above the group that feeds each lane. The return capture and the
-deframer take the north-east. The FIFO and client registers take the east
-strip beside the client pins. APB, test and reset logic sit in the south-west
-corner beside their pins.
+placed density there passes 60%, ingress also takes the band above group A,
+and the deinterleaver's control moves east. At ``FAW_OFFSETS`` = 16 the trial
+placement put ingress in both places with no region guides and no
+global-route overflow. The band above the banks holds the deinterleaver's
+control and prefetch buffers above each group, and the decoder output
+registers along the north edge above the group that feeds each lane. The
+return capture and the deframer take the north-east. The FIFO and client
+registers take the east strip beside the client pins. APB, test and reset
+logic sit in the south-west corner beside their pins.
 
 .. list-table:: Edges
    :header-rows: 1
@@ -871,8 +912,9 @@ Clock trees
 The four gates' trunk arrivals lie within 25 ps of each other. The trunk to
 the east regions runs in the band just north of the bank row and crosses no
 pin channel. Clock buffers are LVT, because RVT buffers would reach about
-365 ps of insertion. ``clk_cli`` is built from the east edge and ``pclk`` from
-the south, each with its scan mux at the root.
+365 ps of insertion. The four gates (``ICGx1_ASAP7_75t_L``) and the three root
+muxes (``AO22x2_ASAP7_75t_L``) are LVT cells too. ``clk_cli`` is built from the
+east edge and ``pclk`` from the south, each with its scan mux at the root.
 
 Layers and power
 ----------------
@@ -1012,10 +1054,18 @@ stays at 0 or 1, and ``fifo_view`` sits 3 to 5 entries above it. An extra
 register in either pointer path would move the view to 6 and make the writer
 drop pairs, which is why each pointer crosses through exactly two flops.
 
-Idle deletion at a view of 4 entries therefore runs in ordinary traffic, and
-the reader inserts idle pairs where the FIFO then runs empty between packets.
-The view reaches 6, and a data pair is lost, only when the client clock runs
-slower than the return rate and no idle is left to delete.
+Idle deletion at a view of 4 entries therefore runs in ordinary traffic. In the
+workload run at the nominal client rate the view sits at 4 to 5 with the FIFO
+truly empty, so most idles are deleted and the reader inserts idle pairs
+between packets instead. Inside a packet the same empty FIFO gives an empty
+client cycle, counted in UNDERRUN, in about 2% of client cycles. The view
+reaches 6, and a data pair is lost, only when the client clock runs slower
+than the return rate and no idle is left to delete.
+
+A deletion level of 6, deleting only at a full FIFO, gives fewer underruns but
+loses packet data with the client clock 1% slow, 300-block packets and idle
+gaps of the same length. The level stays at 4, because an empty cycle that is
+counted and that the host PCS accepts costs less than lost data.
 
 Skew window and bank hold
 -------------------------
@@ -1088,29 +1138,31 @@ Size and FAW_OFFSETS
      - 800
 
 The hunter scales with ``FAW_OFFSETS``. It is about 6,000 cells at 16, and
-about 11,300 at 32 by linear scaling. The placed instance count is counted
-after scan, the clock tree and hold repair, excluding taps, filler and decap.
-The table gives these estimates for the three allowed values.
-
-.. list-table:: Placed instances by FAW_OFFSETS (estimates)
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - ``FAW_OFFSETS``
-     - Cells at synthesis
-     - Placed instances
-   * - 16
-     - 39,000
-     - 44,300 to 46,300
-   * - 32
-     - 44,300
-     - 49,600 to 51,600
-   * - 64
-     - 55,000
-     - 60,300 to 62,300
+about 11,300 at 32 by linear scaling.
 
 ``FAW_OFFSETS`` is a parameter of ``snowbell_rfa`` with the allowed values 16,
-32 and 64. It is chosen as the allowed value that brings the placed instances
-nearest 50,000, using the growth from synthesis to placement measured at the
-trial placement and this table for whatever the trial does not measure. The
-value in use is set from the trial placement's count.
+32 and 64. It is set to the allowed value that brings the placed instances
+nearest 50,000, counted after scan, the clock tree and hold repair, excluding
+taps, filler and decap. The trial placement was run at all three values.
+
+.. list-table:: Placed cells in the trial placement, taps excluded
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``FAW_OFFSETS``
+     - Placed cells
+   * - 16
+     - 60,593
+   * - 32
+     - 65,221
+   * - 64
+     - 71,124
+
+No allowed value reaches 50,000 and 16 comes nearest, so ``FAW_OFFSETS`` is 16,
+which is the parameter's default. Scan, the clock tree and hold repair add
+about the same cells at every value, so they do not change the choice.
+
+The estimates above fall short of these counts for two reasons in the kit.
+Its flops have only an inverted output, so synthesis adds an inverter for each
+stored bit to keep the register's polarity. It has no flop with an enable, so
+every enabled register takes a mux.

@@ -73,6 +73,7 @@ module rfa_cli_fifo
   logic                    wr_full;
   logic                    wr_open;
   logic [1:0]              wr_settle;
+  logic                    wr_answered;
   logic [3:0]              wr_clear_count;
   logic                    wr_accept;
   logic [5:0]              wr_distance;
@@ -143,10 +144,8 @@ module rfa_cli_fifo
     wr_view_next = wr_open ? wr_fill + {2'd0, wr_accept} : 3'd0;
   end
 
-  // Keep the write side cleared for 15 cycles after the client reset ends.
-  // The reader leaves its reset only after it has seen the cleared pointer,
-  // about six client cycles after the reset ends. A writer that resumed at
-  // once could move the pointer first and leave the reader waiting for good.
+  // Keep the write side cleared for 15 more cycles once the reader is ready
+  // again, so the first pairs after a client reset meet settled pointers.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || !wr_reader_ready) begin
       wr_clear_count <= 4'(CLEAR_EXTENSION);
@@ -155,18 +154,23 @@ module rfa_cli_fifo
     end
   end
 
-  // Hold the writer after a line reset until it sees the cleared read
-  // pointer. The reader clears its pointer while it sees the writer not
-  // ready, so a line reset reaches the read side even when it falls
-  // entirely inside a stop of the client clock. Two settling cycles keep the
-  // reset value of the synchronizers from passing as the cleared pointer.
+  // Hold the writer after a line reset until the reader has answered it.
+  // The reader clears its pointer and drops its ready flag while it sees the
+  // writer not ready, so a line reset reaches the read side even when it
+  // falls entirely inside a stop of the client clock. A read pointer that
+  // merely happens to be at the cleared state is no answer, so the writer
+  // waits for the reader's flag to fall first. Two settling cycles keep the
+  // reset value of the synchronizers from passing for either.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       wr_ready <= 1'b0;
       wr_settle <= 2'd0;
+      wr_answered <= 1'b0;
     end else if (!wr_ready) begin
       if (wr_settle != 2'd2) begin
         wr_settle <= wr_settle + 2'd1;
+      end else if (!wr_answered) begin
+        wr_answered <= !wr_reader_ready;
       end else if (wr_rd_ptr == 6'd0) begin
         wr_ready <= 1'b1;
       end
