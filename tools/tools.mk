@@ -7,9 +7,16 @@ PIN = taskset -c $(CPUS)
 SYNTH_TOOL = gatesyn
 RUN_SYNTH = $(PIN) gatesyn tools/synth.tcl
 
-# Floorplan, power grid, scan swap and placement
+# Floorplan, power grid, scan, placement, clock trees and routing
 PNR_TOOL = laypnr
 RUN_PNR = $(PIN) laypnr -no_splash -exit
+
+# The place and route tool's tree builder trades skew for slack unless it is bounded
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# Its own repair on extracted routes, which routes what it changes again, and its count of the markers left
+export ROUTED_REPAIR = repair_routed_timing -hold_margin $(HOLD_MARGIN) -extract_args [list -ext_model_file $(RCX_RULES)]
+export ROUTE_CHECK = detailed_route -check_only -output_drc
 
 # Tool versions for tools/README.rst
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
