@@ -10,27 +10,48 @@ include tools/tools.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 SYNTH_PARAMETERS ?=
 export SIGNOFF_SDC_DIR = /opt/signoff
 
 SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+SCAN_DIR = $(BUILD)/scan
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN_NAME).odb
 PLACE_DEF = $(PLACE_DIR)/$(DESIGN_NAME).def
+SCAN_DB = $(SCAN_DIR)/$(DESIGN_NAME).odb
+CTS_DB = $(CTS_DIR)/$(DESIGN_NAME).odb
+ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_NAME).odb
+FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 SYNTH_VARIABLES = DESIGN_TOP LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS SYNTH_PARAMETERS
 FLOORPLAN_VARIABLES = LIB_FILES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT \
   GROWTH_BANK_HOLD_CELLS GROWTH_SCAN_HOLD_PER_FLOP GROWTH_TREE_CELLS GROWTH_CELL_AREA GROWTH_REPAIR_PCT \
   DIE_MARGIN_Y BANK_ROW_X BANK_CHANNEL BANK_EAST_MARGIN BANK_PAIRS MACRO_PLACE_HALO MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN TAP_CELL_NAME TAP_DISTANCE \
-  PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH SCAN_FLOP_MAP SCAN_ENABLE_PORT \
+  PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_M7_WIDTH SCAN_FLOP_MAP SCAN_ENABLE_PORT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_NAME PLACE_SITE
 PLACE_VARIABLES = LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SCAN_VARIABLES = LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_BUFFER
+CTS_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
+  CTS_REGIONS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL CTS_DELAY_STEP CTS_BANK_BUFFER CTS_BANK_LEAD \
+  CTS_BANK_STAGE_DELAY SCAN_CLOCK_PORT CTS_SCAN_REPEATER CTS_SCAN_REPEATER_PITCH CTS_TOOL_ARGS PORT_BUFFER \
+  PORT_BUFFER_HELD SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+ROUTE_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER PORT_BUFFER_HELD MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS \
+  RCX_RULES ROUTED_REPAIR ROUTE_CHECK
+FINAL_VARIABLES = LIB_FILES FILL_CELLS
+GDS_VARIABLES = TECH_LEF SC_LEF MACRO_LEF SC_GDS GDS_LAYER_TECH GDS_ALLOW_EMPTY
 
-.PHONY: all synth synth-units floorplan place ci-place ci-steps signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
+.PHONY: all synth synth-units floorplan place scan cts route final gds layout-picture report ci-place ci-steps signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
 all: place
 
 .DELETE_ON_ERROR:
@@ -92,6 +113,97 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	@if grep -E "WARNING STA-[0-9]+.*(not found|does nothing)" $(PLACE_DIR)/place.log; then echo "place: a constraint matches nothing"; exit 1; fi
 	@if grep -q . $(PLACE_DIR)/check_setup.rpt; then cat $(PLACE_DIR)/check_setup.rpt; echo "place: unclocked or unconstrained endpoints"; exit 1; fi
 
+# Scan chains stitched by location
+scan: $(SCAN_DB)
+
+$(SCAN_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	$(call digest,$(PLACE_DB) $(FUNC_SDC) flow/setup.tcl flow/scan_stitch.tcl,$(SCAN_VARIABLES))
+
+$(SCAN_DB): $(SCAN_DIR)/inputs.sha256
+	@echo "scan: $(PLACE_DB)"
+	@FLOW_INPUT_DB=$(PLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT_DIR=$(SCAN_DIR) \
+	  $(RUN_PNR) flow/scan_stitch.tcl > $(SCAN_DIR)/scan.log 2>&1 || { tail -30 $(SCAN_DIR)/scan.log; exit 1; }
+	@sed -n '/^Scan domains/,/^Scan stitch/p;/^Scan enable/p' $(SCAN_DIR)/scan.log
+
+# Clock trees, port buffers and repair in both modes at both corners
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha256: $(SCAN_DB) FORCE
+	$(call digest,$(SCAN_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/clock_balance.tcl flow/cts.tcl,$(CTS_VARIABLES))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	@echo "cts: $(SCAN_DB)"
+	@FLOW_FAST_CORNER=1 FLOW_INPUT_DB=$(SCAN_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT_DIR=$(CTS_DIR) \
+	  $(RUN_PNR) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+	@sed -n '/^Bank clocks/,/^Before repair/p' $(CTS_DIR)/cts.log | grep -v "^\[\|^Placement\|^---\|^ *total\|^ *average\|^ *max\|^ *original\|^ *legalized\|^ *delta\|^$$"
+	@sed -n '/^After repair/,/^wrote/p' $(CTS_DIR)/cts.log | grep -v "^wrote"
+
+# Global and detailed routing, and repair on the routes
+route: $(ROUTE_DB)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	$(call digest,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl,$(ROUTE_VARIABLES))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	@echo "route: $(CTS_DB)"
+	@FLOW_FAST_CORNER=1 FLOW_INPUT_DB=$(CTS_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT_DIR=$(ROUTE_DIR) \
+	  $(RUN_PNR) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E "^(Global route|After global route repair|Detailed route|worst slack|tns)" $(ROUTE_DIR)/route.log
+
+# Fill, final database, DEF and netlist
+final: $(FINAL_DB)
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call digest,$(ROUTE_DB) flow/setup.tcl flow/final.tcl,$(FINAL_VARIABLES))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	@echo "final: $(ROUTE_DB)"
+	@FLOW_INPUT_DB=$(ROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT_DIR=$(FINAL_DIR) \
+	  $(RUN_PNR) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
+	@grep -E "^Final" -A3 $(FINAL_DIR)/final.log
+
+# GDS merged from the final DEF and the cells' layouts
+gds: $(FINAL_GDS)
+
+$(FINAL_DIR)/gds_inputs.sha256: $(FINAL_DB) FORCE
+	$(call digest,$(FINAL_DEF) flow/gds.py,$(GDS_VARIABLES))
+
+$(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha256
+	@echo "gds: $(FINAL_DEF)"
+	@DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ $(PIN) klayout -zz -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -3 $(FINAL_DIR)/gds.log
+
+# Layout picture of the final design
+layout-picture: $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/layout.png: $(FINAL_DB) flow/layout_picture.tcl
+	@mkdir -p -m 700 $(BUILD)/runtime
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
+	  $(PIN) openroad -no_splash -exit flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -5 $(FINAL_DIR)/picture.log; exit 1; }
+	@test -s $@ && echo "layout-picture: $@"
+
+# Figures of each stage in both modes at the slow and fast corners, for comparing runs
+report: $(foreach dir,$(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR),$(dir)/figures.rpt)
+
+# Write one stage's figures: stage folder, clocks (ideal or propagated), parasitics (placement or extraction)
+define figures
+$(1)/figures.rpt: $(1)/$(DESIGN_NAME).odb flow/report.tcl flow/setup.tcl
+	@for corner in slow fast; do for mode in func shift; do \
+	  FLOW_CORNER=$$$$corner FLOW_MODE=$$$$mode FLOW_CLOCKS=$(2) FLOW_PARASITICS=$(3) FLOW_INPUT_DB=$(1)/$(DESIGN_NAME).odb \
+	    FLOW_SDC=$$$$( [ $$$$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ) FLOW_OUT_DIR=$(1) \
+	    $(RUN_PNR) flow/report.tcl > $(1)/report_$$$${corner}_$$$$mode.log 2>&1 \
+	    || { tail -20 $(1)/report_$$$${corner}_$$$$mode.log; exit 1; }; \
+	done; done
+	@{ echo "$(notdir $(1)) figures"; cat $(1)/figures_slow_func.rpt $(1)/figures_fast_func.rpt \
+	  $(1)/figures_slow_shift.rpt $(1)/figures_fast_shift.rpt; } > $$@
+	@cat $$@
+endef
+$(eval $(call figures,$(PLACE_DIR),ideal,placement))
+$(eval $(call figures,$(SCAN_DIR),ideal,placement))
+$(eval $(call figures,$(CTS_DIR),propagated,placement))
+$(eval $(call figures,$(ROUTE_DIR),propagated,extraction))
+$(eval $(call figures,$(FINAL_DIR),propagated,extraction))
+
 # Synthesis through detailed placement, for CI
 ci-place: place
 
@@ -130,6 +242,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/check
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/check
 
 FORCE:

@@ -17,11 +17,21 @@ SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
 export MACRO_NAME = fakeram_256x128
 export LIB_FILES = $(strip $(SLOW_CELL_LIBS)) $(LIB_DIR)/$(MACRO_NAME).lib
 
+# Fast corner for hold, from the clock tree on; the bank has one view for both
+FAST_CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
+export FAST_LIB_FILES = $(strip $(FAST_CELL_LIBS)) $(LIB_DIR)/$(MACRO_NAME).lib
+
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEF = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Synthesis
 # Bar DFFHQx4, which has no scan twin, and scan flops, which the swap after the floorplan brings in.
@@ -73,16 +83,61 @@ export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 5.4
 export PDN_TOP_WIDTH = 1.6
 export PDN_TOP_PITCH = 21.6
+export PDN_M7_WIDTH = 0.544
 
 # Scan swap
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 16
 
+# Scan stitch
+export SCAN_CHAIN_MAX = 1100
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# Global routing capacity cuts, as pairs of layer and share; none so far
+export ROUTE_LAYER_ADJUSTMENT =
+
+# Fill after routing: plain fillers, since decap cells could break spacing to the wires
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS merge with the platform's layer map; the bank has no layout and stays a black box
+export SC_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_ALLOW_EMPTY = $(MACRO_NAME)
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock trees: wires estimated on M5, LVT buffers, the bank clocks hung on the bank tree ahead of its registers
+export CTS_WIRE_LAYER = M5
+export CTS_LINE_MUX = u_mux_line.u_cell
+export CTS_OTHER_MUXES = u_mux_cli.u_cell u_mux_apb.u_cell
+export CTS_REGIONS = ingress banks decport deframer
+export CTS_BUFFERS = BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f
+export CTS_ROOT_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CTS_DELAY_STEP = 15
+export CTS_BANK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BANK_LEAD = 30
+export CTS_BANK_STAGE_DELAY = 25
+export SCAN_CLOCK_PORT = scan_clk
+export CTS_SCAN_REPEATER = BUFx12f_ASAP7_75t_L
+export CTS_SCAN_REPEATER_PITCH = 45
+
+# Ports and timing repair after the tree
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+export PORT_BUFFER_HELD = scan_en scan_mode
+# Keep slew and load in hand on the estimates for what the routes add
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+export HOLD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
+# The tree stage and the repair on extracted routes keep a little hold in hand; on the global routes only
+# misses are mended
+export ROUTE_HOLD_MARGIN = 0

@@ -6,31 +6,32 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build rails, the M5 and M6 mesh, and M8 and M9 straps that are the block's supply pins
+# Build rails and the M5 and M6 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
-set m6_width 0.288
-set m6_spacing 0.096
-set m6_offset 0.513
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $::env(PDN_M6_PITCH) -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
 
-# Lay each M8 strap in the gap between two M6 pairs, so that the M6 pads of the M5 to M8 stacks touch no M6 strap
+# Carry the M6 mesh up through M7 straps to the M8 and M9 straps that are the block's supply pins.
+# A direct M5 to M8 stack leaves M6 and M7 pads as tall as the M8 strap, which break the kit's
+# M6 width and V7 enclosure rules.
 set top_width $::env(PDN_TOP_WIDTH)
 set top_pitch $::env(PDN_TOP_PITCH)
 set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
-set m6_pair [expr {2 * $m6_width + $m6_spacing}]
-set m8_offset [expr {$m6_offset + $m6_pair + ($::env(PDN_M6_PITCH) - $m6_pair - $top_width) / 2.0}]
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset
+set m7_width $::env(PDN_M7_WIDTH)
+set m7_spacing [expr {$top_pitch / 2.0 - $m7_width}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $top_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the stacked cuts, or V6 and V7 break the kit's spacing rule and the M8 to M9 arrays fail the GDS check
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Space the cuts, or V6 breaks the kit's spacing rule and the M8 to M9 arrays fail the GDS check
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the banks' M4 supply pins from the M5 straps over them

@@ -1,0 +1,56 @@
+# Snowbell-RFA scan shift mode
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Mode select
+# Hold scan_mode high so that every root mux passes scan_clk and the reset synchronizers read released.
+set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_en high so that every flop shifts and every regional gate is open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the banks by 10%, because the kit gives them a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# Scan chains
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -max 4000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 4000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Functional ports, driven and strobed by the tester against scan_clk
+set data_inputs [get_ports {line_valid line_strip* line_data* dec_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set data_outputs [get_ports {dec_out_* cli_valid cli_data* apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$outside -max 4000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# Resets
+# Each reset pin only clears the first two flops of its own synchronizer, whose output scan_mode holds released.
+# Bound it as in functional mode, and drop the hold check, since the pin is asynchronous to scan_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_line_n]
+set_false_path -hold -from [get_ports rst_line_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_cli_n]
+set_false_path -hold -from [get_ports rst_cli_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]

@@ -1,0 +1,329 @@
+# Clock trees and timing repair
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set out_dir $::env(FLOW_OUT_DIR)
+set db [ord::get_db]
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Estimate clock wires on the layer that the trees will take
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Take the banks off their clock until the register trees stand, or the builder gives them a macro tree of their own
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Feed the ungated sinks of clk_line from one buffer beside the gates, so that the trunk drives the four gates and that buffer alone
+set line_mux [$block findInst $::env(CTS_LINE_MUX)]
+set trunk [[$line_mux findITerm Y] getNet]
+set gates {}
+foreach region $::env(CTS_REGIONS) {
+  lappend gates [$block findInst u_gate_$region.u_cell]
+}
+set ungated_root [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clock_line_ungated_root]
+set ungated [odb::dbNet_create $block clock_line_ungated]
+foreach iterm [$trunk getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [lsearch $gates [$iterm getInst]] < 0} {
+    $iterm disconnect
+    $iterm connect $ungated
+  }
+}
+[$ungated_root findITerm A] connect $trunk
+[$ungated_root findITerm Y] connect $ungated
+set gate_box [[lindex $gates end] getBBox]
+$ungated_root setLocation [$gate_box xMax] [$gate_box yMin]
+$ungated_root setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+
+# Build a tree behind each regional gate and the ungated buffer, and one each from the client and APB muxes
+set line_trees [list clock_line_ungated]
+foreach gate $gates {
+  lappend line_trees [[[$gate findITerm GCLK] getNet] getName]
+}
+set other_trees {}
+foreach mux $::env(CTS_OTHER_MUXES) {
+  lappend other_trees [[[[$block findInst $mux] findITerm Y] getNet] getName]
+}
+set clock_cells {}
+foreach cell $::env(CTS_BUFFERS) {
+  lappend clock_cells ${cell}_ASAP7_75t_L
+}
+clock_tree_synthesis -buf_list $clock_cells -clk_nets [concat $line_trees $other_trees] {*}$::env(CTS_TOOL_ARGS)
+estimate_parasitics -placement
+
+# Hang each bank pair's clock pins on one buffer in its pin channel, fed from the bank tree where the arrival
+# puts the banks the lead ahead of the bank registers; delay cells in the channel then cover the rest of hold
+set bank_net [[[$block findInst u_gate_banks.u_cell] findITerm GCLK] getNet]
+set bank_registers [mean_arrival [$block findNet [lindex $line_trees [expr {[lsearch $::env(CTS_REGIONS) banks] + 1}]]]]
+set bank_target [expr {$bank_registers - $::env(CTS_BANK_LEAD)}]
+set candidates {}
+set queue [list $bank_net]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue current]
+  lappend candidates $current
+  foreach iterm [$current getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_clock_repeater [$iterm getInst]]} {
+      lappend queue [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+set bank_buffer [$db findMaster $::env(CTS_BANK_BUFFER)]
+puts [format "Bank clocks, bank registers at %.1f ps, aiming at %.1f ps" $bank_registers $bank_target]
+set pair_index 0
+foreach {west east} $::env(BANK_PAIRS) {
+  set pins [list [[$block findInst $west.u_macro] findITerm clk] [[$block findInst $east.u_macro] findITerm clk]]
+  set west_box [[lindex $pins 0] getBBox]
+  set east_box [[lindex $pins 1] getBBox]
+  set x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+  set y [expr {[$west_box yMin] - $dbu}]
+  set buffer [odb::dbInst_create $block $bank_buffer clock_bank_buffer_$pair_index]
+  set pair_net [odb::dbNet_create $block clock_bank_pair_$pair_index]
+  [$buffer findITerm Y] connect $pair_net
+  foreach pin $pins {
+    $pin connect $pair_net
+  }
+  $buffer setLocation [expr {$x - [$bank_buffer getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+
+  # Feed it from the nearest net of the tree that is early enough for the stage delay seen so far,
+  # then delay it up to the aim
+  set stage $::env(CTS_BANK_STAGE_DELAY)
+  for {set round 0} {$round < 3} {incr round} {
+    set ranked {}
+    foreach net $candidates {
+      set driver [driver_of $net]
+      set source_arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+      set spare [expr {$bank_target - $stage - $source_arrival}]
+      if {$spare < 0} {
+        continue
+      }
+      set driver_box [[$driver getInst] getBBox]
+      set distance [expr {abs([um [$driver_box xMin]] - [um $x]) + abs([um [$driver_box yMin]] - [um $y])}]
+      lappend ranked [list [expr {$spare + 0.3 * $distance}] $net $source_arrival]
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] score source source_arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    estimate_parasitics -placement
+    set arrival [late_arrival [lindex $pins 0]]
+    if {$arrival <= $bank_target + $::env(CTS_DELAY_STEP) / 2.0} {
+      break
+    }
+    set stage [expr {$arrival - $source_arrival}]
+  }
+  set step $::env(CTS_DELAY_STEP)
+  set added 0
+  while {$bank_target - $arrival > $step / 2.0 && $added < 12} {
+    insert_buffer -load_pins [list [[$buffer findITerm A] getName]] -buffer_cell $::env(CTS_DELAY_CELL) \
+      -location [list [um $x] [um $y]] -buffer_name clock_delay_bank_pair_$pair_index -net_name clock_delayed_bank_pair_$pair_index
+    estimate_parasitics -placement
+    set now [late_arrival [lindex $pins 0]]
+    set step [expr {max($now - $arrival, 1.0)}]
+    set arrival $now
+    incr added
+  }
+  puts [format "  %-8s %-8s from %-40s %2d delay cells, at %6.1f ps" $west $east [$source getName] $added $arrival]
+  incr pair_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the earlier clk_line trees at their roots until all meet the latest, so that the gates keep one trunk arrival
+balance_trees $line_trees -placement
+detailed_placement
+estimate_parasitics -placement
+
+# Lay the scan clock to the three root muxes as branches of repeaters, with delay cells at the head of each branch
+# so that in shift every domain's registers see scan_clk about as late as the latest domain's. Otherwise the
+# register-to-register paths between domains, which shift mode times, fail hold by the difference of the trees.
+set scan_port [$block findBTerm $::env(SCAN_CLOCK_PORT)]
+set scan_net [$scan_port getNet]
+set muxes [concat [list $line_mux] [lmap mux $::env(CTS_OTHER_MUXES) {$block findInst $mux}]]
+set old_repeaters {}
+set queue [list $scan_net]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue current]
+  foreach iterm [$current getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_clock_repeater [$iterm getInst]]} {
+      lappend old_repeaters [$iterm getInst]
+      lappend queue [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+foreach mux $muxes {
+  [$mux findITerm B1] disconnect
+}
+foreach inst $old_repeaters {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && $output ne $scan_net} {
+    odb::dbNet_destroy $output
+  }
+}
+set repeater [$db findMaster $::env(CTS_SCAN_REPEATER)]
+set pin_box [[lindex [$scan_port getBPins] 0] getBBox]
+set scan_root [odb::dbNet_create $block scan_clock_root]
+set port_buffer [odb::dbInst_create $block $repeater scan_clock_port_buffer]
+[$port_buffer findITerm A] connect $scan_net
+[$port_buffer findITerm Y] connect $scan_root
+$port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + $dbu}]
+$port_buffer setPlacementStatus PLACED
+set scan_cells [list $port_buffer]
+set branch_heads {}
+foreach mux $muxes {
+  set tag [lindex [split [$mux getName] .] 0]
+  set target [$mux findITerm B1]
+  set target_box [$target getBBox]
+  set x0 [$pin_box xMin]
+  set y0 [$pin_box yMax]
+  set x1 [expr {([$target_box xMin] + [$target_box xMax]) / 2}]
+  set y1 [expr {([$target_box yMin] + [$target_box yMax]) / 2}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pitch [expr {round($::env(CTS_SCAN_REPEATER_PITCH) * $dbu)}]
+  set net $scan_root
+  set head ""
+  for {set step 1} {$step * $pitch < $length} {incr step} {
+    set along [expr {$step * $pitch}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+    }
+    set cell [odb::dbInst_create $block $repeater scan_clock_repeater_${tag}_$step]
+    set next [odb::dbNet_create $block scan_clock_${tag}_$step]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $next
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend scan_cells $cell
+    if {$head eq ""} {
+      set head $cell
+    }
+    set net $next
+  }
+  $target connect $net
+  if {$head eq ""} {
+    set head $mux
+  }
+  lappend branch_heads [list $mux $head]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Measure each domain's tree from its mux, and the scan clock at each mux, which shift mode alone times
+set tree_nets [dict create [$line_mux getName] $line_trees]
+foreach mux [lrange $muxes 1 end] name $other_trees {
+  dict set tree_nets [$mux getName] [list $name]
+}
+set scan_total {}
+foreach mux $muxes {
+  lappend scan_total [expr {[scan_arrival $mux] + [tree_latency $mux [dict get $tree_nets [$mux getName]]]}]
+}
+set scan_target [tcl::mathfunc::max {*}$scan_total]
+puts [format "Scan clock balance, aiming at %.1f ps" $scan_target]
+foreach pair $branch_heads {
+  lassign $pair mux head
+  set latency [tree_latency $mux [dict get $tree_nets [$mux getName]]]
+  set arrival [scan_arrival $mux]
+  set before $arrival
+  set step $::env(CTS_DELAY_STEP)
+  set added 0
+  while {$scan_target - $latency - $arrival > $step / 2.0 && $added < 40} {
+    set box [$head getBBox]
+    set cell [insert_buffer -load_pins [list [$head getName]/[expr {$head eq $mux ? "B1" : "A"}]] \
+      -buffer_cell $::env(CTS_DELAY_CELL) -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -buffer_name scan_clock_delay -net_name scan_clock_delayed]
+    set head [$block findInst [get_full_name $cell]]
+    lappend scan_cells $head
+    estimate_parasitics -placement
+    set now [scan_arrival $mux]
+    set step [expr {max($now - $arrival, 1.0)}]
+    set arrival $now
+    incr added
+  }
+  puts [format "  %-20s tree %6.1f ps, scan clock %6.1f ps, %2d delay cells, now %6.1f ps" \
+    [$mux getName] $latency $before $added [expr {$arrival + $latency}]]
+}
+
+# Keep repairs off the scan clock, which functional timing sees as a plain net
+foreach cell $scan_cells {
+  set_dont_touch [get_cells [$cell getName]]
+  set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
+}
+set_dont_touch [get_nets [$scan_net getName]]
+detailed_placement
+estimate_parasitics -placement
+
+# Time against the built tree, so that the port budgets follow the mean arrival at the registers
+set ::clock_tree_built 1
+read_constraints
+propagate_clocks
+estimate_parasitics -placement
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Buffer every port that switches; buffer_ports passes by the scan controls, which case analysis holds
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+foreach port $::env(PORT_BUFFER_HELD) {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+      -location [list [um [$box xMin]] [expr {[um [$box yMax]] + 1.0}]] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
+# Keep each port's own buffer through the repairs, which would take one out of a reset path with slack to spare
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set_dont_touch [get_cells [[[lindex $iterms 0] getInst] getName]]
+  }
+}
+
+# Repair slew and load with the scan controls free, since case analysis hides their buffer trees, then setup and hold
+# in both modes at both corners
+release_case_ports $::env(PORT_BUFFER_HELD)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+read_constraints
+propagate_clocks
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Free the kit's delay cells for hold alone; synthesis bars them with the other weak cells
+unset_dont_use [lmap cell $::env(HOLD_CELLS) {string cat $cell _ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_connect
+
+# Report the repaired timing
+estimate_parasitics -placement
+puts "After repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+  > $out_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+  > $out_dir/hold_paths.rpt
+
+# Save the tree
+write_db $out_dir/$::env(DESIGN_NAME).odb
+write_def $out_dir/$::env(DESIGN_NAME).def
