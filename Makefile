@@ -7,6 +7,7 @@ export THREADS
 
 include flow/config.mk
 include tools/tools.mk
+include tools/sim.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC ?= constraints/func.sdc
@@ -25,6 +26,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN_NAME).odb
 PLACE_DEF = $(PLACE_DIR)/$(DESIGN_NAME).def
+SCAN_DEF = $(SCAN_DIR)/$(DESIGN_NAME).def
 SCAN_DB = $(SCAN_DIR)/$(DESIGN_NAME).odb
 CTS_DB = $(CTS_DIR)/$(DESIGN_NAME).odb
 ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_NAME).odb
@@ -51,7 +53,7 @@ ROUTE_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER PORT_BU
 FINAL_VARIABLES = LIB_FILES FILL_CELLS
 GDS_VARIABLES = TECH_LEF SC_LEF MACRO_LEF SC_GDS GDS_LAYER_TECH GDS_ALLOW_EMPTY
 
-.PHONY: all synth synth-units floorplan place scan cts route final gds layout-picture report ci-place ci-steps signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
+.PHONY: all synth synth-units floorplan place scan cts route final gds layout-picture report ci-place ci-steps signoff-function bank-test signoff signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
 all: place
 
 .DELETE_ON_ERROR:
@@ -205,29 +207,63 @@ $(eval $(call figures,$(ROUTE_DIR),propagated,extraction))
 $(eval $(call figures,$(FINAL_DIR),propagated,extraction))
 
 # Synthesis through detailed placement, for CI
-ci-place: place
+ci-place: scan
 
 ci-steps:
-	@echo ci-place check-floorplan signoff-early
+	@echo signoff-function bank-test fourstate fourstate-bad ci-place equiv-place signoff-early check-floorplan check-floorplan-bad
+
+# Sign-off of the sources alone: lock, design, bench, coverage and mutants
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_OUT = build/signoff
+
+signoff-function:
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+# Bank model test: A then B to one word reads back B
+BANK_DIR = $(BUILD)/bank
+BANK_FILES = macros/fakeram_256x128.sv rtl/rfa_sram_256x128.sv tests/bank_tb.sv
+
+bank-test:
+	@mkdir -p $(BANK_DIR)
+	$(RUN_SIM) --top bank_tb $(BANK_FILES) > $(BANK_DIR)/bank.log 2>&1; status=$$?; cat $(BANK_DIR)/bank.log; \
+	  test $$status -eq 0 && grep -q "^BANK PASS" $(BANK_DIR)/bank.log
+
+# Whole sign-off from a clean build: layout to GDS, the command, then the project's own checks
+SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-shift-bad check-floorplan
+
+signoff: gds layout-picture report
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status
 
 # Constraints and taps on the placed design
-signoff-early: $(PLACE_DB)
-	$(PIN) signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF)
+signoff-early: $(SCAN_DB)
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(SCAN_DEF) --out $(SIGNOFF_OUT)/early
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(PLACE_DB)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+check-floorplan: $(SCAN_DB)
+	python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(SCAN_DIR)/chains.tsv --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
-# Show that the check fails on a placed design with one bank turned
-check-floorplan-bad: $(PLACE_DB)
+# Show that the check fails on a stitched design with one bank turned, and on a chain one flop too long
+check-floorplan-bad: $(SCAN_DB)
 	@mkdir -p $(BUILD)/check
-	@sed -E '/u_bank3[^ ]* fakeram_256x128/ s/\) N( |;)/) S\1/' $(PLACE_DEF) > $(BUILD)/check/turned_bank.def
-	@python3 scripts/check_floorplan.py --def $(BUILD)/check/turned_bank.def --config flow/config.mk \
+	@sed -E '/u_bank3[^ ]* fakeram_256x128/ s/\) N( |;)/) S\1/' $(SCAN_DEF) > $(BUILD)/check/turned_bank.def
+	@python3 scripts/check_floorplan.py --def $(BUILD)/check/turned_bank.def --chains $(SCAN_DIR)/chains.tsv --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/turned_bank.log; echo "exit $$?" >> $(BUILD)/check/turned_bank.log
 	@cat $(BUILD)/check/turned_bank.log
 	@grep -q "MISS     bank_orient      u_bank3 is S, not N" $(BUILD)/check/turned_bank.log && grep -q "^exit 1$$" $(BUILD)/check/turned_bank.log \
 	  && echo "check-floorplan-bad: the turned bank was found, as it must be" \
 	  || { echo "check-floorplan-bad: the turned bank was not found"; exit 1; }
+	@awk -F '\t' 'NR == 1 { print; next } $$1 == 0 { last = $$0 } { print } END { split(last, f, "\t"); \
+	  for (i = 1; i <= 1101 - f[2] - 1; i++) print "0\t" f[2] + i "\textra_" i "\t" f[4] "\tyes" }' \
+	  $(SCAN_DIR)/chains.tsv > $(BUILD)/check/long_chain.tsv
+	@python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(BUILD)/check/long_chain.tsv --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/long_chain.log; echo "exit $$?" >> $(BUILD)/check/long_chain.log
+	@grep "chain_length" $(BUILD)/check/long_chain.log
+	@grep -q "MISS     chain_length     longest chain 1101 flops" $(BUILD)/check/long_chain.log && grep -q "^exit 1$$" $(BUILD)/check/long_chain.log \
+	  && echo "check-floorplan-bad: the long chain was found, as it must be" \
+	  || { echo "check-floorplan-bad: the long chain was not found"; exit 1; }
 
 # Placement density picture
 picture: $(PLACE_DIR)/density.png
@@ -245,3 +281,6 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/check
 
 FORCE:
+
+include mk/checks.mk
+include mk/verify.mk

@@ -1,6 +1,6 @@
 # Equivalence and scan shift checks
 
-include tools/sim.mk
+
 
 VERIFY_DIR ?= build/verify
 

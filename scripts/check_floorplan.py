@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/snowbell_rfa.limits.toml")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--chains", help="chain file of the scan stitch, for chain lengths and domains")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -334,17 +335,54 @@ def main():
     ins = [f"scan_in[{i}]" for i in range(chains)]
     outs = [f"scan_out[{i}]" for i in range(chains)]
     absent = [p for p in ins + outs if p not in design["pins"]]
+    # A chain counts as stitched when its scan input reaches a scan pin, directly or through one buffer
     stitched = 0
     for port in ins:
         net = design["pins"].get(port, {}).get("net")
-        if net and any(pin == "SI" for inst, pin in design["nets"].get(net, [])):
-            stitched += 1
+        loads = design["nets"].get(net, []) if net else []
+        reached = any(pin == "SI" for inst, pin in loads)
+        for inst, pin in loads:
+            if reached:
+                break
+            for other_net, connections in design["nets"].items():
+                if (inst, "Y") in connections:
+                    reached = any(p == "SI" for i, p in connections)
+                    break
+        stitched += reached
     if absent:
         report.result("chains", False, f"ports missing: {absent[:4]}")
     else:
         report.result("chains", stitched == chains,
                       f"{chains} scan-in and scan-out ports present; {stitched} of {chains} chains stitched"
                       + ("" if stitched == chains else ", not stitched yet"))
+
+    # Chain lengths, domains and ends, from the stitch's chain file
+    if args.chains:
+        limit = int(config.get("SCAN_CHAIN_MAX", "1100"))
+        members = {}
+        try:
+            with open(args.chains) as handle:
+                header = handle.readline().split()
+                if header != ["chain", "position", "instance", "domain", "inverting"]:
+                    raise ValueError(f"unexpected header {header}")
+                for line in handle:
+                    fields = line.split("\t")
+                    if len(fields) != 5:
+                        raise ValueError(f"unparsed line {line.strip()!r}")
+                    members.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2], fields[3]))
+        except (OSError, ValueError) as error:
+            report.result("chain_file", False, f"{args.chains}: {error}")
+            members = None
+        if members is not None:
+            longest = max((len(m) for m in members.values()), default=0)
+            mixed = sorted(c for c, m in members.items() if len({d for _, _, d in m}) != 1)
+            synchronizer_ends = sorted(c for c, m in members.items() if "sync_first" in max(m)[1])
+            report.result("chain_count", len(members) == chains, f"{len(members)} chains in the chain file, {chains} planned")
+            report.result("chain_length", longest <= limit, f"longest chain {longest} flops, at most {limit}")
+            report.result("chain_domain", not mixed, "every chain in one clock domain" if not mixed else f"chains {mixed} mix domains")
+            report.result("chain_end", not synchronizer_ends,
+                          "no chain ends on a synchronizer's first stage" if not synchronizer_ends
+                          else f"chains {synchronizer_ends} end on a synchronizer's first stage")
 
     if report.misses:
         print(f"check_floorplan: FAIL, {len(report.misses)} targets missed: {' '.join(report.misses)}")
