@@ -450,6 +450,7 @@ package rfa_model_pkg;
     logic [1023:0] bits;
     int bit_count;
     code_t started [$];
+    int complete;
     longint frames;
     int faults;
 
@@ -457,6 +458,7 @@ package rfa_model_pkg;
       source = new(seed_value, max_packet_blocks, max_gap_blocks);
       random = new(seed_value ^ 64'h7265_7475);
       row = 0;
+      complete = 0;
       frames = 0;
       faults = 0;
     endfunction
@@ -472,6 +474,7 @@ package rfa_model_pkg;
         padding = 0;
         bits = '0;
         bit_count = 0;
+        complete = 0;
       end
       if (row % PARITY_PERIOD == PARITY_PERIOD - 1) begin
         data = random.row();
@@ -490,6 +493,7 @@ package rfa_model_pkg;
         data = bits[511:0];
         bits = bits >> ROW_BITS;
         bit_count -= ROW_BITS;
+        complete = block_index - (bit_count > 0 ? 1 : 0);
       end
       row++;
       if (row == FRAME_ROWS) begin
@@ -522,6 +526,7 @@ package rfa_model_pkg;
   class rfa_client_checker;
     typedef struct packed {
       logic [15:0] epoch;
+      logic [63:0] order;
       code_t block;
     } entry_t;
 
@@ -532,12 +537,18 @@ package rfa_model_pkg;
     longint matched;
     longint dropped;
     longint pairs;
+    longint added;
+    longint stale_below;
+    longint stale_blocks;
     bit last_ended;
     bit skip_allowed;
     bit lossy;
 
     function new();
       epoch = 0;
+      added = 0;
+      stale_below = 0;
+      stale_blocks = 0;
       in_idle = 0;
       out_idle = 0;
       matched = 0;
@@ -554,10 +565,12 @@ package rfa_model_pkg;
 
     function void add(code_t value);
       entry_t entry;
+      added++;
       if (is_idle(value)) begin
         in_idle++;
       end else begin
         entry.epoch = 16'(epoch);
+        entry.order = 64'(added - 1);
         entry.block = value;
         expected.push_back(entry);
       end
@@ -591,6 +604,7 @@ package rfa_model_pkg;
       end
       last_ended = ends_packet(value);
       if (expected.size() > 0 && value == expected[0].block) begin
+        if (longint'(expected[0].order) < stale_below) return stale(0);
         void'(expected.pop_front());
         matched++;
         return "";
@@ -599,6 +613,7 @@ package rfa_model_pkg;
       for (int i = 1; i < expected.size(); i++) begin
         if (expected[i].epoch != expected[0].epoch) begin
           if (value == expected[i].block) begin
+            if (longint'(expected[i].order) < stale_below) return stale(i);
             dropped += i;
             for (int n = 0; n <= i; n++) void'(expected.pop_front());
             matched++;
@@ -611,6 +626,7 @@ package rfa_model_pkg;
       if (skip_allowed || lossy) begin
         for (int i = 1; i < expected.size(); i++) begin
           if (value == expected[i].block) begin
+            if (longint'(expected[i].order) < stale_below) return stale(i);
             dropped += i;
             for (int n = 0; n <= i; n++) void'(expected.pop_front());
             matched++;
@@ -623,6 +639,17 @@ package rfa_model_pkg;
         return $sformatf("unexpected non-idle block %h, none expected", value);
       end
       return $sformatf("block %0d of the stream: got %h, expected %h", matched, value, expected[0].block);
+    endfunction
+
+    // Refuse a block that was sent before a reset cleared it from the FIFO
+    function string stale(int index);
+      string message;
+      message = $sformatf("stale block %0d of the return stream, %0d blocks after the last one delivered (blocks before %0d were written before the reset)",
+                          expected[index].order, index, stale_below);
+      stale_blocks++;
+      dropped += index + 1;
+      for (int n = 0; n <= index; n++) void'(expected.pop_front());
+      return message;
     endfunction
 
     function string pair(pair_t value);

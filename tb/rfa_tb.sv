@@ -84,6 +84,10 @@ module rfa_tb;
 
   localparam int FRAME_CYCLES = FRAME_WORDS;
   localparam int LOCK_LATENCY = 100;
+
+  // Rows driven on the return port reach the FIFO writer five line cycles later (capture, two rotate
+  // stages, block register). The stale check in a clk_line stop takes the write set from this.
+  localparam int RETURN_WRITE_LATENCY = 5;
   localparam int HUNT_BOUND = 4 * FRAME_WORDS + LOCK_LATENCY;
 
   function automatic logic [31:0] control_value(bit enable, int threshold, int miss_limit);
@@ -137,6 +141,9 @@ module rfa_tb;
   longint return_rows;
   longint return_frames;
   longint return_start_cycle;
+  longint return_base;
+  longint return_mark;
+  longint return_marks [64];
 
   // Steady window for the throughput figures
   bit window_on;
@@ -163,6 +170,8 @@ module rfa_tb;
   bit cli_seen_valid;
   bit cli_gap_check;
   bit cli_must_be_low;
+  bit cli_idle_only;
+  longint cli_stop_valid;
   longint cli_underruns_seen;
   longint cli_valid_cycles;
   event cli_tick;
@@ -339,9 +348,11 @@ module rfa_tb;
       dec_in_sof = sof;
       dec_in_data = data;
       return_rows++;
+      if (return_source.started.size() > 0) return_base = client_checker.added;
       while (return_source.started.size() > 0) begin
         client_checker.add(return_source.started.pop_front());
       end
+      return_mark = return_base + return_source.complete;
       if (return_source.row == 0) begin
         return_frames++;
         if (return_source.faults != 0) fail("return frame builder lost its block alignment");
@@ -355,6 +366,8 @@ module rfa_tb;
       dec_in_sof = 1'b0;
       dec_in_data = return_random.row();
     end
+
+    return_marks[line_cycle % 64] = return_mark;
 
     if (window_on) begin
       window_cycles++;
@@ -375,6 +388,12 @@ module rfa_tb;
         cli_valid_cycles++;
         if (cli_must_be_low) begin
           fail($sformatf("cli_valid high while it must be low (data %h)", cli_data));
+        end
+        if (cli_idle_only) begin
+          cli_stop_valid++;
+          if (cli_data !== {IDLE_BLOCK, IDLE_BLOCK}) begin
+            fail($sformatf("data pair on the client port where only inserted idle pairs may come (%h)", cli_data));
+          end
         end
         message = client_checker.pair(cli_data);
         if (message != "") fail({"cli: ", message});
@@ -1035,6 +1054,71 @@ module rfa_tb;
     check(client_checker.expected.size() == 0, $sformatf("every other block arrived (%0d missing)", client_checker.expected.size()));
   endtask
 
+  // Pulse the line reset while clk_cli is stopped, then restart clk_cli
+  // The reader's synchronizers still hold their values from before the stop, so the first two client
+  // edges may send pairs that it had already seen, in order. From the third edge on no pair written
+  // before the reset may come out. cli_valid stays low until the first FAW after the reset has been
+  // sent, since no lock comes before it, and then carries only inserted idles until the re-lock shows.
+  task automatic line_reset_in_cli_stop(input int before_ns, input int pulse_ns, input int after_ns, input bit fill, input string what);
+    longint reset_cycle;
+    longint cycles;
+    longint matched;
+    longint relock_cycle;
+    int alignments;
+    int faws;
+
+    // Stop clk_cli after a falling edge
+    @(cli_tick);
+    cli_clock_on = 1'b0;
+    if (fill) start_return(48, 6);
+    #(before_ns * 1ns);
+
+    // Pulse the line reset
+    @(negedge clk_line);
+    #(300ps);
+    rst_line_n = 1'b0;
+    reset_cycle = line_cycle;
+    expect_dec_restart(reset_cycle + 8, pulse_ns + TOTAL_DELAY);
+    #(pulse_ns * 1ns);
+    @(negedge clk_line);
+    #(300ps);
+    rst_line_n = 1'b1;
+    faws = faws_seen;
+    #(after_ns * 1ns);
+
+    // Restart clk_cli
+    client_checker.skip_allowed = 1'b0;
+    alignments = dec_alignments;
+    cli_clock_on = 1'b1;
+    note($sformatf("%s: line reset of %0d ns inside a clk_cli stop of %0d ns", what, pulse_ns, before_ns + pulse_ns + after_ns));
+    wait_clis(2);
+    client_checker.stale_below = return_marks[reset_cycle % 64];
+    cli_idle_only = 1'b1;
+    cli_must_be_low = 1'b1;
+
+    // Lock again and check both outputs
+    fork
+      begin
+        while (faws_seen == faws) @(line_tick);
+        cli_must_be_low = 1'b0;
+      end
+      begin
+        wait_lock(HUNT_BOUND, {what, ": re-lock"}, cycles);
+      end
+    join
+    cli_idle_only = 1'b0;
+    client_checker.skip_allowed = 1'b1;
+    client_checker.last_ended = 1'b1;
+    matched = client_checker.matched;
+    relock_cycle = line_cycle;
+    while (dec_alignments == alignments && line_cycle - relock_cycle < 2 * FRAME_CYCLES + LOCK_LATENCY) @(line_tick);
+    check(dec_alignments != alignments, {what, ": decoder output restarted after the re-lock"});
+    wait_dec_rows(row_checker.rows + 64, 200, {what, ": rows after the re-lock"});
+    while (client_checker.matched == matched && line_cycle - relock_cycle < 2 * FRAME_CYCLES) @(line_tick);
+    check(client_checker.matched > matched, $sformatf("%s: client blocks after the re-lock (%0d skipped)", what, client_checker.dropped));
+    client_checker.skip_allowed = 1'b0;
+  endtask
+
   // Line reset run
   task automatic run_reset_line();
     longint cycles;
@@ -1047,6 +1131,7 @@ module rfa_tb;
     bit error;
     int waits;
     int offsets [5] = '{2, 8, 14, 20, 26};
+    int cli_stops [4][3] = '{'{60, 20, 150}, '{150, 3, 220}, '{20, 90, 120}, '{240, 7, 300}};
 
     power_up();
     reg_write(ADDR_CONTROL, control_value(1'b1, 3, 2));
@@ -1113,6 +1198,26 @@ module rfa_tb;
     check(dec_alignment_frame > frame, $sformatf("output restarts at frame %0d, after the FAW of frame %0d", dec_alignment_frame, frame));
     check(client_checker.skip_allowed == 1'b0, "client stream resumed after the line reset");
 
+    // Reset the line inside clk_cli stops in mid-traffic
+    foreach (cli_stops[i]) begin
+      wait_lines(200 + 71 * i);
+      line_reset_in_cli_stop(cli_stops[i][0], cli_stops[i][1], cli_stops[i][2], 1'b0, $sformatf("clk_cli stop %0d", i));
+    end
+
+    // Fill the FIFO from read pointer 0 while clk_cli is stopped, then reset the line
+    // A line reset with the return port idle leaves the reader at pointer 0, and it takes nothing
+    // until the next return stream, which then fills all six entries behind the stopped reader.
+    stop_return();
+    wait_lines(300);
+    rst_line_n = 1'b0;
+    expect_dec_restart(line_cycle + 8, 3 * FRAME_CYCLES);
+    wait_lines(60);
+    rst_line_n = 1'b1;
+    client_checker.close_epochs();
+    wait_lock(HUNT_BOUND, "re-lock with the return port idle", cycles);
+    wait_clis(100);
+    line_reset_in_cli_stop(300, 20, 200, 1'b1, "clk_cli stop with a full FIFO");
+
     // Pulse the line reset during a CONTROL write
     // A write that ends OKAY must have taken effect, whatever the pulse hit.
     expect_dec_restart(line_cycle + 8, 200);
@@ -1143,6 +1248,64 @@ module rfa_tb;
     end
   endtask
 
+  // Pulse the client reset while clk_line is stopped in mid-traffic, then restart clk_line
+  // Pairs that the writer had taken before the stop must never come out after the reset. While
+  // clk_line is stopped nothing new can reach the FIFO, so the reader may only send inserted idles.
+  task automatic client_reset_in_line_stop(input int settle_clis, input int offset_ps, input int pulse_ps, input int stop_ns);
+    longint stop_cycle;
+    longint stale_from;
+    longint rise_tick;
+    longint matched;
+    longint dropped;
+    realtime stopped_at;
+
+    // Stop clk_line after a rising edge
+    @(line_tick);
+    line_clock_on = 1'b0;
+    stop_cycle = line_cycle;
+    stopped_at = $realtime;
+    stale_from = return_marks[(stop_cycle - RETURN_WRITE_LATENCY) % 64] - 1;
+    matched = client_checker.matched;
+    dropped = client_checker.dropped;
+    wait_clis(settle_clis + 1);
+    #(offset_ps * 1ps);
+
+    // Pulse the reset pin in a low phase of clk_cli, expecting cli_valid low from the third client
+    // edge after it falls until two cycles after the synchronized release
+    rst_cli_n = 1'b0;
+    cli_stop_valid = 0;
+    fork
+      begin
+        wait_clis(2);
+        cli_must_be_low = 1'b1;
+        cli_idle_only = 1'b1;
+        cli_seen_valid = 1'b0;
+        client_checker.last_ended = 1'b1;
+        client_checker.skip_allowed = 1'b1;
+        client_checker.stale_below = stale_from;
+      end
+      begin
+        #(pulse_ps * 1ps);
+        rst_cli_n = 1'b1;
+        rise_tick = cli_cycle;
+      end
+    join
+    while (cli_cycle < rise_tick + 6) @(cli_tick);
+    cli_must_be_low = 1'b0;
+
+    // Restart clk_line and expect the stream to resume
+    #(stop_ns * 1ns - ($realtime - stopped_at));
+    note($sformatf("client reset of %0d ps, %0d client cycles into a %0d ns clk_line stop: %0d idle pairs sent after it in the stop",
+                   pulse_ps, settle_clis, stop_ns, cli_stop_valid));
+    cli_idle_only = 1'b0;
+    line_clock_on = 1'b1;
+    wait_lines(400);
+    check(client_checker.matched > matched,
+          $sformatf("client blocks resume after the client reset in a clk_line stop (%0d blocks, %0d skipped)",
+                    client_checker.matched - matched, client_checker.dropped - dropped));
+    client_checker.skip_allowed = 1'b0;
+  endtask
+
   // Client reset run
   task automatic run_reset_cli();
     longint cycles;
@@ -1155,6 +1318,8 @@ module rfa_tb;
     bit error;
     int waits;
     int offsets [4] = '{3, 8, 14, 30};
+    int line_stops [6][4] = '{'{0, 100, 1000, 300}, '{1, 350, 3000, 300}, '{2, 500, 40000, 400},
+                              '{8, 200, 200000, 450}, '{40, 100, 12000, 250}, '{120, 300, 60000, 500}};
 
     power_up();
     reg_write(ADDR_CONTROL, control_value(1'b1, 0, 4));
@@ -1197,6 +1362,20 @@ module rfa_tb;
     matched = client_checker.matched;
     wait_lines(600);
     check(client_checker.matched > matched, $sformatf("client blocks after the client reset (%0d)", client_checker.matched - matched));
+
+    // Pulse the client reset inside clk_line stops, at several points of the stop and the stream
+    cli_gap_check = 1'b1;
+    foreach (line_stops[i]) begin
+      wait_lines(150 + 37 * i);
+      client_reset_in_line_stop(line_stops[i][0], line_stops[i][1], line_stops[i][2], line_stops[i][3]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      wait_lines(100 + 29 * i);
+      client_reset_in_line_stop(i % 4, 90 + 47 * i, 1000 + 2500 * i, 250);
+    end
+    cli_gap_check = 1'b0;
+    reg_expect(ADDR_OVERFLOW, 32'h0, "OVERFLOW after the client resets inside clk_line stops");
+    check(client_checker.stale_blocks == 0, $sformatf("no stale block after the client resets (%0d)", client_checker.stale_blocks));
 
     // Pulse the client reset for 1 ns during client counter reads
     foreach (offsets[i]) begin
@@ -1632,6 +1811,11 @@ module rfa_tb;
     cli_seen_valid = 1'b0;
     cli_gap_check = 1'b0;
     cli_must_be_low = 1'b0;
+    cli_idle_only = 1'b0;
+    cli_stop_valid = 0;
+    return_base = 0;
+    return_mark = 0;
+    foreach (return_marks[i]) return_marks[i] = 0;
     cli_underruns_seen = 0;
     cli_valid_cycles = 0;
 
@@ -1642,8 +1826,8 @@ module rfa_tb;
       "disable": watchdog_ns = 16000.0;
       "gaps": watchdog_ns = 24000.0;
       "rate": watchdog_ns = 24000.0;
-      "reset_line": watchdog_ns = 24000.0;
-      "reset_cli": watchdog_ns = 20000.0;
+      "reset_line": watchdog_ns = 80000.0;
+      "reset_cli": watchdog_ns = 45000.0;
       "reset_apb": watchdog_ns = 16000.0;
       "regs": watchdog_ns = 20000.0;
       default: watchdog_ns = 1000.0;
