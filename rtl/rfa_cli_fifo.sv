@@ -86,6 +86,7 @@ module rfa_cli_fifo
   logic [FIFO_ENTRIES-1:0] rd_entry;
   logic                    rd_hold;
   logic [1:0]              rd_settle;
+  logic                    rd_writer_cleared;
   logic                    rd_empty;
   logic                    rd_take;
   logic                    rd_insert;
@@ -116,6 +117,16 @@ module rfa_cli_fifo
       .q    (rd_wr_ptr[bit_index])
     );
   end
+
+  // Synchronize the writer's clear flag into the read clock
+  rfa_sync #(
+    .RESET_VALUE(1'b0)
+  ) u_sync_wr_clear (
+    .clk  (rd_clk),
+    .rst_n(rd_rst_n),
+    .d    (wr_clear),
+    .q    (rd_writer_cleared)
+  );
 
   // Accept a pair unless the writer sees six entries. State s + 6 of a
   // Johnson code is the complement of state s, so full is a bitwise compare.
@@ -213,9 +224,12 @@ module rfa_cli_fifo
   assign rd_insert = !rd_hold && rd_empty && rd_locked && last_ended;
   assign rd_underrun = !rd_hold && rd_empty && rd_locked && !last_ended;
 
-  // Hold the reader after a reset until the synchronizers have refilled
-  // and show the cleared write pointer. Waiting two cycles keeps the reset
-  // value of the synchronizers from passing as the cleared pointer.
+  // Hold the reader after a reset until the writer has answered it. A
+  // running writer passes through the cleared pointer state every twelve
+  // pairs, so that state alone is no answer: the reader waits for the
+  // writer's clear flag, which rises only while the writer sees the reader
+  // not ready and holds its pointer cleared. Two settling cycles keep the
+  // reset value of the synchronizers from passing for either.
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || !rd_writer_ready) begin
       rd_ptr <= 6'd0;
@@ -230,7 +244,7 @@ module rfa_cli_fifo
       if (rd_hold) begin
         if (rd_settle != 2'd2) begin
           rd_settle <= rd_settle + 2'd1;
-        end else if (rd_wr_ptr == 6'd0) begin
+        end else if (rd_writer_cleared && rd_wr_ptr == 6'd0) begin
           rd_hold <= 1'b0;
           rd_ready <= 1'b1;
         end
