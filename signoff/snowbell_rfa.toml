@@ -83,8 +83,8 @@ reason = "line and client reset states, read as status in the APB domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cli_fifo.wr_ready*", "u_cli_fifo.rd_ready*"]
-reason = "FIFO side readiness, a level that each side holds low from its reset until it sees the other side cleared"
+from = ["u_cli_fifo.wr_ready*", "u_cli_fifo.rd_ready*", "u_cli_fifo.wr_clear*"]
+reason = "FIFO side readiness and the writer's clear flag, levels that each side holds until the other side has answered"
 
 [[crossing]]
 scheme = "synchroniser"
