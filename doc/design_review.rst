@@ -11,7 +11,8 @@ plusarg.
 
 The Status column gives the results on the current RTL. The sign-off bench
 check ran eleven bench runs (``rate`` once with the client clock fast and once
-with it slow), and all of them passed. The bank test writes two values to one
+with it slow), and all of them passed, including the resets inside stops of
+the other clock. The bank test writes two values to one
 bank word and reads back the second, and it passed in both simulators. The
 physical results come from the trial placement and the first routed run.
 
@@ -172,8 +173,11 @@ physical results come from the trial placement and the first routed run.
        dead. The writer never saw the reset, and the reader waited for a
        cleared write pointer that never came.
      - serious
-     - The FIFO's two sides cross ready flags instead of reset states. Each
-       flag stays low until its side has seen the other side's cleared
-       pointer, and a side that sees the other not ready clears itself.
+     - The FIFO's two sides cross ready flags instead of reset states, and a
+       side that sees the other not ready clears itself. A side goes ready
+       again only on the other side's answer (the reader's flag falling, or
+       the writer's clear flag), never on a pointer that merely passes
+       through its cleared state. The first version of this fix took that
+       state for an answer, and the test below caught twelve stale pairs.
      - ``reset_cli`` and ``reset_line`` with the other clock stopped
-     - Test being added
+     - Passed

@@ -442,7 +442,9 @@ Restart after a reset
 
 Each side of the FIFO has a ready flag, and each flag crosses to the other
 side through a two-flop synchronizer (``u_sync_reader_ready`` into
-``clk_line``, ``u_sync_writer_ready`` into ``clk_cli``).
+``clk_line``, ``u_sync_writer_ready`` into ``clk_cli``). The writer's clear
+flag (``fifo_wr_clear``) also crosses into ``clk_cli``, through
+``u_cli_fifo.u_sync_wr_clear``.
 
 .. list-table:: FIFO ready flags
    :header-rows: 1
@@ -453,12 +455,13 @@ side through a two-flop synchronizer (``u_sync_reader_ready`` into
      - High again when
    * - ``u_cli_fifo.wr_ready``
      - A line reset
-     - The writer sees the read pointer at its cleared state, at the earliest
-       two cycles after the reset ends
+     - The writer has seen the reader not ready and then the read pointer at
+       its cleared state, at the earliest two cycles after the reset ends
    * - ``u_cli_fifo.rd_ready``
      - A client reset, or the reader seeing the writer not ready
-     - The reader sees the write pointer at its cleared state, at the
-       earliest two ``clk_cli`` cycles after both have ended
+     - The reader sees the writer's clear flag and the write pointer at its
+       cleared state, at the earliest two ``clk_cli`` cycles after both have
+       ended
 
 The write side drops arriving pairs without counting them while its own flag
 is low. While it sees the reader not ready, it also clears its pointer, and it
@@ -469,10 +472,12 @@ cleared.
 
 The read side clears its pointer and holds ``cli_valid`` low while its own
 flag is low, which covers every cycle in which it sees the writer not ready.
-The two settling cycles on each side keep a synchronizer's reset value from
-passing for the cleared pointer, and on the read side they let a write
-launched just before the write side cleared reach the reader first.
 
+Neither side takes the other's pointer at its cleared state as an answer on
+its own, because a running pointer passes through that state every twelve
+pairs. The writer waits for the reader's flag to fall first, and the reader
+waits for the writer's clear flag. The two settling cycles on each side keep
+a synchronizer's reset value from passing for either.
 
 Clocks and regions
 ==================
