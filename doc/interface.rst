@@ -698,7 +698,7 @@ says so, and either order is correct.
        which may start inside a packet.
    * - Line and client resets together
      - Both pointers clear. The client side restarts only after the write
-       side's pointer shows the cleared state.
+       side has answered with its clear flag.
    * - Line or client reset that falls entirely inside a stop of the other
        domain's clock
      - The reset reaches the other side of the FIFO once that side's clock
