@@ -4,6 +4,7 @@
 export DESIGN_NAME = snowbell_rfa
 export DESIGN_TOP = snowbell_rfa
 export PLATFORM = asap7
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
