@@ -838,6 +838,29 @@ area estimate as follows.
 The trial runs use the smaller outline. The outline is fixed at RTL freeze
 from the cell area measured after hold repair.
 
+The RTL was frozen at commit ff16b2e. On the routed build of that RTL
+(run 02), the standard cells take 11,452 um2 after hold repair, and with the
+banks and taps they fill 56.3% of the outline below. From the freeze on, the
+flow uses this outline as fixed, and an RTL change needs a reason from a
+report, a review or a failing test.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Core
+     - Die
+   * - Width x height
+     - 254.880 x 159.300 um
+     - 261.792 x 163.620 um
+   * - Area
+     - 40,602 um2
+     - 42,834 um2
+   * - Aspect
+     - 1.600:1
+     - 1.600:1
+
 Bank row
 --------
 

@@ -46,9 +46,9 @@ export CORE_UTILIZATION = 56
 export CORE_UTILIZATION_TOLERANCE = 4
 export CORE_ASPECT_RATIO = 0.625
 export PLACE_SITE = asap7sc7p5t
-# Fixed outline in um, empty until RTL freeze
-export CORE_WIDTH =
-export CORE_HEIGHT =
+# Fixed outline in um, set at RTL freeze (commit ff16b2e) from the routed build of run 02
+export CORE_WIDTH = 254.880
+export CORE_HEIGHT = 159.300
 # Growth from the synthesized netlist to hold repair, in cells of BUFx2 size and in percent of cell area.
 # Scan hold buffers follow the flop count, 800 for 2,900 flops on this kit.
 export GROWTH_BANK_HOLD_CELLS = 2500
