@@ -18,5 +18,9 @@ export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 export ROUTED_REPAIR = repair_routed_timing -hold_margin $(HOLD_MARGIN) -extract_args [list -ext_model_file $(RCX_RULES)]
 export ROUTE_CHECK = detailed_route -check_only -output_drc
 
+# Its abstract closes the signal layers inside the block, and keeps their shapes only near the edge, where
+# the pins are reached
+export ABSTRACT_ARGS = -edge_detail $(DIE_MARGIN_Y)
+
 # Tool versions for tools/README.rst
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
