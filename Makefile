@@ -53,7 +53,7 @@ ROUTE_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER PORT_BU
 FINAL_VARIABLES = LIB_FILES FILL_CELLS
 GDS_VARIABLES = TECH_LEF SC_LEF MACRO_LEF SC_GDS GDS_LAYER_TECH GDS_ALLOW_EMPTY
 
-.PHONY: all synth synth-units floorplan place scan cts route final gds layout-picture report ci-place ci-steps signoff-function bank-test signoff signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
+.PHONY: all synth synth-units floorplan place scan cts route final gds views layout-picture report ci-place ci-steps signoff-function bank-test signoff signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
 all: place
 
 .DELETE_ON_ERROR:
@@ -175,6 +175,43 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha256
 	@DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ $(PIN) klayout -zz -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -3 $(FINAL_DIR)/gds.log
 
+# Hand-off views: abstract, timing models, SPEF and copies of the final files
+BUILD_VIEWS ?= $(BUILD)/views
+VIEWS_DIR = $(BUILD_VIEWS)
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
+VIEWS_REPORT = $(VIEWS_DIR)/views.rpt
+VIEWS_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_slow.spef \
+  $(DESIGN_NAME).v $(DESIGN_NAME).gds $(notdir $(FUNC_SDC)) $(notdir $(SHIFT_SDC))
+VIEWS_VARIABLES = LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES ABSTRACT_ARGS
+
+views: $(VIEWS_REPORT)
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) $(FINAL_GDS) FORCE
+	$(call digest,$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/views.tcl \
+	  flow/views_check.tcl flow/views_spef.tcl,$(VIEWS_VARIABLES))
+
+# The timing models are timed without the port drive, because the model writer would add the clock port's
+# driving cell to every arc. Each corner has a session of its own, so that the fast model does not take
+# the slow clock-to-output.
+$(VIEWS_REPORT): $(VIEWS_DIR)/inputs.sha256
+	@echo "views: $(FINAL_DB)"
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+	@for corner in slow fast; do \
+	  FLOW_CORNER=$$corner FLOW_INPUT_DB=$(FINAL_DB) FLOW_SDC=$(VIEWS_DIR)/model.sdc FLOW_OUT_DIR=$(VIEWS_DIR) \
+	    $(RUN_PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  grep -A2 "^Views $$corner" $(VIEWS_DIR)/views_$$corner.log || exit 1; \
+	done
+	@cp $(FINAL_NETLIST) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@VIEWS_DIR=$(VIEWS_DIR) $(PIN) openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 \
+	  || { sed -n '/^View check/,$$p' $(VIEWS_DIR)/check.log; tail -5 $(VIEWS_DIR)/check.log; exit 1; }
+	@VIEWS_DIR=$(VIEWS_DIR) $(PIN) openroad -no_splash -exit flow/views_spef.tcl > $(VIEWS_DIR)/spef_check.log 2>&1 \
+	  || { sed -n '/^SPEF check/,$$p' $(VIEWS_DIR)/spef_check.log; tail -5 $(VIEWS_DIR)/spef_check.log; exit 1; }
+	@cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do test -s $$file || { echo "views: $$file missing"; exit 1; }; done
+	@{ sed -n '/^View check/,$$p' $(VIEWS_DIR)/check.log; sed -n '/^SPEF check/,$$p' $(VIEWS_DIR)/spef_check.log; \
+	  echo "Views written"; cd $(VIEWS_DIR) && ls -l $(VIEWS_FILES) | awk '{ printf "  %-24s %12d bytes\n", $$NF, $$5 }'; } > $@
+	@cat $@
+
 # Layout picture of the final design
 layout-picture: $(FINAL_DIR)/layout.png
 
@@ -231,7 +268,7 @@ bank-test:
 # Whole sign-off from a clean build: layout to GDS, the command, then the project's own checks
 SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-shift-bad check-floorplan
 
-signoff: gds layout-picture report
+signoff: gds layout-picture report views
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  exit $$status
@@ -278,7 +315,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/check
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views $(BUILD)/check
 
 FORCE:
 

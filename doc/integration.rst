@@ -108,16 +108,28 @@ Views
 
    * - View
      - Where
+   * - LEF abstract
+     - ``build/flow/views/snowbell_rfa.lef`` from ``make views``, with the
+       signal pins on the die edge, the M8 and M9 supply straps as VDD and
+       VSS pins, and M1 to M7 blocked inside the block
+   * - Liberty timing model, slow corner
+     - ``build/flow/views/snowbell_rfa_slow.lib`` from ``make views``, in
+       functional mode on extracted routes, with no driving cell on the ports
+   * - Liberty timing model, fast corner
+     - ``build/flow/views/snowbell_rfa_fast.lib`` from ``make views``, in
+       functional mode on extracted routes, with no driving cell on the ports
+   * - SPEF
+     - ``build/flow/views/snowbell_rfa_slow.spef`` from ``make views``,
+       extracted with the platform's rules
    * - GDS
-     - ``build/flow/final/snowbell_rfa.gds`` from ``make gds``, with the banks
-       as black boxes taken from their LEF
+     - ``build/flow/views/snowbell_rfa.gds`` from ``make views``, a copy of
+       the GDS from ``make gds``, with the banks as black boxes taken from
+       their LEF
    * - Netlist
-     - ``build/flow/final/snowbell_rfa.v`` from ``make final``
+     - ``build/flow/views/snowbell_rfa.v`` from ``make views``, a copy of the
+       netlist from ``make final``
    * - Constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``build/flow/views/func.sdc`` and ``build/flow/views/shift.sdc``,
+       copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - Region report
      - ``make region-report``
-   * - SPEF
-     - Written by the sign-off run under ``build/signoff/full``
-   * - LEF abstract and Liberty timing model
-     - Not yet built by the make file
