@@ -14,7 +14,8 @@ check ran eleven bench runs (``rate`` once with the client clock fast and once
 with it slow), and all of them passed, including the resets inside stops of
 the other clock. The bank test writes two values to one
 bank word and reads back the second, and it passed in both simulators. The
-physical results come from the trial placement and the first routed run.
+physical results come from the trial placement (run 01) and the routed build
+that passed sign-off (run 02).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -112,9 +113,9 @@ physical results come from the trial placement and the first routed run.
      - The bank clock pins count in the window at its early side, and delay
        cells in the pin channels cover the rest.
      - Hold at the fast corner on every bank input, and the region report
-     - Met on the first routed run. Worst hold slack at the fast corner is
-       +7.9 ps, and the banks skew is 55.5 ps with the bank clock pins
-       included.
+     - Met on run 02, whose sign-off passed. Worst hold slack at the fast
+       corner is +9.7 ps, and the banks skew is 69.7 ps with the bank clock
+       pins included, within the 80 ps of the whole domain.
    * - S1
      - With ``line_valid`` held low no FAW check fails, so lock is never
        lost and the downstream gates stay open with the fiber down.

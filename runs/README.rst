@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is the worst slack at the
+slow corner in functional mode, hold the worst slack at the fast corner, both
+from the flow's own report unless the record says otherwise. Cells are placed
+instances without taps, fill and decap. DRC counts the router's markers, and
+the sign-off deck's result is in the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area
+   * - `01 <01_trial_placement.rst>`_, FAW_OFFSETS 64
+     - 50d26fd
+     - detailed placement
+     - +9.1 ps
+     - 0
+     - not run
+     - 0
+     - not routed
+     - 71,124
+     - not kept
+   * - `01 <01_trial_placement.rst>`_, FAW_OFFSETS 16
+     - 50d26fd
+     - detailed placement
+     - +36.8 ps
+     - 0
+     - not run
+     - 0
+     - not routed
+     - 60,593
+     - not kept
+   * - `02 <02_first_full_pass.rst>`_, placement
+     - a00e7d7
+     - detailed placement
+     - +47.5 ps
+     - 0
+     - −12.7 ps
+     - 0
+     - not routed
+     - 60,634
+     - 10,546 um2
+   * - `02 <02_first_full_pass.rst>`_, clock trees
+     - a00e7d7
+     - clock trees and repair
+     - +30.1 ps
+     - 0
+     - positive
+     - not routed
+     - not routed
+     - 68,364
+     - 11,237 um2
+   * - `02 <02_first_full_pass.rst>`_, routed
+     - a00e7d7
+     - routed, filled, GDS, sign-off
+     - +28.4 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 71,884
+     - 11,452 um2
+   * - `03 <03_insertion_delay.rst>`_
+     - a00e7d7 with trial clock scripts
+     - routed
+     - +26.9 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - not kept
+     - not kept
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run --record``.
