@@ -409,7 +409,7 @@ module rfa_tb;
     -> cli_tick;
   end
 
-  // Wait helpers
+  // Wait tasks
   task automatic wait_lines(input longint count);
     repeat (count) @(line_tick);
   endtask
