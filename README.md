@@ -55,8 +55,6 @@ is not signed off. Run 03 gives the cause and the next step.
 
 Also open:
 
-- The make file does not yet build the LEF abstract and the Liberty timing
-  model for hand-off.
 - Five mutants survive, within the bars. Two change clock gating where no
   port that the interface defines shows it (the deframer gate's opening on a
   second client reset while unlocked, and the decoder port gate held open).
@@ -66,6 +64,8 @@ Also open:
 - Equivalence in CI covers the placed netlist with the scan enable held low.
   The sign-off run proves the routed netlist, and the scan path is covered by
   the shift simulation only.
+- The Liberty models give the block's cell area rather than its footprint,
+  and they leave out the crossing exceptions and the shift mode.
 
 The placed count is over the planned 50,000 at every allowed number of FAW
 offsets (run 01). The kit's flops have an inverted output only, so synthesis
@@ -87,7 +87,8 @@ pictures, the GDS merge and the project's own checks.
 |---|---|
 | `bash .ci/run` | The test command: every step that `make ci-steps` lists, ending with a pass and fail count |
 | `make gds` | Synthesis, floorplan, placement, scan stitch, clock trees, routing, fill and GDS in `build/flow/` |
-| `make signoff` | The whole flow, the full `signoff run`, then the project's own checks |
+| `make signoff` | The whole flow, the hand-off views, the full `signoff run`, then the project's own checks |
+| `make views` | LEF abstract, Liberty models for the slow and fast corners, SPEF, netlist, constraints and GDS in `build/flow/views/` |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
 | `make scan-shift` | Shift simulation through all 16 chains of the final netlist |
