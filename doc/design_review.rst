@@ -96,7 +96,9 @@ that passed sign-off (run 02).
        tree and hold repair, and the outline from the area after hold repair.
      - The trial placement's run record and the floorplan check
      - Over target. The trial placement gave 60,593 placed cells at 16,
-       against 50,000 planned, and 16 comes nearest.
+       against 50,000 planned, and 16 comes nearest. After scan, the trees
+       and hold repair run 02 places 71,884 at 56.3% of the outline fixed at
+       RTL freeze.
    * - R8
      - At ``FAW_OFFSETS`` = 64 ingress needs about 77% local density in the
        west strip.
