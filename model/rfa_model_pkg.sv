@@ -543,6 +543,8 @@ package rfa_model_pkg;
     bit last_ended;
     bit skip_allowed;
     bit lossy;
+    bit resume_watch;
+    longint resume_order;
 
     function new();
       epoch = 0;
@@ -557,6 +559,19 @@ package rfa_model_pkg;
       last_ended = 1'b1;
       skip_allowed = 1'b0;
       lossy = 1'b0;
+      resume_watch = 1'b0;
+      resume_order = -1;
+    endfunction
+
+    // Note the order of the next block delivered, the first after a restart
+    function void watch_resume();
+      resume_watch = 1'b1;
+      resume_order = -1;
+    endfunction
+
+    function void delivered(longint order);
+      if (resume_watch) resume_order = order;
+      resume_watch = 1'b0;
     endfunction
 
     function void new_epoch();
@@ -605,6 +620,7 @@ package rfa_model_pkg;
       last_ended = ends_packet(value);
       if (expected.size() > 0 && value == expected[0].block) begin
         if (longint'(expected[0].order) < stale_below) return stale(0);
+        delivered(expected[0].order);
         void'(expected.pop_front());
         matched++;
         return "";
@@ -614,6 +630,7 @@ package rfa_model_pkg;
         if (expected[i].epoch != expected[0].epoch) begin
           if (value == expected[i].block) begin
             if (longint'(expected[i].order) < stale_below) return stale(i);
+            delivered(expected[i].order);
             dropped += i;
             for (int n = 0; n <= i; n++) void'(expected.pop_front());
             matched++;
@@ -627,6 +644,7 @@ package rfa_model_pkg;
         for (int i = 1; i < expected.size(); i++) begin
           if (value == expected[i].block) begin
             if (longint'(expected[i].order) < stale_below) return stale(i);
+            delivered(expected[i].order);
             dropped += i;
             for (int n = 0; n <= i; n++) void'(expected.pop_front());
             matched++;

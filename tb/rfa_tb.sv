@@ -88,6 +88,7 @@ module rfa_tb;
   // Rows driven on the return port reach the FIFO writer five line cycles later (capture, two rotate
   // stages, block register). The stale check in a clk_line stop takes the write set from this.
   localparam int RETURN_WRITE_LATENCY = 5;
+  localparam int WRITE_HOLD_CYCLES = 15;
   localparam int HUNT_BOUND = 4 * FRAME_WORDS + LOCK_LATENCY;
 
   function automatic logic [31:0] control_value(bit enable, int threshold, int miss_limit);
@@ -1306,6 +1307,36 @@ module rfa_tb;
     client_checker.skip_allowed = 1'b0;
   endtask
 
+  // Check where the client stream resumes after a client reset pin pulse
+  // The write side drops pairs for 15 line cycles after it sees the reader ready, so the first block
+  // out must have reached the writer after that. The reader flag is taken to rise up to two client
+  // cycles before the first cli_valid and the writer to see it one line cycle later, which leaves 4
+  // cycles of slack. One more block covers a pair that straddles two rows.
+  task automatic expect_fresh_start(input string what);
+    longint ready_cycle;
+    longint fresh_from;
+    longint waited;
+
+    // Wait for the reset to clear cli_valid, then for the first pair after it
+    wait_clis(3);
+    while (cli_valid !== 1'b0) @(cli_tick);
+    client_checker.watch_resume();
+    while (cli_valid !== 1'b1) @(cli_tick);
+    ready_cycle = line_cycle;
+
+    // Take the first block delivered after the reader came back
+    wait_lines(2 * WRITE_HOLD_CYCLES);
+    fresh_from = return_marks[(ready_cycle + WRITE_HOLD_CYCLES - RETURN_WRITE_LATENCY - 4) % 64] - 1;
+    waited = 0;
+    while (client_checker.resume_order < 0 && waited < 300) begin
+      @(line_tick);
+      waited++;
+    end
+    check(client_checker.resume_order >= fresh_from,
+          $sformatf("%s: first block after the reset is block %0d of the return stream, none before %0d may come (reader back at line cycle %0d)",
+                    what, client_checker.resume_order, fresh_from, ready_cycle));
+  endtask
+
   // Client reset run
   task automatic run_reset_cli();
     longint cycles;
@@ -1335,6 +1366,9 @@ module rfa_tb;
     @(cli_tick);
     rst_cli_n = 1'b0;
     note("rst_cli_n asserted");
+    fork
+      expect_fresh_start("client reset in mid-traffic");
+    join_none
     wait_clis(8);
     cli_must_be_low = 1'b1;
     wait_status(STATUS_CLI_RESET, STATUS_CLI_RESET, 100, "client reset seen in STATUS", cycles);
@@ -1391,6 +1425,10 @@ module rfa_tb;
           pulse_cycle = cli_cycle;
           #(1ns);
           rst_cli_n = 1'b1;
+        end
+        begin
+          wait (rst_cli_n === 1'b0);
+          expect_fresh_start($sformatf("1 ns client reset %0d ns into a read", offsets[i]));
         end
       join
       client_checker.last_ended = 1'b1;
