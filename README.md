@@ -55,12 +55,13 @@ is not signed off. Run 03 gives the cause and the next step.
 
 Also open:
 
-- Five mutants survive, within the bars. Two change clock gating where no
-  port that the interface defines shows it (the deframer gate's opening on a
-  second client reset while unlocked, and the decoder port gate held open).
-  One loses the reset of the loss-of-signal counter, one skips the FIFO
-  writer's 15-cycle hold after a client reset, and one is in counter
-  saturation, which no test reaches.
+- Four mutants survive, within the bars (27 of 30, and 19 of 20 in control
+  logic, from commit eb766b1 on). Two change clock gating where no port that
+  the interface defines shows it (the deframer gate's opening on a second
+  client reset while unlocked, and the decoder port gate held open). One
+  drops the reset of the loss-of-signal counter, which the lock state clears
+  anyway, so no input shows it, though the checker did not prove that in its
+  time. One is in counter saturation, which no test reaches.
 - Equivalence in CI covers the placed netlist with the scan enable held low.
   The sign-off run proves the routed netlist, and the scan path is covered by
   the shift simulation only.
