@@ -88,3 +88,9 @@ min = 100.0
 [[goal]]
 figure = "bench_return_rate_pct"
 min = 100.0
+
+# Outline fixed at RTL freeze: die 261.792 x 163.620 um, 1.6:1, at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 42834.0
+max = 42835.0
