@@ -66,7 +66,8 @@ that passed sign-off (run 02).
      - A reset opens the gates of the flops it clears. The deframer gate
        stays open until the write side has cleared, and the reader waits for
        the cleared write pointer.
-     - ``reset_cli``, with the line unlocked
+     - ``reset_cli``, with two client resets while the line is unlocked
+       and the deframer enable followed in STATUS
      - Passed
    * - R5
      - Clearing CONTROL.enable in lock froze the framer with its row valid

@@ -1,10 +1,11 @@
-# Equivalence and scan shift checks
+# Equivalence, scan shift and proof checks
 
 
 
 VERIFY_DIR ?= build/verify
 
-.PHONY: equiv-place scan-shift scan-shift-bad scan-shift-verilator
+.PHONY: equiv-place scan-shift scan-shift-bad scan-shift-verilator los-reset-proof los-reset-proof-bad \
+  counter-saturation counter-saturation-bad gate-activity gate-activity-bad
 
 # Equivalence of the placed netlist and the RTL
 EQUIV_DIR = $(VERIFY_DIR)/equiv_place
@@ -150,3 +151,143 @@ scan-shift-verilator: $(SCAN_SHIFT_INPUTS)
 	  tail -5 $(SCAN_SHIFT_DIR)/verilated.log; echo "scan-shift-verilator: FAIL: exit $$status (build $$built s, all $$elapsed s)"; exit 1; \
 	fi; \
 	echo "scan-shift-verilator: PASS (build $$built s, all $$elapsed s)"
+
+# Loss-of-signal counter without its own reset
+# The gap count is also cleared whenever the framer is out of lock, and the line reset clears the lock,
+# so the framer with the reset term of the gap count stuck at 0 must prove equal to the RTL. The -bad
+# twin drops the lock term instead, which lets a hunt without compacted words run into the next lock.
+LOS_PROOF_DIR = $(VERIFY_DIR)/los_reset_proof
+LOS_PROOF_BUDGET_S ?= 300
+LOS_PROOF_DEPTH = 3
+LOS_PROOF_CLEAR = if (!rst_n || !locked || cmp_valid) begin
+LOS_PROOF_SOURCES = rtl/rfa_pkg.sv rtl/rfa_framer.sv tests/framer_los_miter.sv
+
+# Prove the framer against a changed copy: $(1) folder, $(2) the gap count's clear in the copy, $(3) what changed
+define los_proof
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@sed -e 's/^module rfa_framer\b/module rfa_framer_copy/' -e 's/$(LOS_PROOF_CLEAR)/$(2)/' \
+	  rtl/rfa_framer.sv > $(1)/framer_copy.sv
+	@test "$$(diff rtl/rfa_framer.sv $(1)/framer_copy.sv | grep -c '^>')" = 2 \
+	  || { echo "$@: the gap count's clear was not found in rtl/rfa_framer.sv"; exit 1; }
+	@echo "$@: framer against a copy $(3)"
+	@{ echo "[options]"; echo "mode prove"; echo "depth $(LOS_PROOF_DEPTH)"; echo; \
+	  echo "[engines]"; echo "smtbmc yices"; echo; \
+	  echo "[script]"; \
+	  echo "read_slang --top framer_los_miter rfa_pkg.sv rfa_framer.sv framer_copy.sv framer_los_miter.sv"; \
+	  echo "prep -top framer_los_miter"; echo; \
+	  echo "[files]"; for file in $(LOS_PROOF_SOURCES) $(1)/framer_copy.sv; do realpath $$file; done; \
+	} > $(1)/proof.sby
+	@start=$$(date +%s); \
+	timeout $(LOS_PROOF_BUDGET_S) $(PIN) sby -f -d $(1)/proof $(1)/proof.sby > $(1)/proof.log 2>&1; \
+	echo $$? > $(1)/exit; \
+	grep -E 'summary:|DONE' $(1)/proof.log | sed 's/^SBY [0-9:]* //'; \
+	echo "$@: exit $$(cat $(1)/exit) after $$(( $$(date +%s) - start )) s"
+endef
+
+los-reset-proof:
+	$(call los_proof,$(LOS_PROOF_DIR)/stuck,if (1'\''b0 || !locked || cmp_valid) begin,whose gap count ignores the line reset)
+	@if [ "$$(cat $(LOS_PROOF_DIR)/stuck/exit)" = 0 ] && [ "$$(cut -d' ' -f1 $(LOS_PROOF_DIR)/stuck/proof/status)" = PASS ] \
+	  && grep -q 'successful proof by k-induction' $(LOS_PROOF_DIR)/stuck/proof.log; then \
+	  echo "los-reset-proof: PASS: the framer's outputs never differ without the gap count's reset"; \
+	else \
+	  echo "los-reset-proof: FAIL: no k-induction proof, see $(LOS_PROOF_DIR)/stuck/proof.log"; exit 1; \
+	fi
+
+los-reset-proof-bad:
+	$(call los_proof,$(LOS_PROOF_DIR)/bad,if (!rst_n || cmp_valid) begin,whose gap count keeps running out of lock)
+	@if [ "$$(cut -d' ' -f1 $(LOS_PROOF_DIR)/bad/proof/status)" = FAIL ] \
+	  && grep -q 'returned FAIL for basecase' $(LOS_PROOF_DIR)/bad/proof.log; then \
+	  echo "los-reset-proof-bad: the proof failed from reset on the copy that keeps counting out of lock, as it must"; \
+	else \
+	  echo "los-reset-proof-bad: FAIL: the proof did not fail from reset, see $(LOS_PROOF_DIR)/bad/proof.log"; exit 1; \
+	fi
+
+# Counter saturation, with each line counter loaded just below the top by the testbench
+SATURATION_DIR = $(VERIFY_DIR)/counter_saturation
+SATURATION_SOURCES = rtl/rfa_pkg.sv rtl/rfa_sync.sv rtl/rfa_counters.sv tests/counters_tb.sv
+SATURATION_BAD_RTL = $(SATURATION_DIR)/bad/rfa_counters.sv
+
+# Run the testbench in the four-state simulator: $(1) sources, $(2) folder
+define saturation_sim
+	@mkdir -p $(2)
+	@$(RUN_SIM) $(1) > $(2)/sim.log 2>&1; echo $$? > $(2)/exit
+	@grep '^counters_tb:' $(2)/sim.log
+endef
+
+counter-saturation:
+	$(call saturation_sim,$(SATURATION_SOURCES),$(SATURATION_DIR)/sim)
+	@test "$$(cat $(SATURATION_DIR)/sim/exit)" = 0 && grep -q '^counters_tb: PASS' $(SATURATION_DIR)/sim/sim.log \
+	  || { echo "counter-saturation: FAIL in the four-state simulator, see $(SATURATION_DIR)/sim/sim.log"; exit 1; }
+	@echo "counter-saturation: building the same testbench with Verilator"
+	@$(RUN_VERILATE) --timescale 1ns/1ps --top-module counters_tb --Mdir $(SATURATION_DIR)/verilator -o counters_tb \
+	  -j $(THREADS) $(SATURATION_SOURCES) > $(SATURATION_DIR)/verilate.log 2>&1 \
+	  || { tail -20 $(SATURATION_DIR)/verilate.log; echo "counter-saturation: FAIL: Verilator build"; exit 1; }
+	@$(PIN) $(SATURATION_DIR)/verilator/counters_tb > $(SATURATION_DIR)/verilated.log 2>&1; status=$$?; \
+	grep '^counters_tb:' $(SATURATION_DIR)/verilated.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^counters_tb: PASS' $(SATURATION_DIR)/verilated.log; then \
+	  echo "counter-saturation: FAIL in Verilator, exit $$status"; exit 1; \
+	fi
+	@echo "counter-saturation: PASS in both simulators"
+
+# Show that the testbench fails when the saturating select is stuck at 0
+counter-saturation-bad:
+	@mkdir -p $(dir $(SATURATION_BAD_RTL))
+	@sed "s/return low\[2\] ? /return 1'b0 ? /" rtl/rfa_counters.sv > $(SATURATION_BAD_RTL)
+	@test "$$(diff rtl/rfa_counters.sv $(SATURATION_BAD_RTL) | grep -c '^>')" = 1 \
+	  || { echo "counter-saturation-bad: the saturating select was not found in rtl/rfa_counters.sv"; exit 1; }
+	@echo "counter-saturation-bad: $(SATURATION_BAD_RTL) wraps the low bits instead of saturating"
+	$(call saturation_sim,$(subst rtl/rfa_counters.sv,$(SATURATION_BAD_RTL),$(SATURATION_SOURCES)),$(SATURATION_DIR)/bad)
+	@if grep -q '^counters_tb: FAIL: counter 0 reads fffffffc after +1, expected ffffffff' $(SATURATION_DIR)/bad/sim.log \
+	  && ! grep -q '^counters_tb: PASS' $(SATURATION_DIR)/bad/sim.log; then \
+	  echo "counter-saturation-bad: the wrapped count was found, as it must be"; \
+	else \
+	  echo "counter-saturation-bad: FAIL: the wrapped count was not found"; exit 1; \
+	fi
+
+# Regional clocks, which may run only while their enables are high
+# The testbench's runs in which the line hunts, loses lock or is reset are repeated with a monitor that
+# counts every edge of a gated clock whose enable was low. The ports cannot show such an edge, because
+# each region has cleared its outputs and come to rest before its gate closes.
+GATE_DIR = $(VERIFY_DIR)/gate_activity
+GATE_RUNS = hunt lockloss disable gaps reset_line reset_cli
+GATE_SOURCES = $(wildcard macros/*.sv) $(RTL_FILES) model/rfa_model_pkg.sv tb/rfa_tb.sv tests/gate_monitor.sv
+GATE_BAD_RTL = $(GATE_DIR)/bad/snowbell_rfa.sv
+
+# Run the testbench with the monitor: $(1) sources, $(2) folder, for each run in $(runs)
+define gate_runs
+	@mkdir -p $(2)
+	@for run in $(runs); do \
+	  $(RUN_SIM) $(1) +test=$$run +period_ns=1 > $(2)/$$run.log 2>&1; echo $$? > $(2)/$$run.exit; \
+	  echo "$@: run $$run: $$(grep -h '^BENCH PASS\|^BENCH FAIL$$' $(2)/$$run.log | tail -1), exit $$(cat $(2)/$$run.exit)"; \
+	  grep -h '^gate_monitor:' $(2)/$$run.log | grep -v ' rose at ' | sed 's/^/  /'; \
+	done
+endef
+
+gate-activity: runs = $(GATE_RUNS)
+gate-activity:
+	$(call gate_runs,$(GATE_SOURCES),$(GATE_DIR))
+	@failed=0; \
+	for run in $(GATE_RUNS); do \
+	  if [ "$$(cat $(GATE_DIR)/$$run.exit)" != 0 ] || ! grep -q '^BENCH PASS' $(GATE_DIR)/$$run.log \
+	    || ! grep -q '^gate_monitor: PASS' $(GATE_DIR)/$$run.log; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gate-activity: FAIL in $$failed runs, see $(GATE_DIR)"; exit 1; fi; \
+	echo "gate-activity: PASS: no gated clock ran with its enable low in $(words $(GATE_RUNS)) runs"
+
+# Show that the monitor finds the decport gate held open through its test enable
+gate-activity-bad: runs = hunt
+gate-activity-bad:
+	@mkdir -p $(dir $(GATE_BAD_RTL))
+	@sed "/rfa_clock_gate u_gate_decport (/,/);/ s/(scan_en)/(1'b1)/" rtl/snowbell_rfa.sv > $(GATE_BAD_RTL)
+	@test "$$(diff rtl/snowbell_rfa.sv $(GATE_BAD_RTL) | grep -c '^>')" = 1 \
+	  || { echo "gate-activity-bad: the decport gate's test enable was not found in rtl/snowbell_rfa.sv"; exit 1; }
+	@echo "gate-activity-bad: $(GATE_BAD_RTL) holds the decport gate open"
+	$(call gate_runs,$(subst rtl/snowbell_rfa.sv,$(GATE_BAD_RTL),$(GATE_SOURCES)),$(GATE_DIR)/bad)
+	@if grep -q '^gate_monitor: FAIL: clk_decport rose' $(GATE_DIR)/bad/hunt.log \
+	  && ! grep -q '^gate_monitor: FAIL: clk_\(ingress\|banks\|deframer\) rose' $(GATE_DIR)/bad/hunt.log \
+	  && ! grep -q '^gate_monitor: PASS' $(GATE_DIR)/bad/hunt.log; then \
+	  echo "gate-activity-bad: the open decport gate was found, as it must be"; \
+	else \
+	  echo "gate-activity-bad: FAIL: the open decport gate was not found alone"; exit 1; \
+	fi

@@ -80,6 +80,8 @@ module rfa_tb;
   localparam logic [31:0] STATUS_CLI_RESET = 32'h04;
   localparam logic [31:0] STATUS_INGRESS = 32'h10;
   localparam logic [31:0] STATUS_DOWNSTREAM = 32'he0;
+  localparam logic [31:0] STATUS_BANKS_DECPORT = 32'h60;
+  localparam logic [31:0] STATUS_DEFRAMER = 32'h80;
   localparam logic [31:0] STATUS_RUNNING = 32'hf1;
 
   localparam int FRAME_CYCLES = FRAME_WORDS;
@@ -760,9 +762,13 @@ module rfa_tb;
         fail($sformatf("locked on a FAW with 16 bit errors at threshold 15 (STATUS %h)", data));
         break;
       end
+      if (data & STATUS_DOWNSTREAM) begin
+        fail($sformatf("downstream gate enabled while the line hunts (STATUS %h)", data));
+        break;
+      end
     end
     wait_lines(LOCK_LATENCY);
-    expect_status(STATUS_LOCKED, 32'h0, "no lock after four frames with threshold + 1 errors");
+    expect_status(STATUS_RUNNING, STATUS_INGRESS, "no lock after four frames with threshold + 1 errors, ingress gate alone open");
 
     // Lock on exactly T errors within four frame periods
     start = faw_cycle[3];
@@ -1164,6 +1170,8 @@ module rfa_tb;
     cli_must_be_low = 1'b1;
     wait_status(STATUS_LINE_RESET, STATUS_LINE_RESET, 100, "line reset seen in STATUS", cycles);
     reg_expect_error(1'b0, ADDR_FAW_MISS, 2, "read of FAW_MISS during the line reset");
+    expect_status(STATUS_RUNNING | STATUS_LINE_RESET | STATUS_CLI_RESET, STATUS_INGRESS | STATUS_DOWNSTREAM | STATUS_LINE_RESET,
+                  "every gate enabled during the line reset");
     while (line_cycle - reset_cycle < 120) @(line_tick);
     rst_line_n = 1'b1;
     line_send = 1'b1;
@@ -1188,7 +1196,7 @@ module rfa_tb;
     // Check that threshold 3 still applies
     wait_faw(frame);
     wait_lines(LOCK_LATENCY);
-    expect_status(STATUS_LOCKED, 32'h0, "no lock on a FAW with 4 errors at threshold 3");
+    expect_status(STATUS_RUNNING, STATUS_INGRESS, "no lock on a FAW with 4 errors at threshold 3, ingress gate alone open");
     cli_must_be_low = 1'b0;
     wait_lock(HUNT_BOUND, "re-lock after the line reset", cycles);
     alignments = dec_alignments;
@@ -1337,6 +1345,54 @@ module rfa_tb;
                     what, client_checker.resume_order, fresh_from, ready_cycle));
   endtask
 
+  // Reset the client while the line hunts and follow the deframer gate in STATUS
+  // Its enable must rise with the reset and fall again once the write side has cleared, while the banks
+  // and decport enables stay low. The hold lasts at least four line cycles, less than a pclk period, so
+  // clk_line runs twenty times slower meanwhile, which stretches the hold over several STATUS reads.
+  task automatic client_reset_unlocked(input string what);
+    logic [31:0] data;
+    int normal_half_ps;
+    int reads;
+    bit opened;
+    bit closed;
+
+    // Slow clk_line, then assert the client reset
+    normal_half_ps = line_half_ps;
+    line_half_ps = 20 * normal_half_ps;
+    wait_lines(2);
+    @(cli_tick);
+    rst_cli_n = 1'b0;
+    note({what, ": rst_cli_n asserted with clk_line slowed"});
+
+    // Poll STATUS until the deframer enable has risen and fallen in the reset
+    opened = 1'b0;
+    closed = 1'b0;
+    for (reads = 0; reads < 100 && !closed; reads++) begin
+      reg_read(ADDR_STATUS, data);
+      if ((data & (STATUS_LOCKED | STATUS_BANKS_DECPORT)) != 0) begin
+        fail($sformatf("%s: locked, or the banks or decport gate enabled (STATUS %h)", what, data));
+        break;
+      end
+      if (data & STATUS_DEFRAMER) begin
+        opened = 1'b1;
+      end else if (opened && (data & STATUS_CLI_RESET)) begin
+        closed = 1'b1;
+      end
+    end
+    check(opened && closed,
+          $sformatf("%s: deframer gate enabled by the reset and closed again before its end (%0d STATUS reads, open %0d, closed %0d)",
+                    what, reads, opened, closed));
+
+    // Release the reset and restore clk_line
+    wait_clis(20);
+    rst_cli_n = 1'b1;
+    wait_clis(300);
+    line_half_ps = normal_half_ps;
+    wait_lines(2);
+    expect_status(STATUS_CLI_RESET | STATUS_RUNNING, STATUS_INGRESS,
+                  {what, ": client out of reset, still unlocked, ingress gate alone enabled"});
+  endtask
+
   // Client reset run
   task automatic run_reset_cli();
     longint cycles;
@@ -1451,18 +1507,13 @@ module rfa_tb;
     wait_status(STATUS_RUNNING, STATUS_INGRESS, 300, "lock lost, downstream gates closed", cycles);
     wait_clis(100);
     cli_must_be_low = 1'b1;
-    @(cli_tick);
-    rst_cli_n = 1'b0;
-    note("client reset while unlocked");
-    wait_status(STATUS_CLI_RESET | 32'h80, STATUS_CLI_RESET, 150,
-                "client reset while unlocked: deframer gate closed again once the write side cleared", cycles);
-    wait_clis(20);
-    rst_cli_n = 1'b1;
+    client_reset_unlocked("client reset while unlocked");
     client_checker.close_epochs();
     dropped = client_checker.dropped;
     client_checker.last_ended = 1'b1;
-    wait_clis(300);
-    expect_status(STATUS_CLI_RESET | STATUS_LOCKED, 32'h0, "client out of reset, still unlocked");
+
+    // Reset the client again, while the write side still shows the clear of the first reset
+    client_reset_unlocked("second client reset while unlocked");
 
     // Lock again with a new return stream, which must arrive whole from its first block
     cli_must_be_low = 1'b0;
