@@ -1,0 +1,80 @@
+# Layout pictures by clock region, and the figures of the integration notes
+
+PICTURE_BUILD ?= $(BUILD)
+PICTURE_STAGE ?= final
+PICTURE_DEF ?= $(PICTURE_BUILD)/$(PICTURE_STAGE)/$(DESIGN_NAME).def
+PICTURE_DIR ?= $(PICTURE_BUILD)/pictures
+PICTURE_WIDTH ?= 800
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: readme-picture clock-picture clock-picture-bad integration-figures integration-figures-bad
+
+# Run a picture script: script, DEF, picture file, log
+define picture
+	@mkdir -p $(dir $(3))
+	@test -f $(2) || { echo "$@: no DEF $(2)"; exit 1; }
+	@echo "$@: $(2)"
+	@PICTURE_DEF=$(2) PICTURE_FILE=$(3) PICTURE_WIDTH=$(PICTURE_WIDTH) $(PIN) $(PICTURE_PYTHON) $(1) > $(4) 2>&1 \
+	  || { tail -5 $(4); exit 1; }
+endef
+
+# Cells coloured by clock region, with the banks, pins and top supply straps
+readme-picture:
+	$(call picture,flow/readme_picture.py,$(PICTURE_DEF),$(PICTURE_DIR)/$(PICTURE_STAGE)_layout.png,$(PICTURE_DIR)/$(PICTURE_STAGE)_layout.log)
+	@grep "^picture: wrote" $(PICTURE_DIR)/$(PICTURE_STAGE)_layout.log
+
+# The clk_line tree by region: routed wires, or driver-to-load lines before routing
+clock-picture:
+	$(call picture,flow/clock_picture.py,$(PICTURE_DEF),$(PICTURE_DIR)/$(PICTURE_STAGE)_clock_tree.png,$(PICTURE_DIR)/$(PICTURE_STAGE)_clock_tree.log)
+	@grep "^picture: \(drawing\|no routes\|wrote\)" $(PICTURE_DIR)/$(PICTURE_STAGE)_clock_tree.log
+
+# Show that the region lookup fails on a layout without the decoder port gate, and on a deframer gate that drives nothing
+PICTURE_BAD_DIR = $(PICTURE_DIR)/bad
+
+clock-picture-bad:
+	@mkdir -p $(PICTURE_BAD_DIR)
+	@test -f $(PICTURE_DEF) || { echo "$@: no DEF $(PICTURE_DEF)"; exit 1; }
+	@sed 's/u_gate_decport\.u_cell/u_spare_decport.u_cell/g' $(PICTURE_DEF) > $(PICTURE_BAD_DIR)/no_gate.def
+	@PICTURE_DEF=$(PICTURE_BAD_DIR)/no_gate.def PICTURE_FILE=$(PICTURE_BAD_DIR)/no_gate.png $(PIN) $(PICTURE_PYTHON) \
+	  flow/readme_picture.py > $(PICTURE_BAD_DIR)/no_gate.log 2>&1; echo "exit $$?" >> $(PICTURE_BAD_DIR)/no_gate.log
+	@grep "FAIL" $(PICTURE_BAD_DIR)/no_gate.log || true
+	@grep -q "^picture: FAIL, no cell found in u_gate_decport$$" $(PICTURE_BAD_DIR)/no_gate.log \
+	  && grep -q "^exit 1$$" $(PICTURE_BAD_DIR)/no_gate.log \
+	  && echo "clock-picture-bad: the missing gate was found, as it must be" \
+	  || { echo "clock-picture-bad: the missing gate was not found"; exit 1; }
+	@perl -pe 'if (/\( u_gate_deframer\.u_cell GCLK \)/) { s/\( (?!u_gate_deframer\.u_cell GCLK )\S+ \S+ \) ?//g }' \
+	  $(PICTURE_DEF) > $(PICTURE_BAD_DIR)/no_sinks.def
+	@PICTURE_DEF=$(PICTURE_BAD_DIR)/no_sinks.def PICTURE_FILE=$(PICTURE_BAD_DIR)/no_sinks.png $(PIN) $(PICTURE_PYTHON) \
+	  flow/clock_picture.py > $(PICTURE_BAD_DIR)/no_sinks.log 2>&1; echo "exit $$?" >> $(PICTURE_BAD_DIR)/no_sinks.log
+	@grep "FAIL" $(PICTURE_BAD_DIR)/no_sinks.log || true
+	@grep -q "^picture: FAIL, region deframer has no sinks behind u_gate_deframer.u_cell$$" $(PICTURE_BAD_DIR)/no_sinks.log \
+	  && grep -q "^exit 1$$" $(PICTURE_BAD_DIR)/no_sinks.log \
+	  && echo "clock-picture-bad: the deframer region without sinks was found, as it must be" \
+	  || { echo "clock-picture-bad: the deframer region without sinks was not found"; exit 1; }
+	@rm -f $(PICTURE_BAD_DIR)/no_gate.def $(PICTURE_BAD_DIR)/no_sinks.def
+
+# Tables of the integration notes from the build and the sign-off run of the same layout
+INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)/full
+INTEGRATION_FIGURES ?= doc/integration_figures.rst
+
+integration-figures:
+	@python3 scripts/integration_figures.py --build $(PICTURE_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
+	  --design $(DESIGN_NAME) --out $(INTEGRATION_FIGURES)
+
+# Show that the figures fail on an IR log without its percentage drop
+INTEGRATION_BAD_DIR = $(PICTURE_DIR)/bad/signoff
+
+integration-figures-bad:
+	@mkdir -p $(INTEGRATION_BAD_DIR)/ir $(INTEGRATION_BAD_DIR)/layout
+	@test -f $(INTEGRATION_SIGNOFF)/ir/VSS.log || { echo "$@: no IR log in $(INTEGRATION_SIGNOFF)"; exit 1; }
+	@cp $(INTEGRATION_SIGNOFF)/ir/VDD.log $(INTEGRATION_BAD_DIR)/ir/
+	@grep -v "^Percentage drop" $(INTEGRATION_SIGNOFF)/ir/VSS.log > $(INTEGRATION_BAD_DIR)/ir/VSS.log
+	@ln -sf $(abspath $(INTEGRATION_SIGNOFF)/layout/final.def) $(INTEGRATION_BAD_DIR)/layout/final.def
+	@python3 scripts/integration_figures.py --build $(PICTURE_BUILD) --signoff $(INTEGRATION_BAD_DIR) \
+	  --design $(DESIGN_NAME) --out $(PICTURE_DIR)/bad/integration_figures.rst > $(PICTURE_DIR)/bad/integration.log 2>&1; \
+	  echo "exit $$?" >> $(PICTURE_DIR)/bad/integration.log
+	@grep "FAIL" $(PICTURE_DIR)/bad/integration.log || true
+	@grep -q "^integration_figures: FAIL, .*VSS.log gives no 'Percentage drop'$$" $(PICTURE_DIR)/bad/integration.log \
+	  && grep -q "^exit 1$$" $(PICTURE_DIR)/bad/integration.log \
+	  && echo "integration-figures-bad: the missing IR figure was found, as it must be" \
+	  || { echo "integration-figures-bad: the missing IR figure was not found"; exit 1; }
