@@ -654,9 +654,11 @@ gate and can still show an earlier reset.
 Clock control raises an enable at the first edge at which it sees the line
 reset or the reader not ready. The gated region then gets its first edge
 while a line reset of the shortest length, two cycles, still holds. No cycle
-of margin is left, so no register may be added on this path. When the line
-reset ends, the enables take their hunting values at the next edge, with
-``en_ingress`` equal to CONTROL.enable and the three downstream enables 0.
+of margin is left, so no register may be added on this path. The block leaves
+the line reset unlocked, so the three downstream enables then close as after a
+lock loss. They stay 1 through the four-cycle drain and fall at the fourth
+edge after the reset ends. ``en_ingress`` stays 1 while CONTROL.enable is 1,
+and otherwise falls two edges after them.
 
 
 Resets
