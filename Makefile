@@ -175,42 +175,162 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha256
 	@DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ $(PIN) klayout -zz -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -3 $(FINAL_DIR)/gds.log
 
-# Hand-off views: abstract, timing models, SPEF and copies of the final files
+# Hand-off views: abstract, timing models, SPEF, stand-alone constraints, region report and copies of the final files
 BUILD_VIEWS ?= $(BUILD)/views
 VIEWS_DIR = $(BUILD_VIEWS)
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 VIEWS_REPORT = $(VIEWS_DIR)/views.rpt
-VIEWS_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_slow.spef \
-  $(DESIGN_NAME).v $(DESIGN_NAME).gds $(notdir $(FUNC_SDC)) $(notdir $(SHIFT_SDC))
-VIEWS_VARIABLES = LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES ABSTRACT_ARGS
+VIEWS_MODES = func shift
+VIEWS_CORNERS = slow fast
+VIEWS_MODELS = $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_shift_slow.lib $(DESIGN_NAME)_shift_fast.lib
+VIEWS_SPEFS = $(DESIGN_NAME)_slow.spef $(DESIGN_NAME)_fast.spef
+VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
+VIEWS_REGIONS = $(DESIGN_NAME)_regions.rpt
+VIEWS_FILES = $(DESIGN_NAME).lef $(VIEWS_MODELS) $(VIEWS_SPEFS) $(DESIGN_NAME).v $(DESIGN_NAME).gds $(VIEWS_SDCS) \
+  $(VIEWS_REGIONS) README.txt
+VIEWS_VARIABLES = LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES SET_RC_TCL ABSTRACT_ARGS \
+  IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN
+VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
+
+# The kit's sequential libraries as run-time copies whose clock gates pass the clock when held open
+VIEWS_KIT = $(VIEWS_DIR)/kit
+VIEWS_SEQ_LIBS = $(foreach lib,$(LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+views_kit = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(VIEWS_KIT)/$(patsubst %.gz,%,$(notdir $(lib))),$(lib)))
+VIEWS_LIB_FILES = $(call views_kit,$(LIB_FILES))
+VIEWS_FAST_LIB_FILES = $(call views_kit,$(FAST_LIB_FILES))
+views_libs = $(if $(filter fast,$(1)),$(VIEWS_FAST_LIB_FILES),$(VIEWS_LIB_FILES))
+views_sdc = $$( [ $(1) = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) )
+
+# Read-back of every view against the interface's edges and the pin layers of the floorplan
+VIEWS_CHECK = $(VIEWS_PYTHON) scripts/views_check.py --name $(DESIGN_NAME) --interface doc/interface.rst --def $(FINAL_DEF) \
+  --layer 'dec_in_*=$(IO_PLACER_V_RETURN)' --layer west=$(IO_PLACER_H) --layer east=$(IO_PLACER_H) \
+  --layer north=$(IO_PLACER_V) --layer south=$(IO_PLACER_V) --obstruction-layers M1 M2 M3 M4 M5 M6 M7 \
+  --supply-layers M8 M9 --models $(VIEWS_MODELS) --spefs $(VIEWS_SPEFS) --sdcs $(VIEWS_SDCS) \
+  --regions $(VIEWS_REGIONS) --notes README.txt
+
+.PHONY: views-timing views-timing-bad views-bad
 
 views: $(VIEWS_REPORT)
 
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) $(FINAL_GDS) FORCE
-	$(call digest,$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/views.tcl \
-	  flow/views_check.tcl flow/views_spef.tcl,$(VIEWS_VARIABLES))
+	$(call digest,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) doc/interface.rst \
+	  flow/setup.tcl flow/views.tcl flow/views_extract.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_spef.tcl \
+	  flow/views_readme.txt scripts/clock_gate_arcs.py scripts/model_area.py scripts/views_check.py \
+	  scripts/region_report.tcl,$(VIEWS_VARIABLES))
 
-# The timing models are timed without the port drive, because the model writer would add the clock port's
-# driving cell to every arc. Each corner has a session of its own, so that the fast model does not take
-# the slow clock-to-output.
+# The router's extraction came out 10 ps of setup slack away from sign-off's on this layout, so the
+# routes are extracted by OpenROAD from the final DEF, as sign-off does. The timing models are timed
+# without the port drive, because the model writer would add the clock port's driving cell to every arc.
+# Each mode and corner has a session of its own, so that the fast model does not take the slow
+# clock-to-output.
 $(VIEWS_REPORT): $(VIEWS_DIR)/inputs.sha256
 	@echo "views: $(FINAL_DB)"
-	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
-	@for corner in slow fast; do \
-	  FLOW_CORNER=$$corner FLOW_INPUT_DB=$(FINAL_DB) FLOW_SDC=$(VIEWS_DIR)/model.sdc FLOW_OUT_DIR=$(VIEWS_DIR) \
-	    $(RUN_PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	  grep -A2 "^Views $$corner" $(VIEWS_DIR)/views_$$corner.log || exit 1; \
+	@rm -f $@ $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	@python3 scripts/clock_gate_arcs.py $(VIEWS_KIT) $(VIEWS_SEQ_LIBS) > $(VIEWS_DIR)/kit.log || { cat $(VIEWS_DIR)/kit.log; exit 1; }
+	@echo "views: extraction"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(FINAL_DEF) $(PIN) openroad -no_splash -threads $(THREADS) -exit flow/views_extract.tcl \
+	  > $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
+	@cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS_DIR)/
+	@cp flow/views_readme.txt $(VIEWS_DIR)/README.txt
+	@for mode in $(VIEWS_MODES); do \
+	  grep -v '^set_driving_cell' $(call views_sdc,$$mode) > $(VIEWS_DIR)/model_$$mode.sdc; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    LIB_FILES="$(VIEWS_LIB_FILES)" FAST_LIB_FILES="$(VIEWS_FAST_LIB_FILES)" FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	      FLOW_INPUT_DB=$(FINAL_DB) FLOW_SDC=$(VIEWS_DIR)/model_$$mode.sdc FLOW_OUT_DIR=$(VIEWS_DIR) \
+	      $(RUN_PNR) flow/views.tcl > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -30 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	    grep -A2 "^Views $$mode $$corner" $(VIEWS_DIR)/views_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
-	@cp $(FINAL_NETLIST) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	@VIEWS_DIR=$(VIEWS_DIR) $(PIN) openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 \
-	  || { sed -n '/^View check/,$$p' $(VIEWS_DIR)/check.log; tail -5 $(VIEWS_DIR)/check.log; exit 1; }
+	@python3 scripts/model_area.py --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --cell $(DESIGN_NAME) $(addprefix $(VIEWS_DIR)/,$(VIEWS_MODELS))
+	@for mode in $(VIEWS_MODES); do \
+	  pids=""; for corner in $(VIEWS_CORNERS); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SOURCE_SDC=$(call views_sdc,$$mode) \
+	      VIEWS_LIBS="$$( [ $$corner = fast ] && echo '$(VIEWS_FAST_LIB_FILES)' || echo '$(VIEWS_LIB_FILES)' )" \
+	      $(PIN) openroad -no_splash -threads 1 -exit flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for corner in $(VIEWS_CORNERS); do grep "^Constraints $$mode $$corner" $(VIEWS_DIR)/sdc_$${mode}_$$corner.log \
+	    || { tail -5 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; done; \
+	  test -z "$$status" || exit 1; \
+	done
+	$(call region_report,$(FINAL_DB),$(VIEWS_DIR)/region,)
+	@cp $(VIEWS_DIR)/region/region_report.rpt $(VIEWS_DIR)/$(VIEWS_REGIONS)
+	@$(VIEWS_CHECK) --views $(VIEWS_DIR) > $(VIEWS_DIR)/check.log 2>&1 || { cat $(VIEWS_DIR)/check.log; exit 1; }
+	@VIEWS_DIR=$(VIEWS_DIR) $(PIN) openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_DIR)/model_check.log 2>&1 \
+	  || { sed -n '/^Model check/,$$p' $(VIEWS_DIR)/model_check.log; tail -5 $(VIEWS_DIR)/model_check.log; exit 1; }
 	@VIEWS_DIR=$(VIEWS_DIR) $(PIN) openroad -no_splash -exit flow/views_spef.tcl > $(VIEWS_DIR)/spef_check.log 2>&1 \
 	  || { sed -n '/^SPEF check/,$$p' $(VIEWS_DIR)/spef_check.log; tail -5 $(VIEWS_DIR)/spef_check.log; exit 1; }
-	@cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do test -s $$file || { echo "views: $$file missing"; exit 1; }; done
-	@{ sed -n '/^View check/,$$p' $(VIEWS_DIR)/check.log; sed -n '/^SPEF check/,$$p' $(VIEWS_DIR)/spef_check.log; \
-	  echo "Views written"; cd $(VIEWS_DIR) && ls -l $(VIEWS_FILES) | awk '{ printf "  %-24s %12d bytes\n", $$NF, $$5 }'; } > $@
+	@{ cat $(VIEWS_DIR)/check.log; sed -n '/^Model check/,$$p' $(VIEWS_DIR)/model_check.log; \
+	  sed -n '/^SPEF check/,$$p' $(VIEWS_DIR)/spef_check.log; \
+	  echo "Region report: $$(grep '^region_report: \(PASS\|FAIL\)' $(VIEWS_DIR)/region/region_report.log)"; \
+	  echo "Views written"; cd $(VIEWS_DIR) && ls -l $(VIEWS_FILES) | awk '{ printf "  %-30s %12d bytes\n", $$NF, $$5 }'; } > $@.new
+	@mv $@.new $@
 	@cat $@
+
+# Time the hand-off netlist, SPEF and constraints alone, without the sign-off helper, and compare every
+# endpoint's slack in each mode at both corners with the last sign-off run of the same layout
+VIEWS_SIGNOFF = $(SIGNOFF_OUT)/full
+VIEWS_TOLERANCE_PS = 1
+
+views-timing: $(VIEWS_REPORT)
+	@test -f $(VIEWS_SIGNOFF)/layout/final.def || { echo "views-timing: no sign-off run in $(VIEWS_SIGNOFF)"; exit 1; }
+	@cmp -s $(FINAL_DEF) $(VIEWS_SIGNOFF)/layout/final.def \
+	  || { echo "views-timing: $(VIEWS_SIGNOFF) was signed off on another layout than $(FINAL_DEF)"; exit 1; }
+	@rm -f $(VIEWS_DIR)/timing.rpt
+	@status=0; for mode in $(VIEWS_MODES); do \
+	  pids=""; for corner in $(VIEWS_CORNERS); do \
+	    env -u SIGNOFF_SDC_DIR VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	      VIEWS_SIGNOFF_FACTS=$(VIEWS_SIGNOFF)/timing/$$mode/$$( [ $$corner = fast ] && echo FF || echo SS )/sta.tsv \
+	      VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	      VIEWS_LIBS="$$( [ $$corner = fast ] && echo '$(VIEWS_FAST_LIB_FILES)' || echo '$(VIEWS_LIB_FILES)' )" \
+	      $(PIN) openroad -no_splash -threads 1 -exit flow/views_timing.tcl > $(VIEWS_DIR)/timing_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  sed -n '/^Timing of the hand-off views/,$$p' $(VIEWS_DIR)/timing_$${mode}_$$corner.log | grep -v '^\[' >> $(VIEWS_DIR)/timing.rpt; \
+	  grep -q "^Views timing $$mode $$corner: every figure" $(VIEWS_DIR)/timing_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	cat $(VIEWS_DIR)/timing.rpt; \
+	if [ $$status = 0 ]; then echo "views-timing: every mode and corner within $(VIEWS_TOLERANCE_PS) ps of sign-off"; \
+	else echo "views-timing: FAIL, see $(VIEWS_DIR)/timing_*.log"; fi; exit $$status
+
+# Show that the comparison fails when one output budget of the functional slow constraints is 5 ps tighter
+views-timing-bad: $(VIEWS_REPORT)
+	@$(VIEWS_PYTHON) scripts/views_damage.py --name $(DESIGN_NAME) budget $(VIEWS_DIR) $(VIEWS_DIR)/bad/budget
+	@env -u SIGNOFF_SDC_DIR VIEWS_DIR=$(VIEWS_DIR)/bad/budget VIEWS_MODE=func VIEWS_CORNER=slow \
+	  VIEWS_SIGNOFF_FACTS=$(VIEWS_SIGNOFF)/timing/func/SS/sta.tsv VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	  VIEWS_LIBS="$(VIEWS_LIB_FILES)" $(PIN) openroad -no_splash -threads 1 -exit flow/views_timing.tcl \
+	  > $(VIEWS_DIR)/bad/budget.log 2>&1; echo "exit $$?" >> $(VIEWS_DIR)/bad/budget.log
+	@grep "^FAIL\|^endpoints\|^exit" $(VIEWS_DIR)/bad/budget.log
+	@grep -q "^FAIL  an endpoint differs" $(VIEWS_DIR)/bad/budget.log && grep -q "^exit 1$$" $(VIEWS_DIR)/bad/budget.log \
+	  && echo "views-timing-bad: the tighter budget was found, as it must be" \
+	  || { echo "views-timing-bad: the tighter budget was not found"; exit 1; }
+
+# Show that the view check fails on a pin moved to another edge or layer, a missing obstruction layer or
+# supply pin, a model with the cell area, an empty model and constraints that source the sign-off helper
+VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
+
+# Damage one copy and expect the check to fail on it: case, expected message
+define views_bad_case
+	@$(VIEWS_PYTHON) scripts/views_damage.py --name $(DESIGN_NAME) $(1) $(VIEWS_DIR) $(VIEWS_BAD_DIR)/$(1)
+	@$(VIEWS_CHECK) --views $(VIEWS_BAD_DIR)/$(1) > $(VIEWS_BAD_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(VIEWS_BAD_DIR)/$(1).log
+	@grep "^FAIL\|^exit" $(VIEWS_BAD_DIR)/$(1).log
+	@grep -q "^FAIL  $(2)" $(VIEWS_BAD_DIR)/$(1).log && grep -q "^exit 1$$" $(VIEWS_BAD_DIR)/$(1).log \
+	  && echo "views-bad: $(1) was found, as it must be" || { echo "views-bad: $(1) was not found"; exit 1; }
+endef
+
+views-bad: $(VIEWS_REPORT)
+	$(call views_bad_case,edge,pin clk_line is on the east edge)
+	$(call views_bad_case,layer,pin clk_cli is on M5)
+	$(call views_bad_case,obstruction,no obstruction on M3)
+	$(call views_bad_case,supply,no ground pin in the abstract)
+	$(call views_bad_case,area,$(DESIGN_NAME)_slow.lib area 22)
+	$(call views_bad_case,empty,$(DESIGN_NAME)_fast.lib is empty)
+	$(call views_bad_case,helper,func_slow.sdc does not stand alone)
 
 # Layout picture of the final design
 layout-picture: $(FINAL_DIR)/layout.png
@@ -321,3 +441,4 @@ FORCE:
 
 include mk/checks.mk
 include mk/verify.mk
+include mk/pictures.mk

@@ -1,4 +1,4 @@
-# Read-back of the hand-off views
+# Read-back of the abstract and the functional timing models
 
 set views_dir $::env(VIEWS_DIR)
 set name $::env(DESIGN_NAME)
@@ -18,7 +18,7 @@ foreach corner $corners {
   read_liberty -corner $corner $views_dir/${name}_$corner.lib
 }
 
-puts "View check"
+puts "Model check"
 
 # Report the abstract's outline and pins
 set master [[ord::get_db] findMaster $name]
@@ -137,7 +137,7 @@ foreach {from to} $samples {
 }
 
 if {$faults} {
-  puts "View check: $faults faults"
+  puts "Model check: $faults faults"
   exit 1
 }
-puts "View check: LEF and both Liberty models read and linked, no faults"
+puts "Model check: LEF and both functional models read and linked, no faults"

@@ -30,10 +30,19 @@ foreach line [split $text \n] {
   if {$pin eq "" || [string match Found* $pin]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  # Take a port's net by its name, which the netlist gives it
+  if {[llength [get_pins -quiet $pin]]} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+  } elseif {[llength [get_ports -quiet $pin]]} {
+    set net [get_nets -quiet $pin]
+  } else {
+    puts "FAIL  $pin is neither a pin nor a port"
+    incr faults
+    continue
+  }
   set loads {}
   if {[llength $net] && $net ne "NULL"} {
-    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
   if {[llength $loads]} {
     puts "FAIL  $pin drives a load but has no parasitics"
