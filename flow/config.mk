@@ -113,7 +113,8 @@ export GDS_ALLOW_EMPTY = $(MACRO_NAME)
 # Placement
 export PLACE_DENSITY = 0.62
 
-# Clock trees: wires estimated on M5, LVT buffers, the bank clocks hung on the bank tree ahead of its registers
+# Clock trees: wires estimated on M5, LVT buffers, spines on M6 and M7 to the far regions, the bank clocks hung on
+# the bank tree ahead of its registers, and the trees balanced with a reserve that balancing on the routes takes up
 export CTS_WIRE_LAYER = M5
 export CTS_LINE_MUX = u_mux_line.u_cell
 export CTS_OTHER_MUXES = u_mux_cli.u_cell u_mux_apb.u_cell
@@ -122,10 +123,17 @@ export CTS_BUFFERS = BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f
 export CTS_ROOT_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_L
-export CTS_DELAY_STEP = 15
+export CTS_DELAY_STEP = 18
+export CTS_BALANCE_TOLERANCE = 3
+export CTS_BALANCE_RESERVE = 10
 export CTS_BANK_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BANK_LEAD = 30
 export CTS_BANK_STAGE_DELAY = 25
+export CTS_SPINE_REGIONS = banks decport deframer
+export CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_SPINE_LAYERS = M6-M7
+export CTS_SPINE_DRIVER = BUFx12f_ASAP7_75t_L
+export CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 export SCAN_CLOCK_PORT = scan_clk
 export CTS_SCAN_REPEATER = BUFx12f_ASAP7_75t_L
 export CTS_SCAN_REPEATER_PITCH = 45

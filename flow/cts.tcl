@@ -38,12 +38,76 @@ set gate_box [[lindex $gates end] getBBox]
 $ungated_root setLocation [$gate_box xMax] [$gate_box yMin]
 $ungated_root setPlacementStatus PLACED
 detailed_placement
+
+# Size up the regional gates, which the RTL gives as the smallest cell; they keep their places beside the trunk
+foreach region $::env(CTS_REGIONS) {
+  set gate [$block findInst u_gate_$region.u_cell]
+  $gate swapMaster [$db findMaster $::env(CTS_GATE_CELL)]
+  $gate setPlacementStatus PLACED
+}
+
+# Drive each far region from a spine: a buffer beside its gate and a wide wire on the upper layers to a buffer
+# amid the region's registers, from which the region's tree is built. A long spine is cheaper per micron than
+# the tree's own branches, and the router keeps it to the layers that the estimate cannot foresee.
+create_ndr -name clock_spine -width {M6:M7 *2} -spacing {M6:M7 *2}
+set region_trees [dict create]
+foreach region $::env(CTS_SPINE_REGIONS) {
+  set gate [$block findInst u_gate_$region.u_cell]
+  set gated [[$gate findITerm GCLK] getNet]
+  set driver [odb::dbInst_create $block [$db findMaster $::env(CTS_SPINE_DRIVER)] clock_spine_driver_$region]
+  set spine [odb::dbNet_create $block clock_spine_$region]
+  set tap_buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_SPINE_BUFFER)] clock_spine_tap_$region]
+  set tap [odb::dbNet_create $block clock_tap_$region]
+
+  # Move the registers to the tap, and put its buffer at their mean place, or just above a bank there
+  set total_x 0.0
+  set total_y 0.0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      set total_x [expr {$total_x + $x}]
+      set total_y [expr {$total_y + $y}]
+      incr count
+      $iterm disconnect
+      $iterm connect $tap
+    }
+  }
+  set tap_x [expr {round($total_x / $count)}]
+  set tap_y [expr {round($total_y / $count)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $tap_x > [$box xMin] && $tap_x < [$box xMax] && $tap_y > [$box yMin] \
+      && $tap_y < [$box yMax]} {
+      set tap_y [expr {[$box yMax] + $dbu}]
+    }
+  }
+
+  # Wire and place the spine
+  [$driver findITerm A] connect $gated
+  [$driver findITerm Y] connect $spine
+  [$tap_buffer findITerm A] connect $spine
+  [$tap_buffer findITerm Y] connect $tap
+  set gate_box [$gate getBBox]
+  $driver setLocation [$gate_box xMax] [$gate_box yMin]
+  $driver setPlacementStatus PLACED
+  $tap_buffer setLocation $tap_x $tap_y
+  $tap_buffer setPlacementStatus PLACED
+  set_net_routing -layers $::env(CTS_SPINE_LAYERS) [get_nets [$spine getName]]
+  assign_ndr -ndr clock_spine -net [$spine getName]
+  dict set region_trees $region [$tap getName]
+  puts [format "Spine %-9s %5d registers, tap at (%.1f, %.1f)" $region $count [um $tap_x] [um $tap_y]]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Build a tree behind each regional gate and the ungated buffer, and one each from the client and APB muxes
 set line_trees [list clock_line_ungated]
-foreach gate $gates {
-  lappend line_trees [[[$gate findITerm GCLK] getNet] getName]
+foreach gate $gates region $::env(CTS_REGIONS) {
+  if {![dict exists $region_trees $region]} {
+    dict set region_trees $region [[[$gate findITerm GCLK] getNet] getName]
+  }
+  lappend line_trees [dict get $region_trees $region]
 }
 set other_trees {}
 foreach mux $::env(CTS_OTHER_MUXES) {
@@ -58,11 +122,11 @@ estimate_parasitics -placement
 
 # Hang each bank pair's clock pins on one buffer in its pin channel, fed from the bank tree where the arrival
 # puts the banks the lead ahead of the bank registers; delay cells in the channel then cover the rest of hold
-set bank_net [[[$block findInst u_gate_banks.u_cell] findITerm GCLK] getNet]
-set bank_registers [mean_arrival [$block findNet [lindex $line_trees [expr {[lsearch $::env(CTS_REGIONS) banks] + 1}]]]]
+set bank_nets [list [$block findNet [dict get $region_trees banks]]]
+set bank_registers [mean_arrival_of $bank_nets]
 set bank_target [expr {$bank_registers - $::env(CTS_BANK_LEAD)}]
 set candidates {}
-set queue [list $bank_net]
+set queue $bank_nets
 while {[llength $queue] > 0} {
   set queue [lassign $queue current]
   lappend candidates $current
@@ -134,7 +198,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Delay the earlier clk_line trees at their roots until all meet the latest, so that the gates keep one trunk arrival
-balance_trees $line_trees -placement
+balance_trees $line_trees -placement $::env(CTS_BALANCE_RESERVE)
 detailed_placement
 estimate_parasitics -placement
 

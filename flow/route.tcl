@@ -55,6 +55,20 @@ report_worst_slack -min
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 global_connect
 
+# Balance the clk_line trees and the bank clock lead again on extracted wires, since the placement estimate misses
+# each tree's routes by its own amount, and route the new delay cells
+source [file join [file dirname [info script]] clock_balance.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+global_route -start_incremental
+set line_trees [line_tree_nets]
+balance_trees $line_trees "" 0
+lead_bank_pairs [list [$block findNet clock_tap_banks]] $::env(CTS_BANK_LEAD) ""
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_clock.rpt
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+global_connect
+
 # Repair on the extracted routes where the tool has a step for it, which routes what it changes again,
 # and count the markers afresh
 if {$::env(ROUTED_REPAIR) ne ""} {
