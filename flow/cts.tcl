@@ -46,10 +46,10 @@ foreach region $::env(CTS_REGIONS) {
   $gate setPlacementStatus PLACED
 }
 
-# Drive each far region from a spine: a buffer beside its gate and a wide wire on the upper layers to a buffer
-# amid the region's registers, from which the region's tree is built. A long spine is cheaper per micron than
-# the tree's own branches, and the router keeps it to the layers that the estimate cannot foresee.
-create_ndr -name clock_spine -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Drive each far region from a spine: a buffer beside its gate and a wire on the upper layers to a buffer amid
+# the region's registers, from which the region's tree is built. A long spine is cheaper per micron than the
+# tree's own branches. It keeps the least width, because the kit's next width on M6 and M7 needs cuts as wide
+# as the metal, which the router does not build.
 set region_trees [dict create]
 foreach region $::env(CTS_SPINE_REGIONS) {
   set gate [$block findInst u_gate_$region.u_cell]
@@ -94,7 +94,6 @@ foreach region $::env(CTS_SPINE_REGIONS) {
   $tap_buffer setLocation $tap_x $tap_y
   $tap_buffer setPlacementStatus PLACED
   set_net_routing -layers $::env(CTS_SPINE_LAYERS) [get_nets [$spine getName]]
-  assign_ndr -ndr clock_spine -net [$spine getName]
   dict set region_trees $region [$tap getName]
   puts [format "Spine %-9s %5d registers, tap at (%.1f, %.1f)" $region $count [um $tap_x] [um $tap_y]]
 }
