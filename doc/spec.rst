@@ -939,12 +939,33 @@ logic sit in the south-west corner beside their pins.
 Clock trees
 -----------
 
-The four gates' trunk arrivals lie within 25 ps of each other. The trunk to
-the east regions runs in the band just north of the bank row and crosses no
-pin channel. Clock buffers are LVT, because RVT buffers would reach about
-365 ps of insertion. The four gates (``ICGx1_ASAP7_75t_L``) and the three root
-muxes (``AO22x2_ASAP7_75t_L``) are LVT cells too. ``clk_cli`` is built from the
-east edge and ``pclk`` from the south, each with its scan mux at the root.
+The four gates' trunk arrivals lie within 25 ps of each other. The RTL
+instantiates the gates as ``ICGx1_ASAP7_75t_L``, and the layout sizes them up
+to ``ICGx2_ASAP7_75t_L``, which saves about 7 ps on each spine below.
+
+The banks, decport and deframer regions lie far from their gates, so each is
+fed over a spine. A ``BUFx12f`` beside the gate drives a wire on M6 and M7
+to a ``BUFx16f`` at the mean place of the region's registers, or just above
+the bank row for the banks, and the region's tree is built from that buffer.
+The spines run east on M6 about 2 um north of the bank row, so they take no
+track in the pin channels. A spine costs about 0.4 ps per micron, against
+about 0.6 ps in the tree's own branches. The spines keep the least width,
+because the kit allows M6 and M7 only at 32 nm or at 160 nm and more, with
+cuts as wide as the metal, which the router does not build. The ingress tree
+and the ungated root are built from their gates.
+
+Delay cells at the roots balance the trees. They sit ahead of a spine's
+driver, where the edges are still sharp. The trees are first balanced on the
+placement estimate to within 10 ps below the latest. After detailed routing
+they are topped up on the extracted wires, since the estimate misses each
+tree's routes by its own amount (10 to 25 ps). No tree is delayed past the
+latest tree's mean arrival, and the bank clock pins are held 30 ps ahead of
+the bank registers.
+
+Clock buffers are LVT, because RVT buffers would reach about 365 ps of
+insertion. The gates and the three root muxes (``AO22x2_ASAP7_75t_L``) are LVT
+cells too. ``clk_cli`` is built from the east edge and ``pclk`` from the
+south, each with its scan mux at the root.
 
 Layers and power
 ----------------
