@@ -255,7 +255,7 @@ $(VIEWS_REPORT): $(VIEWS_DIR)/inputs.sha256
 	    || { tail -5 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; done; \
 	  test -z "$$status" || exit 1; \
 	done
-	$(call region_report,$(FINAL_DB),$(VIEWS_DIR)/region,)
+	$(call region_report,$(FINAL_DB),$(VIEWS_DIR)/region,REGION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef)
 	@cp $(VIEWS_DIR)/region/region_report.rpt $(VIEWS_DIR)/$(VIEWS_REGIONS)
 	@$(VIEWS_CHECK) --views $(VIEWS_DIR) > $(VIEWS_DIR)/check.log 2>&1 || { cat $(VIEWS_DIR)/check.log; exit 1; }
 	@VIEWS_DIR=$(VIEWS_DIR) $(PIN) openroad -no_splash -exit flow/views_check.tcl > $(VIEWS_DIR)/model_check.log 2>&1 \
@@ -367,7 +367,9 @@ $(eval $(call figures,$(FINAL_DIR),propagated,extraction))
 ci-place: scan
 
 ci-steps:
-	@echo signoff-function bank-test fourstate fourstate-bad ci-place equiv-place signoff-early check-floorplan check-floorplan-bad
+	@echo signoff-function bank-test fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
+	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
+	  check-floorplan-bad
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
@@ -386,11 +388,18 @@ bank-test:
 	  test $$status -eq 0 && grep -q "^BANK PASS" $(BANK_DIR)/bank.log
 
 # Whole sign-off from a clean build: layout to GDS, the command, then the project's own checks
-SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-shift-bad check-floorplan
+# The region report reads the hand-off SPEF, which is extracted as sign-off extracts, and the figures of the
+# integration notes and the README picture come from the signed-off layout
+SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-shift-bad check-floorplan \
+  los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad
+SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
+SIGNOFF_FLAGS ?=
 
 signoff: gds layout-picture report views
-	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; status=$$?; \
-	  for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS); status=$$?; \
+	  for check in $(SIGNOFF_CHECKS) $(SIGNOFF_OUTPUTS); do \
+	    $(MAKE) --no-print-directory $$check REGION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef || status=1; \
+	  done; \
 	  exit $$status
 
 # Constraints and taps on the placed design
