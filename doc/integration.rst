@@ -9,8 +9,9 @@ document, and the function in the *Snowbell-RFA specification*.
 
 The tables marked as generated are written by
 ``scripts/integration_figures.py`` (``make integration-figures``) from a
-routed build and the sign-off run of the same layout, which the generated
-file names in its first lines. Write them again after every new layout.
+routed build, the sign-off run and the hand-off views of the same layout,
+which the generated file names in its first lines. Write them again after
+every new layout.
 
 
 Outline and pins
@@ -79,30 +80,16 @@ extracted from the routes.
    :start-after: .. clocks start
    :end-before: .. clocks end
 
-.. list-table:: Clock latency by corner
-   :header-rows: 1
-   :widths: 16 14 35 35
+The hand-off models give the latency that your timer and your clock tree
+synthesis see at each clock pin. The functional models carry ``clk_line``,
+``clk_cli`` and ``pclk``, and the shift models ``scan_clk``. The figures below
+are read from the models' tables at the transition given in the title. They
+are not the region report's figures, because the report takes late arrivals
+only and drives the pin through the constraints' driving cell.
 
-   * - Clock
-     - Mode
-     - Slow corner
-     - Fast corner
-   * - ``clk_line``
-     - ``func``
-     - Generated table above
-     - Not yet measured on the routed build
-   * - ``clk_cli``
-     - ``func``
-     - Generated table above
-     - Not yet measured on the routed build
-   * - ``pclk``
-     - ``func``
-     - Not yet measured on the routed build
-     - Not yet measured on the routed build
-   * - ``scan_clk``
-     - ``shift``
-     - Not yet measured on the routed build
-     - Not yet measured on the routed build
+.. include:: integration_figures.rst
+   :start-after: .. latency start
+   :end-before: .. latency end
 
 The port budgets count from the mean clock arrival at the block's port
 registers, so balance the neighbours' clocks to that arrival, not to the pin.
@@ -155,9 +142,21 @@ clock arrival.
      - 400 ps (``clk_line``), 500 ps (``clk_cli``), 4 ns (``pclk``)
      - 4 ns
 
-In shift mode every budget counts from the mean arrival of ``scan_clk``. The
-reset pins have no budget to a clock. Each must reach its synchronizer within
-one period of its own clock (1.0 ns for ``rst_line_n``, 1.25 ns for
+In shift mode every budget counts from the mean arrival of ``scan_clk``.
+
+The hand-off constraints give each budget as a delay from the clock's edge at
+its port, resolved against the final tree at that corner. An input's delay is
+its budget plus the clock's arrival at the mean port register, and an
+output's is its budget less that arrival, late for the maximum and early for
+the minimum. Each file lists the arrivals it used above its port delays.
+Ports that a mode holds by case analysis have no delay in that mode.
+
+.. include:: integration_figures.rst
+   :start-after: .. budgets start
+   :end-before: .. budgets end
+
+The reset pins have no budget to a clock. Each must reach its synchronizer
+within one period of its own clock (1.0 ns for ``rst_line_n``, 1.25 ns for
 ``rst_cli_n``, 10 ns for ``presetn``), and its release is not checked for
 hold, because the synchronizer retimes it.
 
@@ -275,43 +274,109 @@ analysis assumes 3 mW per bank. The banks have no layout of their own and
 stay black boxes in the GDS.
 
 
-Views
-=====
+Hand-off views
+==============
 
-.. list-table:: Views of the block
+``make views`` writes the views of the final layout into the views folder
+(``VIEWS_DIR`` in the Makefile, ``build/flow/views`` by default), reads each
+one back and lists them in ``views.rpt`` in the same folder.
+
+.. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
-   * - View
-     - Where
-   * - LEF abstract
-     - ``build/flow/views/snowbell_rfa.lef`` from ``make views``, with the
-       signal pins on the die edge, the M8 and M9 supply straps as VDD and
-       VSS pins, and M1 to M7 blocked inside the block
-   * - Liberty timing model, slow corner
-     - ``build/flow/views/snowbell_rfa_slow.lib`` from ``make views``, in
-       functional mode on extracted routes, with no driving cell on the ports
-   * - Liberty timing model, fast corner
-     - ``build/flow/views/snowbell_rfa_fast.lib`` from ``make views``, in
-       functional mode on extracted routes, with no driving cell on the ports
-   * - SPEF
-     - ``build/flow/views/snowbell_rfa_slow.spef`` from ``make views``,
-       extracted with the platform's rules
-   * - GDS
-     - ``build/flow/views/snowbell_rfa.gds`` from ``make views``, a copy of
-       the GDS from ``make gds``, with the banks as black boxes taken from
-       their LEF
-   * - Netlist
-     - ``build/flow/views/snowbell_rfa.v`` from ``make views``, a copy of the
-       netlist from ``make final``
-   * - Constraints
-     - ``build/flow/views/func.sdc`` and ``build/flow/views/shift.sdc``,
-       copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
-   * - Region report
-     - ``make region-report``
-   * - Layout pictures
-     - ``make readme-picture`` and ``make clock-picture``, with the cells and
-       the ``clk_line`` tree coloured by clock region
+   * - File
+     - Content
+   * - ``snowbell_rfa.lef``
+     - Abstract with the signal pins on the die edges, M1 to M7 blocked
+       inside the block and the M8 and M9 straps as the VDD and VSS pins
+   * - ``snowbell_rfa.gds``
+     - Final layout with every standard cell merged from the kit's GDS. The
+       eight ``fakeram_256x128`` banks stay black boxes, because the kit
+       gives them no layout. Merge the bank layout at the top level if
+       you have one.
+   * - ``snowbell_rfa.v``
+     - Netlist of the final layout
+   * - ``snowbell_rfa_slow.spef``, ``snowbell_rfa_fast.spef``
+     - Parasitics of the final routes, extracted with the platform's rules.
+       The rules hold one model, so the two files are the same.
+   * - ``snowbell_rfa_slow.lib``, ``snowbell_rfa_fast.lib``
+     - Timing models in functional mode
+   * - ``snowbell_rfa_shift_slow.lib``, ``snowbell_rfa_shift_fast.lib``
+     - Timing models in shift mode, where ``scan_clk`` clocks every flop
+   * - ``func_slow.sdc``, ``func_fast.sdc``, ``shift_slow.sdc``,
+       ``shift_fast.sdc``
+     - Stand-alone constraints of each mode at each corner. They give each
+       interface budget as a delay from the clock edge at its port,
+       resolved against the final tree at that corner, and stand alone.
+   * - ``snowbell_rfa_regions.rpt``
+     - Region report of the final layout
+   * - ``README.txt``
+     - Notes on the files
+
+.. include:: integration_figures.rst
+   :start-after: .. views start
+   :end-before: .. views end
+
+The layout pictures come from ``make readme-picture`` and
+``make clock-picture``, with the cells and the ``clk_line`` tree coloured by
+clock region.
+
+
+Timing models
+-------------
+
+Each model is written by the place-and-route tool's model writer in a
+session of its own, on the extracted routes with propagated clocks and the
+mode's constraints less the port driving cell. The driving cell is left
+out because the model writer would add the clock port's driving cell to
+every arc. The model writer gives the summed area of the cells, so the area
+is then set to the die of the outline table.
+
+Every arc counts from the clock's edge at the pin. Each input carries a setup
+and a hold arc against its clock, and each output two clock-to-output arcs,
+a late one and an early one, which the model writer marks with an
+``sdf_cond``. The reset pins carry a setup arc only, because their release is
+not checked for hold. Each clock pin carries its minimum period, its minimum
+pulse width and its clock tree path. There is no combinational arc, because
+no input reaches an output without passing a register.
+
+The clock tree path is the insertion delay. Each clock pin has a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` group, whose rise and
+fall tables give the earliest and latest clock arrival inside the block
+against the transition at the pin. Your timer does not need them to time the
+arcs, which already hold the latency. Your clock tree synthesis should treat
+each clock pin as a sink with that insertion delay.
+
+.. include:: integration_figures.rst
+   :start-after: .. models start
+   :end-before: .. models end
+
+The models hold no path between registers inside the block, and so none of
+the clock crossing exceptions, which the stand-alone constraints hold. A model covers
+one mode. The functional models carry no arc on ``scan_clk``,
+``scan_mode``, ``scan_en`` or ``scan_in``, because functional mode holds the
+test pins low, so time shift mode at the top level with the shift models.
+
+
+Timing the block alone
+----------------------
+
+To time the block as sign-off does, read the cells, the netlist, the
+constraints of the mode and corner and then the SPEF. The constraints set
+propagated clocks and on-chip variation.
+
+The kit's clock gates carry a condition on their clock arc, so a gate held
+open by its enable or test enable passes no clock in a timer. In shift mode
+every register behind a gate would go untimed. ``scripts/clock_gate_arcs.py``
+writes copies of the kit's sequential libraries without that condition, and
+``make views`` puts them in the ``kit`` folder inside the views folder. Read
+those copies in place of the kit's for shift-mode timing.
+
+``make views-timing`` times the hand-off netlist, SPEF and constraints alone,
+in each mode at both corners, and compares every endpoint's slack with the
+sign-off run of the same layout. It fails when any endpoint differs by more
+than 1 ps.
 
 
 Open limits
@@ -332,12 +397,9 @@ Open limits
    * - Bank timing and power
      - Typical-only view, 10% derate, 3 mW per bank assumed
      - Bank figures are estimates, see SRAM view
-   * - Clock latency at the fast corner, and of ``pclk`` and ``scan_clk``
-     - Not yet measured on the routed build
-     - Balance to the slow-corner figures only until they are given
    * - Liberty timing models
-     - Cell area rather than footprint, no crossing exceptions, no shift mode
-     - Time shift mode and the crossings with the block's own constraints
+     - No paths inside the block, so no crossing exceptions
+     - Time the crossings with the stand-alone constraints
    * - Equivalence of the scan path
      - Covered by the shift simulation only
      - None for functional use

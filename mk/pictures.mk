@@ -53,16 +53,18 @@ clock-picture-bad:
 	  || { echo "clock-picture-bad: the deframer region without sinks was not found"; exit 1; }
 	@rm -f $(PICTURE_BAD_DIR)/no_gate.def $(PICTURE_BAD_DIR)/no_sinks.def
 
-# Tables of the integration notes from the build and the sign-off run of the same layout
+# Tables of the integration notes from the build, the sign-off run and the hand-off views of the same layout
 INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)/full
 INTEGRATION_FIGURES ?= doc/integration_figures.rst
 
 integration-figures:
 	@python3 scripts/integration_figures.py --build $(PICTURE_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
-	  --design $(DESIGN_NAME) --out $(INTEGRATION_FIGURES)
+	  --views $(VIEWS_DIR) --design $(DESIGN_NAME) --out $(INTEGRATION_FIGURES)
 
-# Show that the figures fail on an IR log without its percentage drop
+# Show that the figures fail on an IR log without its percentage drop, and on a fast model without the
+# late clock tree path
 INTEGRATION_BAD_DIR = $(PICTURE_DIR)/bad/signoff
+INTEGRATION_BAD_VIEWS = $(PICTURE_DIR)/bad/views
 
 integration-figures-bad:
 	@mkdir -p $(INTEGRATION_BAD_DIR)/ir $(INTEGRATION_BAD_DIR)/layout
@@ -71,10 +73,27 @@ integration-figures-bad:
 	@grep -v "^Percentage drop" $(INTEGRATION_SIGNOFF)/ir/VSS.log > $(INTEGRATION_BAD_DIR)/ir/VSS.log
 	@ln -sf $(abspath $(INTEGRATION_SIGNOFF)/layout/final.def) $(INTEGRATION_BAD_DIR)/layout/final.def
 	@python3 scripts/integration_figures.py --build $(PICTURE_BUILD) --signoff $(INTEGRATION_BAD_DIR) \
-	  --design $(DESIGN_NAME) --out $(PICTURE_DIR)/bad/integration_figures.rst > $(PICTURE_DIR)/bad/integration.log 2>&1; \
+	  --views $(VIEWS_DIR) --design $(DESIGN_NAME) --out $(PICTURE_DIR)/bad/integration_figures.rst \
+	  > $(PICTURE_DIR)/bad/integration.log 2>&1; \
 	  echo "exit $$?" >> $(PICTURE_DIR)/bad/integration.log
 	@grep "FAIL" $(PICTURE_DIR)/bad/integration.log || true
 	@grep -q "^integration_figures: FAIL, .*VSS.log gives no 'Percentage drop'$$" $(PICTURE_DIR)/bad/integration.log \
 	  && grep -q "^exit 1$$" $(PICTURE_DIR)/bad/integration.log \
 	  && echo "integration-figures-bad: the missing IR figure was found, as it must be" \
 	  || { echo "integration-figures-bad: the missing IR figure was not found"; exit 1; }
+	@mkdir -p $(INTEGRATION_BAD_VIEWS)
+	@test -f $(VIEWS_DIR)/views.rpt || { echo "$@: no views in $(VIEWS_DIR)"; exit 1; }
+	@for file in $(VIEWS_DIR)/*; do \
+	  if [ -f $$file ]; then ln -sf $(abspath $(VIEWS_DIR))/$$(basename $$file) $(INTEGRATION_BAD_VIEWS)/ || exit 1; fi; \
+	done
+	@rm -f $(INTEGRATION_BAD_VIEWS)/$(DESIGN_NAME)_fast.lib
+	@grep -v "timing_type : max_clock_tree_path" $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib > $(INTEGRATION_BAD_VIEWS)/$(DESIGN_NAME)_fast.lib
+	@python3 scripts/integration_figures.py --build $(PICTURE_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
+	  --views $(INTEGRATION_BAD_VIEWS) --design $(DESIGN_NAME) --out $(PICTURE_DIR)/bad/integration_figures.rst \
+	  > $(PICTURE_DIR)/bad/integration_views.log 2>&1; echo "exit $$?" >> $(PICTURE_DIR)/bad/integration_views.log
+	@grep "FAIL" $(PICTURE_DIR)/bad/integration_views.log || true
+	@grep -q "^integration_figures: FAIL, $(DESIGN_NAME)_fast.lib gives no max_clock_tree_path rise table at clk_line$$" \
+	  $(PICTURE_DIR)/bad/integration_views.log && grep -q "^exit 1$$" $(PICTURE_DIR)/bad/integration_views.log \
+	  && echo "integration-figures-bad: the missing model latency was found, as it must be" \
+	  || { echo "integration-figures-bad: the missing model latency was not found"; exit 1; }
+	@rm -f $(INTEGRATION_BAD_VIEWS)/$(DESIGN_NAME)_fast.lib

@@ -3,9 +3,9 @@
 
 import argparse
 import csv
+import hashlib
 import os
 import re
-import statistics
 import sys
 
 
@@ -271,6 +271,295 @@ def insertion(path, database):
     return table
 
 
+# Read the area and the timing groups of one hand-off model
+def read_model(path, clocks, slew):
+    templates = {}
+    template = None
+    stack = []
+    pin = None
+    kind = None
+    table = None
+    area = None
+    writer_area = None
+    counts = {}
+    tables = {}
+    with open(path) as stream:
+        for line in stream:
+            found = re.search(r"the model writer gave ([\d.]+)", line)
+            if found and not stack:
+                writer_area = number(found.group(1), f"the model writer's area in {path}")
+            group = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+            if group:
+                stack.append(group.group(1))
+                if group.group(1) == "lu_table_template":
+                    template = group.group(2)
+                    templates[template] = {}
+                elif group.group(1) in ("pin", "bus") and stack[-2:-1] == ["cell"]:
+                    pin = group.group(2)
+                elif group.group(1) == "timing":
+                    kind = None
+                elif group.group(1) == "cell_rise":
+                    table = group.group(2)
+            elif stack[-1:] == ["lu_table_template"]:
+                found = re.match(r'\s*(variable_\d|index_\d)\s*[:(]\s*"?([^";)]*)"?', line)
+                if found:
+                    templates[template][found.group(1)] = found.group(2).strip()
+            found = re.match(r"\s*area\s*:\s*(\S+)\s*;", line)
+            if found and stack == ["library", "cell"]:
+                area = number(found.group(1), f"the area in {path}")
+            found = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
+            if found and stack[-1:] == ["timing"]:
+                kind = found.group(1)
+                counts[kind] = counts.get(kind, 0) + 1
+            found = re.match(r'\s*values\s*\(\s*"([^"]*)"\s*\)', line)
+            if found and stack[-1:] == ["cell_rise"] and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                if (pin, kind) in tables:
+                    fail(f"{path} gives {pin} a second {kind}")
+                tables[(pin, kind)] = (table, [number(value, f"{kind} of {pin} in {path}") for value in found.group(1).split(",")])
+            if not group:
+                stack.extend(["-"] * line.count("{"))
+            for _ in range(line.count("}")):
+                if stack:
+                    stack.pop()
+    if area is None:
+        fail(f"{path} gives no cell area")
+    if writer_area is None:
+        fail(f"{path} does not say what area the model writer gave")
+    if not counts:
+        fail(f"{path} holds no timing group")
+
+    # Read each clock's tree path at the pin transition
+    latency = {}
+    for clock in clocks:
+        figures = []
+        for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            if (clock, kind) not in tables:
+                fail(f"{os.path.basename(path)} gives no {kind} rise table at {clock}")
+            name, values = tables[(clock, kind)]
+            shape = templates.get(name)
+            if shape is None or shape.get("variable_1") != "input_net_transition" or "variable_2" in shape:
+                fail(f"{path} gives {kind} of {clock} in a table other than one of input transition")
+            indices = [number(value, f"index of {name} in {path}") for value in shape.get("index_1", "").split(",")]
+            if len(indices) != len(values):
+                fail(f"{kind} of {clock} in {path} has {len(values)} values on {len(indices)} transitions")
+            for low, high, early, late in zip(indices, indices[1:], values, values[1:]):
+                if low <= slew <= high:
+                    figures.append(early + (late - early) * (slew - low) / (high - low))
+                    break
+            else:
+                fail(f"{kind} of {clock} in {path} does not reach {slew:g} ps of transition")
+        latency[clock] = figures
+    return area, writer_area, counts, latency
+
+
+# Read the clocks, port delays and held ports of one hand-off constraints file
+def read_constraints(path, ports):
+    clocks = {}
+    delays = {}
+    held = {}
+    bounded = set()
+
+    def expand(pattern, line):
+        expression = re.compile(re.escape(pattern).replace(r"\*", ".*"))
+        matched = [port for port in ports if expression.fullmatch(port) or expression.fullmatch(port.split("[")[0])]
+        if not matched:
+            fail(f"{path} names the port {pattern}, which the layout does not have: {line}")
+        return matched
+
+    def port_list(text, line):
+        return [port for pattern in text.strip("{}").split() for port in expand(pattern, line)]
+
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line.startswith("create_clock"):
+                found = re.fullmatch(r"create_clock -name (\S+) -period ([\d.]+) \[get_ports (\S+)\]", line)
+                if not found:
+                    fail(f"cannot read the clock in {path}: {line}")
+                clocks[found.group(1)] = found.group(3)
+            elif line.startswith(("set_input_delay", "set_output_delay")):
+                found = re.fullmatch(r"set_(input|output)_delay -clock (\S+) -(max|min) (-?[\d.]+) \[get_ports (\{[^}]*\}|\S+)\]", line)
+                if not found:
+                    fail(f"cannot read the port delay in {path}: {line}")
+                direction, clock, side = found.group(1), found.group(2), found.group(3)
+                value = number(found.group(4), f"a port delay in {path}")
+                for port in port_list(found.group(5), line):
+                    entry = delays.setdefault(port, {"direction": direction, "clock": clock})
+                    if entry["direction"] != direction or entry["clock"] != clock or side in entry:
+                        fail(f"{path} gives {port} a second {side} delay")
+                    entry[side] = value
+            elif line.startswith("set_case_analysis"):
+                found = re.fullmatch(r"set_case_analysis ([01]) \[get_ports (\{[^}]*\}|\S+)\]", line)
+                if not found:
+                    fail(f"cannot read the case analysis in {path}: {line}")
+                for port in port_list(found.group(2), line):
+                    held[port] = found.group(1)
+            elif "[get_ports" in line and line.startswith(("set_max_delay", "set_false_path")):
+                found = re.search(r"-from \[get_ports (\{[^}]*\}|\S+)\]", line)
+                if not found:
+                    fail(f"cannot read the port bound in {path}: {line}")
+                bounded.update(port_list(found.group(1), line))
+    if not clocks or not delays:
+        fail(f"{path} gives no clock or no port delay")
+    for port, entry in delays.items():
+        if "max" not in entry or "min" not in entry:
+            fail(f"{path} gives {port} no {'min' if 'max' in entry else 'max'} delay")
+        if entry["clock"] not in clocks:
+            fail(f"{path} times {port} on {entry['clock']}, which it does not create")
+    return clocks, delays, held, bounded
+
+
+# Group ports by family, direction and their delays in every file
+def port_budgets(files, ports, families):
+    clock_ports = {port for clocks, _, _, _ in files.values() for port in clocks.values()}
+    rows = {}
+    for port in sorted(ports, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
+        if port in clock_ports:
+            continue
+        signature = []
+        direction = None
+        for (mode, corner), (clocks, delays, held, bounded) in files.items():
+            if port in delays:
+                entry = delays[port]
+                if direction not in (None, entry["direction"]):
+                    fail(f"{port} is an {direction} in one file and an {entry['direction']} in another")
+                direction = entry["direction"]
+                signature.append((entry["clock"], f"{entry['max']:.1f} / {entry['min']:.1f}"))
+            elif port in held:
+                signature.append(("none", f"held at {held[port]}"))
+            elif port in bounded:
+                signature.append(None)
+            else:
+                fail(f"{mode}_{corner}.sdc gives {port} no delay, no case and no bound")
+        family = next((family for family in families if port.startswith(family)), None)
+        if direction is None:
+            continue
+        if family is None:
+            fail(f"{port} has a port delay but belongs to none of {', '.join(families)}")
+        if None in signature:
+            fail(f"{port} has a port delay in some files and only a bound in others")
+        rows.setdefault((family, direction, tuple(signature)), []).append(port)
+
+    # Name each row by its buses, and by bits where a bus splits
+    table = []
+    modes = list(dict.fromkeys(mode for mode, _ in files))
+    for (family, direction, signature), members in sorted(rows.items(), key=lambda item: (families.index(item[0][0]), item[0][1])):
+        buses = {}
+        for port in members:
+            buses.setdefault(port.split("[")[0], []).append(port)
+        parts = []
+        for bus, bits in buses.items():
+            if len(bits) == len([port for port in ports if port.split("[")[0] == bus]):
+                parts.append(f"``{bus}``")
+                continue
+            indices = sorted(int(re.search(r"\[(\d+)\]", bit).group(1)) for bit in bits)
+            runs = [[indices[0], indices[0]]]
+            for index in indices[1:]:
+                if index == runs[-1][1] + 1:
+                    runs[-1][1] = index
+                else:
+                    runs.append([index, index])
+            bit_text = ", ".join(str(a) if a == b else f"{a} to {b}" for a, b in runs)
+            parts.append(f"``{bus}`` bit{'s' if len(indices) > 1 else ''} {bit_text}")
+        label = ", ".join(parts)
+        row = [label, f"{direction}s" if len(members) > 1 else direction]
+        for mode in modes:
+            cells = [cell for (key, cell) in zip(files, signature) if key[0] == mode]
+            mode_clocks = {clock for clock, _ in cells}
+            if len(mode_clocks) != 1:
+                fail(f"{label} is timed on {sorted(mode_clocks)} in {mode} mode at different corners")
+            clock = mode_clocks.pop()
+            row.append("" if clock == "none" else f"``{clock}``")
+            row.extend(text for _, text in cells)
+        table.append(row)
+    return table
+
+
+# Read the file listing of the views report, and check it against the folder
+def views_listing(folder):
+    path = need(os.path.join(folder, "views.rpt"))
+    table = []
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if "Views written" not in lines:
+        fail(f"{path} has no 'Views written' listing")
+    for line in lines[lines.index("Views written") + 1:]:
+        found = re.fullmatch(r"\s+(\S+)\s+(\d+) bytes", line)
+        if not found:
+            fail(f"cannot read the listing line in {path}: {line!r}")
+        name, size = found.group(1), int(found.group(2))
+        actual = os.path.getsize(need(os.path.join(folder, name)))
+        if actual != size:
+            fail(f"{path} lists {name} at {size} bytes, but it holds {actual}, so the report is stale")
+        table.append([f"``{name}``", f"{size:,}"])
+    if not table:
+        fail(f"{path} lists no file")
+    return table
+
+
+def views_figures(folder, design, def_path, die_area, ports, slew):
+    modes = ("func", "shift")
+    corners = ("slow", "fast")
+
+    # Refuse views of another layout
+    digests = need(os.path.join(folder, "inputs.sha256"))
+    with open(digests) as stream:
+        recorded = [line.split()[0] for line in stream if line.rstrip().endswith(f"final/{design}.def")]
+    if len(recorded) != 1:
+        fail(f"{digests} gives no single digest of the final DEF")
+    digest = hashlib.sha256()
+    with open(def_path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    if recorded[0] != digest.hexdigest():
+        fail(f"the views in {folder} were written from another layout than {def_path}")
+
+    # Read the constraints of each mode and corner
+    files = {}
+    for mode in modes:
+        for corner in corners:
+            path = need(os.path.join(folder, f"{mode}_{corner}.sdc"))
+            say(f"reading {path}")
+            files[(mode, corner)] = read_constraints(path, ports)
+    budgets = port_budgets(files, ports, ["line_", "dec_in_", "dec_out_", "cli_", "apb_", "scan_"])
+
+    # Read the models, with the latency at each clock of their mode
+    latency = {}
+    models = []
+    for mode in modes:
+        for corner in corners:
+            model = f"{design}_{corner}.lib" if mode == "func" else f"{design}_{mode}_{corner}.lib"
+            path = need(os.path.join(folder, model))
+            say(f"reading {path}")
+            clocks = list(files[(mode, corner)][0].values())
+            area, writer_area, counts, figures = read_model(path, clocks, slew)
+            if abs(area - die_area) > 0.05:
+                fail(f"{model} gives the area {area} um2, not the die {die_area:.1f} um2")
+            for clock, (low, high) in figures.items():
+                latency.setdefault((clock, mode), {})[corner] = (low, high)
+            models.append((model, area, writer_area, counts))
+
+    latency_table = []
+    for (clock, mode), by_corner in latency.items():
+        if set(by_corner) != set(corners):
+            fail(f"the models give {clock} at the {', '.join(sorted(by_corner))} corner only")
+        row = [f"``{clock}``", f"``{mode}``"]
+        for corner in corners:
+            row.extend(f"{value:.1f}" for value in by_corner[corner])
+        latency_table.append(row)
+
+    labels = {"rising_edge": "Clock to output", "setup_rising": "Setup", "hold_rising": "Hold",
+              "min_clock_tree_path": "Clock tree path, min", "max_clock_tree_path": "Clock tree path, max",
+              "minimum_period": "Minimum period", "min_pulse_width": "Minimum pulse width"}
+    kinds = [kind for kind in labels if any(kind in counts for *_, counts in models)]
+    kinds += sorted({kind for *_, counts in models for kind in counts} - set(labels))
+    model_table = [["Area (um2)"] + [f"{area:,.1f}" for _, area, _, _ in models],
+                   ["Area from the model writer (um2)"] + [f"{writer:,.1f}" for _, _, writer, _ in models]]
+    for kind in kinds:
+        model_table.append([labels.get(kind, f"``{kind}``")] + [f"{counts.get(kind, 0):,}" for *_, counts in models])
+    return latency_table, budgets, [f"``{model}``" for model, *_ in models], model_table, views_listing(folder)
+
+
 def list_table(title, header, rows, widths):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(str(w) for w in widths)}", ""]
     for row in [header] + rows:
@@ -288,6 +577,8 @@ def main():
     parser.add_argument("--build", default="build/flow", help="flow build folder with final/, scan/ and checks/")
     parser.add_argument("--signoff", default="build/signoff/full", help="folder of a whole sign-off run")
     parser.add_argument("--design", default="snowbell_rfa")
+    parser.add_argument("--views", help="hand-off views folder with the models, constraints and views.rpt")
+    parser.add_argument("--latency-slew", type=float, default=20.0, help="clock pin transition for the model latency, in ps")
     parser.add_argument("--ir-limit", type=float, default=3.0, help="static drop allowed per rail, in percent")
     parser.add_argument("--out", default="doc/integration_figures.rst")
     args = parser.parse_args()
@@ -315,8 +606,18 @@ def main():
     clocks = insertion(region_path, database)
     power = power_and_ir(args.signoff, args.ir_limit)
 
-    lines = [f".. Generated by scripts/integration_figures.py from {args.build} (final DEF, scan chains, region report)",
-             f"   and the sign-off run in {args.signoff} (IR logs). Edit the script, not this file.", ""]
+    # Read the hand-off views of the same layout
+    if args.views:
+        x1, y1, x2, y2 = die
+        latency, budgets, models, model_table, listing = views_figures(
+            args.views, args.design, def_path, (x2 - x1) * (y2 - y1) / dbu / dbu, set(pins), args.latency_slew)
+        source = f"   the sign-off run in {args.signoff} (IR logs) and the views in {args.views}."
+    else:
+        say("no --views given, so the hand-off tables say that they were not measured")
+        source = f"   and the sign-off run in {args.signoff} (IR logs), without hand-off views."
+
+    lines = [f".. Generated by scripts/integration_figures.py from {args.build} (final DEF, scan chains, region report),",
+             source, "   Edit the script, not this file.", ""]
     lines += part("outline", list_table("Outline (generated)", ["Area", "Width x height (um)", "Area (um2)", "Aspect", "Origin (um)"],
                                         outline(dbu, die, rows), [12, 28, 18, 14, 28]))
     lines += part("pins", list_table("Signal pins by edge, in order along the edge (generated)",
@@ -331,6 +632,21 @@ def main():
                                        [16, 28, 24, 32]))
     lines += part("power", list_table("Supply, power and static IR drop (generated)", ["Quantity", "Figure", "Note"], power,
                                       [44, 28, 28]))
+    if args.views:
+        lines += part("latency", list_table(
+            f"Clock latency in the hand-off models, rising, at {args.latency_slew:g} ps transition on the clock pin (generated)",
+            ["Clock", "Models", "Slow, min (ps)", "Slow, max (ps)", "Fast, min (ps)", "Fast, max (ps)"], latency,
+            [16, 12, 18, 18, 18, 18]))
+        lines += part("budgets", list_table(
+            "Port delays in the hand-off constraints, max / min in ps from the clock edge at the port (generated)",
+            ["Ports", "Direction", "``func`` clock", "``func`` slow", "``func`` fast", "``shift`` clock", "``shift`` slow",
+             "``shift`` fast"], budgets, [22, 9, 11, 12, 12, 10, 12, 12]))
+        lines += part("models", list_table("Timing models, area and timing groups (generated)", ["Figure"] + models,
+                                           model_table, [28, 18, 18, 18, 18]))
+        lines += part("views", list_table("Hand-off views folder (generated)", ["File", "Size (bytes)"], listing, [60, 40]))
+    else:
+        for name in ("latency", "budgets", "models", "views"):
+            lines += part(name, ["Not measured, because no views folder was given to the generator."])
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines))
     say(f"wrote {args.out}: {len(pins)} signal pins, {len(chains)} chains, {len(power)} power rows")
