@@ -11,7 +11,8 @@ The tables marked as generated are written by
 ``scripts/integration_figures.py`` (``make integration-figures``) from a
 routed build, the sign-off run and the hand-off views of the same layout,
 which the generated file names in its first lines. Write them again after
-every new layout.
+every new layout. The tables in this version come from the build of the
+release run of version 1.0 (run 05).
 
 
 Outline and pins
@@ -382,7 +383,7 @@ than 1 ps.
 Open limits
 ===========
 
-.. list-table:: Limits not yet met or not yet measured
+.. list-table:: Limits and aims not met, and caveats
    :header-rows: 1
    :widths: 30 30 40
 
@@ -390,10 +391,8 @@ Open limits
      - Figure
      - Consequence for you
    * - ``clk_line`` insertion delay, 350 ps or less at the slow corner
-     - 350.0 ps (run 02), which the region report counts as a miss
-     - The block is not yet signed off, and the fix will change the
-       ``clk_line`` latency. A trial in run 03 gave 338.1 ps with 95.1 ps of
-       skew and was not kept.
+     - Met at 328.2 ps (run 05); the 320 ps design aim is missed by 8.2 ps
+     - None. Balance your tree to the latencies in the clock table.
    * - Bank timing and power
      - Typical-only view, 10% derate, 3 mW per bank assumed
      - Bank figures are estimates, see SRAM view
@@ -404,5 +403,5 @@ Open limits
      - Covered by the shift simulation only
      - None for functional use
    * - Placed instances, about 50,000 planned
-     - 71,884 (run 02)
+     - 71,877 (run 05)
      - None, because the outline is fixed

@@ -81,5 +81,36 @@ the sign-off deck's result is in the record.
      - not kept
      - not kept
 
+   * - `04 <04_clock_tree.rst>`_, ten tree designs
+     - c7e2202 and trial settings
+     - routed
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - `04 <04_clock_tree.rst>`_, design 3 kept
+     - 18a9d4b
+     - routed
+     - +22.3 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 71,877
+     - 11,439 um2
+   * - `05 <05_release.rst>`_, release 1.0
+     - 3ba0b27
+     - clean rebuild, GDS, views, sign-off, own checks
+     - +22.3 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 71,877
+     - 11,439 um2
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``.

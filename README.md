@@ -9,95 +9,130 @@ and the block rebuilds 257b-transcoded 400GbE blocks, adapts the rate with
 idle blocks and hands two blocks per client cycle to the host-side PCS. It is
 one flat level, `snowbell_rfa`, in ASAP7 at 1.0 GHz at the slow corner.
 
-![Routed layout](runs/images/final_layout.png)
+![Snowbell-RFA layout, cells coloured by clock region](runs/images/readme_layout.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
-registers in [doc/interface.rst](doc/interface.rst), and the review findings
-with their tests in [doc/design_review.rst](doc/design_review.rst).
+registers in [doc/interface.rst](doc/interface.rst), the review findings with
+their tests in [doc/design_review.rst](doc/design_review.rst), and what the
+top level needs in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures come from the routed build of commit a00e7d7, recorded as run 02 in
-[runs/](runs/README.rst), unless the row names another run. Bank timing rests
+Every figure comes from the release run, run 05 in [runs/](runs/README.rst):
+one `make signoff` on a clean checkout of commit 3ba0b27. Bank timing rests
 on the SRAM's typical-only view with a 10% derate, so every figure that
 involves a bank path is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed | run 02, `signoff run` |
-| Setup slack, slow corner | 0 or more at 1.0 GHz | +39.5 ps func, +628.6 ps shift | run 02, sign-off `slack` |
-| Hold slack, fast corner | 0 or more | +9.7 ps in both modes | run 02, sign-off `slack` |
+| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 28 checks passed | `signoff run` |
+| Setup slack, slow corner | 0 or more at 1.0 GHz | +35.0 ps func, +939.3 ps shift | sign-off `slack` |
+| Hold slack, fast corner | 0 or more | +9.2 ps in both modes | sign-off `slack` |
 | Sustained throughput, line and return | 100% | 100%, 100% | bench run `workload` |
-| Insertion delay, clk_line | 350 ps or less | 350.0 ps (miss by rounding) | run 02, region report |
-| Insertion delay, clk_cli | 350 ps or less | 225.5 ps | run 02, region report |
-| Skew, clk_line across all four regions with banks | 80 ps or less | 78.5 ps | run 02, region report |
-| Skew, clk_cli | 80 ps or less | 7.6 ps | run 02, region report |
-| Gate trunk arrival spread | 25 ps or less | 0.1 ps | run 02, region report |
-| clk_line flops behind a regional gate | 90% or more | 98.6% | run 02, region report |
-| SLVT share | 35% or less | 2.2% | run 02, `make vt-share` |
-| Utilization | 56% at 1.6:1 | 56.3%, 1.600:1 | run 02, sign-off `placement` |
-| Power on the workload | none given | 97.1 mW, of which 44.6 mW in the banks | run 02, sign-off `power` |
-| Placed instances | about 50,000 | 71,884 (60,593 before scan, tree and hold cells) | runs 01 and 02 |
-| Static IR drop, 3 mW per bank | 3% per rail | 1.53% (10.7 mV) | run 02, sign-off `ir` |
-| Scan | 16 chains, 1,100 flops at most | 16 chains, 1,099 at most, all shift | run 02, `make scan-shift` |
+| Insertion delay, clk_line | 350 ps or less | 328.2 ps | region report |
+| Insertion delay, clk_cli | 350 ps or less | 226.7 ps | region report |
+| Skew, clk_line across all four regions with banks | 80 ps or less | 47.9 ps | region report |
+| Skew, clk_cli | 80 ps or less | 8.0 ps | region report |
+| Gate trunk arrival spread | 25 ps or less | 0.1 ps | region report |
+| clk_line flops behind a regional gate | 90% or more | 98.6% | region report |
+| SLVT share | 35% or less | 1.5% | `make vt-share` |
+| Utilization | 56% at 1.6:1 | 56.3%, 1.600:1 | sign-off `placement` |
+| Die | 261.792 x 163.620 um, fixed at RTL freeze | 42,834.4 um2 | sign-off `goals` |
+| Static IR drop, 3 mW per bank | 3% per rail | 1.53% (10.7 mV) | sign-off `ir` |
+| Power on the workload | none given | 96.8 mW, of which 44.6 mW in the banks | sign-off `power` |
+| Placed instances | about 50,000 | 71,877 (60,671 before scan, tree and hold cells) | sign-off `placement`, run 01 |
+| Scan | 16 chains, 1,100 flops at most | 16 chains, 1,099 at most, all shift | `make scan-shift` |
 | Gate enables after reset, four-state | defined | defined | `make fourstate` |
-| Signal and supply layers | M1 to M7, M8 and M9 | M1 to M7, M8 and M9 | run 02, `make check-floorplan` |
+| Line and branch coverage | none given | 100%, 99.0% | sign-off `coverage` |
+| Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control | sign-off `mutants` |
+| Hand-off views timed alone | equal to sign-off | every endpoint within 0.001 ps | `make views-timing` |
 
 ## Status
 
-The RTL is frozen at commit ff16b2e, with the outline given in the
-specification's "Outline" section. On the routed build of run 02 the whole
-sign-off passed in both modes at the slow, typical and fast corners, with DRC
-and LVS clean, and so did every check of the project's own but one. The
-region report puts clk_line's insertion delay at 350.0 ps against 350 ps,
-which it counts as a miss, so the exit criteria are not all met and the block
-is not signed off. Run 03 gives the cause and the next step.
+The block is signed off. The release run gave SIGNOFF PASS, and every check
+of the project's own passed on the same build: the region report, SLVT share,
+utilization, four-state check, scan shift through every chain and its failing
+copy, floorplan and scan targets, the gap count proof, the counter and
+gated-clock benches, and the hand-off views timed alone. Nothing stands in
+[signoff/pending](signoff/pending).
 
-Also open:
+Closed since run 02:
 
-- Four mutants survive, within the bars (27 of 30, and 19 of 20 in control
-  logic, from commit eb766b1 on). Two change clock gating where no port that
-  the interface defines shows it (the deframer gate's opening on a second
-  client reset while unlocked, and the decoder port gate held open). One
-  drops the reset of the loss-of-signal counter, which the lock state clears
-  anyway, so no input shows it, though the checker did not prove that in its
-  time. One is in counter saturation, which no test reaches.
-- Equivalence in CI covers the placed netlist with the scan enable held low.
-  The sign-off run proves the routed netlist, and the scan path is covered by
-  the shift simulation only.
-- The Liberty models give the block's cell area rather than its footprint,
-  and they leave out the crossing exceptions and the shift mode.
+- clk_line insertion is 328.2 ps against 350 ps, down from 350.0 ps, with
+  47.9 ps of skew, from spines to the far regions and a second balancing on
+  the extracted routes (run 04).
+- The hand-off views stand alone: the models give the die as their area,
+  shift mode has models of its own, and the constraints give every port
+  budget as numbers.
+- Of the four mutants that survived, the client-hold mutant is now caught by
+  the bench. The other three have checks of their own: a monitor of
+  gated-clock edges while an enable is low catches the decoder port gate held
+  open, a k-induction proof shows that the gap count's reset cannot change
+  an output, and a counter bench reaches saturation.
 
-The placed count is over the planned 50,000 at every allowed number of FAW
-offsets (run 01). The kit's flops have an inverted output only, so synthesis
-keeps an inverter for each stored bit, and it has no enable flop, so every
-enabled register takes a multiplexer. `FAW_OFFSETS` is 16, the allowed value
-that comes nearest.
+Still open, none of them a limit of the specification:
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+- clk_line insertion misses run 04's design aim of 320 ps by 8.2 ps. The
+  router's own extraction, which the last balancing step uses, puts the
+  deframer's spine 7 ps earlier than sign-off's does.
+- Three mutants survive the sign-off's bench, within its bars. No port
+  shows two of them: the decoder port gate held open, and the gap count's
+  reset, proved to change no output. The third, in counter saturation, is
+  caught by the counter bench only, since the sign-off's bench may not reach
+  inside the block to preload a counter.
+- The placed count is over the planned 50,000 at every allowed number of FAW
+  offsets (run 01). The kit's flops have an inverted output only, so
+  synthesis keeps an inverter for each stored bit, and it has no enable flop,
+  so every enabled register takes a multiplexer. `FAW_OFFSETS` is 16, the
+  allowed value that comes nearest.
+- The timing models leave out the crossing exceptions, and equivalence in CI
+  covers the placed netlist with the scan enable held low; the sign-off run
+  proves the routed netlist, and the scan path rests on the shift
+  simulation.
+
+## Release 1.0
+
+Version 1.0 is commit 3ba0b27, tagged `v1.0`. Its release run, run 05,
+rebuilt everything from a clean checkout in 58 minutes with one
+`make signoff`, and every figure above comes from it. The later commits add
+only the run records, this README, the integration figures written from
+the release build, a tools note and a CI tool check.
+
+The hand-off is the folder that `make views` writes, listed with its sizes in
+[runs/05_release.rst](runs/05_release.rst): GDS (the banks stay black boxes,
+since the kit gives them no layout), LEF abstract, Liberty models for both
+modes at the slow and fast corners, SPEF, netlist, stand-alone constraints
+for each mode and corner, and the region report. How to use them is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building
 
 You need the sign-off command `signoff`, which is the project's sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst) with their versions and the step that
-each one runs. KLayout, OpenROAD, Verilator and Python 3 are used for
-pictures, the GDS merge and the project's own checks.
+each one runs. KLayout, OpenROAD, SymbiYosys with Yices, Verilator and
+Python 3 are used for pictures, the GDS merge, the hand-off views and the
+project's own checks.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: every step that `make ci-steps` lists, ending with a pass and fail count |
 | `make gds` | Synthesis, floorplan, placement, scan stitch, clock trees, routing, fill and GDS in `build/flow/` |
-| `make signoff` | The whole flow, the hand-off views, the full `signoff run`, then the project's own checks |
-| `make views` | LEF abstract, Liberty models for the slow and fast corners, SPEF, netlist, constraints and GDS in `build/flow/views/` |
+| `make views` | The hand-off views in `build/flow/views/`, read back and checked |
+| `make signoff` | The whole flow, the views, the full `signoff run`, the project's own checks, the pictures and the integration figures |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
+| `make views-timing` | The hand-off netlist, SPEF and constraints timed alone, against the sign-off run |
 | `make scan-shift` | Shift simulation through all 16 chains of the final netlist |
 | `make fourstate` | Four-state check that no gate enable or control output is unknown after reset |
+| `make gate-activity` | Monitor of gated-clock edges while an enable is low, in six bench runs |
+| `make los-reset-proof` | Proof that the framer's outputs do not depend on the gap count's reset |
+| `make counter-saturation` | Counter bench through saturation, in two simulators |
 
-Each stage is redone only when the content of its inputs changes. Make
-`build/` a link to a folder outside the checkout if you want results kept
-between clones.
+Most checks have a `-bad` twin that damages its input and passes only when
+the check fails on it. Each stage is redone only when the content of its
+inputs changes. Make `build/` a link to a folder outside the checkout if you
+want results kept between clones.
 
 ## Repository
 
@@ -106,11 +141,11 @@ between clones.
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | Simulation models of the SRAM and of the kit cells instantiated in the RTL |
 | `model/`, `tb/` | Reference model and self-checking testbench |
-| `tests/` | Bank, four-state and scan shift benches, and damaged inputs for the checks |
+| `tests/` | Bank, four-state, scan shift, counter and gate benches, the proof's miter, and damaged inputs for the checks |
 | `constraints/` | Functional and scan shift constraints, in ps and fF |
-| `flow/` | Layout scripts and settings, one file per stage |
+| `flow/` | Layout, view and picture scripts and settings, one file per stage |
 | `tools/` | Everything that names a tool |
-| `mk/`, `scripts/` | The project's own checks |
+| `mk/`, `scripts/` | The project's own checks and generators |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `runs/` | Run table and records |
-| `doc/` | Specification, interface and design review |
+| `runs/` | Run table, records and pictures |
+| `doc/` | Specification, interface, design review and integration notes |
