@@ -235,6 +235,12 @@ and the banks region's registers above the bank row, and the deframer's
    * - Hold WNS, fast corner, both modes
      - +9.7 ps
      - +9.2 ps
+   * - Setup WNS, fast corner, func
+     - +373.9 ps
+     - +368.7 ps
+   * - Hold WNS, slow corner, both modes
+     - +26.0 ps
+     - +28.1 ps
    * - Power on the workload
      - 97.1 mW
      - 96.8 mW

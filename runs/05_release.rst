@@ -82,7 +82,8 @@ Sign-off
    * - Line and branch coverage
      - 100% and 99.0%
    * - Mutants caught
-     - 28 of 30, and 19 of 20 in control logic
+     - 28 of 30, and 19 of 20 in control logic (27 of 30 and 19 of 20
+       before the new bench checks)
 
 Project checks
 --------------
