@@ -44,7 +44,7 @@ involves a bank path is an estimate.
 | Scan | 16 chains, 1,100 flops at most | 16 chains, 1,099 at most, all shift | `make scan-shift` |
 | Gate enables after reset, four-state | defined | defined | `make fourstate` |
 | Line and branch coverage | none given | 100%, 99.0% | sign-off `coverage` |
-| Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control | sign-off `mutants` |
+| Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control logic | sign-off `mutants` |
 | Hand-off views timed alone | equal to sign-off | every endpoint within 0.001 ps | `make views-timing` |
 
 ## Status
@@ -95,8 +95,9 @@ Still open, none of them a limit of the specification:
 Version 1.0 is commit 3ba0b27, tagged `v1.0`. Its release run, run 05,
 rebuilt everything from a clean checkout in 58 minutes with one
 `make signoff`, and every figure above comes from it. The later commits add
-only the run records, this README, the integration figures written from
-the release build, a tools note and a CI tool check.
+only the run records, this README, the integration notes with a generator
+that also reads the hand-off views and its figures from the release build, a
+tools note and a CI tool check.
 
 The hand-off is the folder that `make views` writes, listed with its sizes in
 [runs/05_release.rst](runs/05_release.rst): GDS (the banks stay black boxes,
