@@ -134,7 +134,7 @@ wire on M6 and M7 to a buffer at the mean place of the region's registers,
 and the tree builder starts there. The spines run on M6 about 2 um north of
 the bank row, so they take no pin channel track. Designs 1 to 3 gave the
 spines a rule of twice the width and spacing, but the router wrote every
-segment at the least width, without the rule's spacing (DRT-9973), because
+segment at the least width, without the rule's spacing, because
 the kit allows M6 and M7 only at 32 nm or at 160 nm and more, with cuts as
 wide as the metal. Both extractions agree, at 3.18 kohm for the deframer's
 spine, the resistance of the least width. The kept design drops the rule,
