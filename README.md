@@ -72,6 +72,20 @@ Closed since run 02:
 
 Still open, none of them a limit of the specification:
 
+- Release 1.0's sign-off did not reproduce on a second clean rebuild. A
+  clean clone of commit ead9564 on another machine of the same kind rebuilt
+  the same layout (71,877 cells, the same region report to 0.1 ps) and passed
+  every check of the project's own, but the sign-off's constraint audit of
+  functional mode at the slow corner, which runs in one thread, had not
+  finished after its 60-minute time-out. The checks clocks, sdc, constrained
+  and exceptions failed with it, record could not compare four figures, and
+  the verdict was SIGNOFF FAIL after 140 minutes. Release 1.0 therefore rests
+  on run 05, whose audit finished in about 28 minutes on one machine. The
+  audit's time is being measured on the release build, the constraints made
+  more compact where they can say the same thing so, and the sign-off given a
+  time-out of at least twice the measured time; the release run of 1.1 closes
+  the item, and this section will name it.
+
 - clk_line insertion misses run 04's design aim of 320 ps by 8.2 ps. The
   router's own extraction, which the last balancing step uses, puts the
   deframer's spine 7 ps earlier than sign-off's does.
@@ -92,7 +106,9 @@ Still open, none of them a limit of the specification:
 
 ## Release 1.0
 
-Version 1.0 is commit 3ba0b27, tagged `v1.0`. Its release run, run 05,
+Version 1.0 is commit 3ba0b27. Releases are named by their commit: a tag
+made on a working copy is not kept in the repository that holds main. Its
+release run, run 05,
 rebuilt everything from a clean checkout in 58 minutes with one
 `make signoff`, and every figure above comes from it. The later commits add
 only the run records, this README, the integration notes with a generator
