@@ -46,7 +46,7 @@ SCAN_VARIABLES = LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_B
 CTS_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
   CTS_REGIONS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_RESERVE CTS_BANK_BUFFER CTS_BANK_LEAD \
   CTS_BANK_STAGE_DELAY CTS_SPINE_REGIONS CTS_SPINE_BUFFER CTS_SPINE_LAYERS CTS_SPINE_DRIVER CTS_GATE_CELL SCAN_CLOCK_PORT CTS_SCAN_REPEATER CTS_SCAN_REPEATER_PITCH CTS_TOOL_ARGS PORT_BUFFER \
-  PORT_BUFFER_HELD SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+  PORT_BUFFER_HELD SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS SCAN_CHAINS SCAN_CHAIN_MAX
 ROUTE_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_REGIONS CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BANK_LEAD PORT_BUFFER_HELD MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS \
   RCX_RULES ROUTED_REPAIR ROUTE_CHECK
@@ -131,7 +131,7 @@ $(SCAN_DB): $(SCAN_DIR)/inputs.sha256
 cts: $(CTS_DB)
 
 $(CTS_DIR)/inputs.sha256: $(SCAN_DB) FORCE
-	$(call digest,$(SCAN_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/clock_balance.tcl flow/cts.tcl,$(CTS_VARIABLES))
+	$(call digest,$(SCAN_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/clock_balance.tcl flow/cts.tcl flow/scan_restitch.tcl,$(CTS_VARIABLES))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	@echo "cts: $(SCAN_DB)"
@@ -406,16 +406,16 @@ signoff: gds layout-picture report views
 signoff-early: $(SCAN_DB)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(SCAN_DEF) --out $(SIGNOFF_OUT)/early
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(SCAN_DB)
-	python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(SCAN_DIR)/chains.tsv --config flow/config.mk \
+# Floorplan and scan targets on the placed design, with the chains as restitched on the clock trees
+check-floorplan: $(SCAN_DB) $(CTS_DB)
+	python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(CTS_DIR)/chains.tsv --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
 # Show that the check fails on a stitched design with one bank turned, and on a chain one flop too long
-check-floorplan-bad: $(SCAN_DB)
+check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@mkdir -p $(BUILD)/check
 	@sed -E '/u_bank3[^ ]* fakeram_256x128/ s/\) N( |;)/) S\1/' $(SCAN_DEF) > $(BUILD)/check/turned_bank.def
-	@python3 scripts/check_floorplan.py --def $(BUILD)/check/turned_bank.def --chains $(SCAN_DIR)/chains.tsv --config flow/config.mk \
+	@python3 scripts/check_floorplan.py --def $(BUILD)/check/turned_bank.def --chains $(CTS_DIR)/chains.tsv --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/turned_bank.log; echo "exit $$?" >> $(BUILD)/check/turned_bank.log
 	@cat $(BUILD)/check/turned_bank.log
 	@grep -q "MISS     bank_orient      u_bank3 is S, not N" $(BUILD)/check/turned_bank.log && grep -q "^exit 1$$" $(BUILD)/check/turned_bank.log \
@@ -423,7 +423,7 @@ check-floorplan-bad: $(SCAN_DB)
 	  || { echo "check-floorplan-bad: the turned bank was not found"; exit 1; }
 	@awk -F '\t' 'NR == 1 { print; next } $$1 == 0 { last = $$0 } { print } END { split(last, f, "\t"); \
 	  for (i = 1; i <= 1101 - f[2] - 1; i++) print "0\t" f[2] + i "\textra_" i "\t" f[4] "\tyes" }' \
-	  $(SCAN_DIR)/chains.tsv > $(BUILD)/check/long_chain.tsv
+	  $(CTS_DIR)/chains.tsv > $(BUILD)/check/long_chain.tsv
 	@python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(BUILD)/check/long_chain.tsv --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/long_chain.log; echo "exit $$?" >> $(BUILD)/check/long_chain.log
 	@grep "chain_length" $(BUILD)/check/long_chain.log

@@ -324,6 +324,10 @@ set_dont_touch [get_nets [$scan_net getName]]
 detailed_placement
 estimate_parasitics -placement
 
+# Restitch the scan chains along the built trees
+source [file join [file dirname [info script]] scan_restitch.tcl]
+restitch_scan_chains $out_dir
+
 # Time against the built tree, so that the port budgets follow the mean arrival at the registers
 set ::clock_tree_built 1
 read_constraints

@@ -65,7 +65,7 @@ equiv-place: $(PLACE_DB)
 # Scan shift through every chain of the stitched netlist
 SCAN_SHIFT_DIR = $(VERIFY_DIR)/scan_shift
 SCAN_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
-SCAN_CHAIN_FILE = $(SCAN_DIR)/chains.tsv
+SCAN_CHAIN_FILE = $(CTS_DIR)/chains.tsv
 SCAN_SHIFT_SEED ?= 1
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(foreach model,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v),$(if $(findstring _SEQ_,$(model)),,$(model))) \
@@ -77,7 +77,7 @@ SCAN_BREAK_CHAIN ?= 5
 SCAN_BREAK_POSITIONS ?= 200 700
 
 # Expected length and inversion of each chain
-$(SCAN_SHIFT_DIR)/scan_chains.svh: $(SCAN_DB) $(FINAL_DB) scripts/scan_chains.py
+$(SCAN_SHIFT_DIR)/scan_chains.svh: $(CTS_DB) $(FINAL_DB) scripts/scan_chains.py
 	@mkdir -p $(@D)
 	@python3 scripts/scan_chains.py expect $(SCAN_CHAIN_FILE) $@ --netlist $(SCAN_NETLIST)
 

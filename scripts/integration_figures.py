@@ -574,7 +574,7 @@ def part(name, lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the tabular figures of the integration notes")
-    parser.add_argument("--build", default="build/flow", help="flow build folder with final/, scan/ and checks/")
+    parser.add_argument("--build", default="build/flow", help="flow build folder with final/, cts/ and checks/")
     parser.add_argument("--signoff", default="build/signoff/full", help="folder of a whole sign-off run")
     parser.add_argument("--design", default="snowbell_rfa")
     parser.add_argument("--views", help="hand-off views folder with the models, constraints and views.rpt")
@@ -585,7 +585,7 @@ def main():
 
     def_path = need(os.path.join(args.build, "final", f"{args.design}.def"))
     database = need(os.path.join(args.build, "final", f"{args.design}.odb"))
-    chains_path = need(os.path.join(args.build, "scan", "chains.tsv"))
+    chains_path = need(os.path.join(args.build, "cts", "chains.tsv"))
     region_path = need(os.path.join(args.build, "checks", "region", "region_report.rpt"))
     signoff_def = need(os.path.join(args.signoff, "layout", "final.def"))
 
