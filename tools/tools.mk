@@ -14,8 +14,13 @@ RUN_PNR = $(PIN) laypnr -no_splash -exit
 # The place and route tool's tree builder trades skew for slack unless it is bounded
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Its hold repair pads ends that meet the margin narrowly, and aims past the margin at those that miss it.
+# Mend only the misses, and aim at the margin itself.
+export HOLD_REPAIR_ARGS = -hold_missed_only -hold_beyond 0
+
 # Its own repair on extracted routes, which routes what it changes again, and its count of the markers left
-export ROUTED_REPAIR = repair_routed_timing -hold_margin $(HOLD_MARGIN) -extract_args [list -ext_model_file $(RCX_RULES)]
+export ROUTED_REPAIR = repair_routed_timing -hold_margin $(HOLD_MARGIN) -hold_args [list $(HOLD_REPAIR_ARGS)] \
+  -extract_args [list -ext_model_file $(RCX_RULES)]
 export ROUTE_CHECK = detailed_route -check_only -output_drc
 
 # Its abstract closes the signal layers inside the block, and keeps their shapes only near the edge, where
