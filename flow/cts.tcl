@@ -374,7 +374,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Free the kit's delay cells for hold alone; synthesis bars them with the other weak cells
 unset_dont_use [lmap cell $::env(HOLD_CELLS) {string cat $cell _ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 global_connect
