@@ -1,6 +1,11 @@
 include = "signoff/snowbell_rfa.limits.toml"
 design = "design.json"
 
+# The constraint audit of each mode runs in one thread. On the release 1.0 build it took 29.7 minutes in
+# functional mode and 26.7 in shift mode at the slow corner, beside other checks, and on a second machine of
+# the same kind it passed the 60-minute time-out. Three times every time-out gives it 180 minutes.
+patience = 3
+
 [vars]
 layout = "build/flow/final/snowbell_rfa"
 
