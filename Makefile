@@ -391,7 +391,8 @@ bank-test:
 # The region report reads the hand-off SPEF, which is extracted as sign-off extracts, and the figures of the
 # integration notes and the README picture come from the signed-off layout
 SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-shift-bad check-floorplan \
-  los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad
+  los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad \
+  hold-breakdown hold-breakdown-bad
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
 SIGNOFF_FLAGS ?=
 
@@ -452,3 +453,4 @@ include mk/checks.mk
 include mk/verify.mk
 include mk/pictures.mk
 include mk/power.mk
+include mk/hold.mk
