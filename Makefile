@@ -363,7 +363,8 @@ $(eval $(call figures,$(CTS_DIR),propagated,placement))
 $(eval $(call figures,$(ROUTE_DIR),propagated,extraction))
 $(eval $(call figures,$(FINAL_DIR),propagated,extraction))
 
-# Synthesis through detailed placement, for CI
+# Synthesis through detailed placement, for CI; the floorplan check then also builds the clock trees, which
+# stitch the chains again
 ci-place: scan
 
 ci-steps:

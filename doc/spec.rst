@@ -800,11 +800,29 @@ test enable (``scan_en``), and only ``scan_clk`` is defined. The reset
 synchronizers' outputs are forced to the released state.
 
 Every flop is a scan flop except the first two flops of each reset
-synchronizer. The 16 chains are stitched after placement by location. Each
-stays within one clock domain and holds at most 1,100 flops, and none ends on
-a synchronizer's first stage. Keeping each chain in one domain avoids hold
-paths between trees whose insertion delays differ. In the RTL, ``scan_in`` is
-unused and ``scan_out`` is tied to 0.
+synchronizer. There are 16 chains. Each stays within one clock domain and
+holds at most 1,100 flops, and none ends on a synchronizer's first stage.
+Keeping each chain in one domain avoids hold paths between trees whose
+insertion delays differ. In the RTL, ``scan_in`` is unused and ``scan_out``
+is tied to 0.
+
+The chains are first stitched after placement by location, so that the
+scan ports and the scan enable tree can be placed, and are stitched again
+once the clock trees are built. The chain table comes from that second
+stitch. It follows the trees, so each chain runs through the leaf clusters of
+one clock region. Flops on one leaf buffer are consecutive, in a short path
+by location, and each leaf cluster is visited once, apart from synchronizer
+pairs whose two stages hang on different leaves. Synchronizer pairs stay
+adjacent and in order. The 14 ``clk_line`` chains hold 15,385 flops, which
+leaves 15 flops below 14 full chains, so four links must cross from one
+region to another, the least for these region sizes. Such a link meets hold
+in shift from the launching flop's clock to output and, where that is not
+enough, a delay cell from hold repair. It needs no lock-up latch, because
+both flops are on one domain's balanced tree and their clocks differ by
+less than the clock to output. ``clk_cli`` and ``pclk`` have one chain each.
+The scan ports are given to the chains from west to east, so the port of a
+chain follows the layout. The integration notes list each chain's port,
+length and inversion.
 
 
 Floorplan and clocking
@@ -1132,6 +1150,37 @@ at the early side of the window without widening it, and delay cells in the
 pin channels cover the rest on each of the 1,104 bank inputs (8 banks of 128
 data, 8 address, write and enable pins). The bank read path above has ample
 margin for a clock that arrives early.
+
+Hold repair
+-----------
+
+The constraints carry the specification's 8 ps of hold uncertainty. Hold
+repair aims at 5 ps more on the placement estimate and on the extracted
+routes, and at none on the global routes. It mends only the ends that miss
+that aim, and gives each of them the margin and no more, because padding
+ends that already met it cost about 3,600 cells in release 1.0 that sign-off
+did not need. The 5 ps covers the difference between the router's
+extraction and sign-off's. Sign-off read the deframer and decoder port
+trees 6.9 ps and 3.5 ps later at the slow corner (run 04), and on the layout
+of run 07 it read 2.9 ps less hold slack at the fast corner than the
+router's last report.
+
+The input ports need the most delay, about 35 ps a bit at the fast corner in
+shift. Their budget counts from the mean register arrival with a minimum
+delay of 0, and the capture register sits on the same tree, so the nominal
+skew is close to 0. The 5% derates act on the 150 ps of tree below the root
+mux that the budget's reference register and the capture register do not
+share. In shift they also act on the 100 ps of scan clock path above the
+mux, which both share, but an input delay gets no credit for a shared path.
+The hold uncertainty and the flop's hold time come on top, and the port's
+buffer pays back about 10 ps.
+
+Clocking the port registers earlier would move that delay onto their own
+fan-out, where hundreds of paths keep only 10 to 20 ps of hold slack, so the
+port registers stay on the mean. The bank read path has over 500 ps of setup
+slack at the slow corner without any lead, so the bank lead serves the bank
+inputs' 50 ps hold time alone and stays at the early side of the skew
+window, as described above.
 
 Gated flops
 -----------

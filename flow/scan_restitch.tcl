@@ -425,8 +425,9 @@ proc restitch_scan_chains {out_dir} {
     }
   }
 
-  # Turn each chain so that its region crossings and cluster changes launch from the later clock, where that
-  # differs by more than a few picoseconds, and otherwise to start at the end nearer its scan input
+  # Turn each chain so that its region crossings and cluster changes launch from the later clock, where the
+  # estimate differs by more than a few picoseconds, and otherwise to start at the end nearer its scan input.
+  # The estimate is the tree stage's latest arrival, which can read the other way on the routes.
   set ordered {}
   foreach chain $chains {
     lassign $chain name insts
@@ -639,11 +640,11 @@ proc restitch_scan_chains {out_dir} {
   puts "  [expr {[dict size $bridge_stages] / 2}] synchronizer pairs span two leaf clusters"
   puts "  removed $removed buffers of the old links"
 
-  # List the crossings, which hold repair delays
-  puts "Scan region crossings"
+  # List the crossings with the estimated capture arrival less the launch arrival; hold repair mends them on the routes
+  puts "Scan region crossings, capture less launch clock on the tree stage's estimate"
   foreach link $crossing_links {
     lassign $link index from to
-    puts [format "  chain %2d  %-9s -> %-9s %6.1f um  clock %+5.1f ps  %s -> %s" $index $region($from) $region($to) \
+    puts [format "  chain %2d  %-9s -> %-9s %6.1f um  estimate %+5.1f ps  %s -> %s" $index $region($from) $region($to) \
       [scan_distance $point($from) $point($to)] [expr {$cluster_arrival($cluster($to)) - $cluster_arrival($cluster($from))}] \
       [$from getName] [$to getName]]
   }
