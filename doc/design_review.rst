@@ -185,3 +185,79 @@ that passed sign-off (run 02).
        state for an answer, and the test below caught twelve stale pairs.
      - ``reset_cli`` and ``reset_line`` with the other clock stopped
      - Passed
+
+Layout changes
+--------------
+
+The second scan stitch of release 1.1 changes the chains beyond their order,
+so it was reviewed on its own by one reviewer who had no part in writing it.
+The review read the stitch and its checks, traced every link of the routed
+netlist of run 07 back to the chain table, and timed the region crossings in
+shift at the fast corner on the extracted routes.
+
+.. list-table:: Findings on the second scan stitch
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - L1
+     - The chain table of the integration notes still showed release 1.0's
+       port map and inversion. A tester set up from it would drive the wrong
+       ports and miscompare 13 chains.
+     - serious
+     - The table is generated from the chain table of the released build
+       by ``make signoff``.
+     - Regenerated from the release 1.1 run
+   * - L2
+     - The stitch's log gave the crossings' clock skew with the wrong sign
+       for the routed layout, because it reads the tree stage's estimate.
+       The four crossing links have their capture clock 10 to 29 ps later
+       after pessimism removal, and meet hold by +9.7 to +27.6 ps, two of
+       them with a delay cell.
+     - minor
+     - The log and the specification say that the skew is an estimate, and
+       how the crossings meet hold.
+     - Fixed in the text and the log
+   * - L3
+     - Eight chains hold exactly 1,100 flops, so an ECO that adds a flop to
+       a full chain fails the length check, and 16 more ``clk_line`` flops
+       need a 17th chain.
+     - note
+     - None. The limit existed before, since ``clk_line`` fills 15,385 of
+       15,400 places.
+     - Open, listed in the README
+   * - L4
+     - The stitch's search over region orders grows with the spare chain
+       capacity: about 6 minutes at a limit of 1,200 flops.
+     - note
+     - None at 1,100 flops, where it takes about a second.
+     - Open
+   * - L5
+     - The checks trust the chain table. Two adjacent flops swapped in the
+       netlist would still pass the shift simulation, which checks length
+       and inversion only.
+     - moderate
+     - A trace of the netlist against the table is not yet written.
+     - Open, listed in the README
+   * - L6
+     - 26 leaf clusters are entered twice, all at synchronizer pairs whose
+       two stages hang on different leaves.
+     - note
+     - None. It costs no hold cell.
+     - Accepted
+   * - L7
+     - CI now builds the clock trees, since the floorplan check reads the
+       chain table of the tree stage.
+     - note
+     - The CI comment says so.
+     - Fixed
+
+The review found every chain continuous and equal to its table, each chain
+in one clock domain, synchronizer pairs adjacent and in order with no chain
+ending on a first stage, the scan enable of every flop from ``scan_en``, and
+hold in shift met on every scan input (worst +5.85 ps). It found no place
+that needs a lock-up latch.
