@@ -1,6 +1,7 @@
 # Snowbell-RFA build
 
-THREADS ?= 8
+# The layout repeats exactly only at a fixed thread count, and release 1.1 is built at four
+THREADS ?= 4
 CPUS ?= 0-7
 BUILD ?= build/flow
 export THREADS
