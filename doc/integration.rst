@@ -263,6 +263,22 @@ grid must keep its own drop at the block's M9 pins within what is left.
    :start-after: .. power start
    :end-before: .. power end
 
+While the line hunts for frame alignment, only the ingress region's gate is
+open, and the banks, decoder port and deframer regions stop. Budget the
+module's power in that state from the table below, which compares a gate-level
+run of the final netlist in which the line hunts and never locks with the
+workload run of the sign-off bench, both at the typical corner on the
+hand-off parasitics. The figures come from the Liberty views alone. They
+leave out glitches, since the runs have no cell delays, and the banks' real
+power, for which the views are typical-only estimates. The sign-off power
+figure above adds an estimate for each running bank on top, which does not
+apply while the banks' clock is stopped. The report that the table comes
+from is written by ``make power-modes``.
+
+.. include:: integration_figures.rst
+   :start-after: .. modes start
+   :end-before: .. modes end
+
 
 SRAM view
 =========

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import hashlib
+import json
 import os
 import re
 import sys
@@ -243,6 +244,27 @@ def power_and_ir(signoff, limit):
         table.append([f"Left to the top level, {rail['net']}", f"{left:.2f}% ({left / 100 * supply * 1e3:.1f} mV)",
                       "at the block's M9 pins"])
     return table
+
+
+# Read the power of the hunt and workload runs from the power report's figures
+def power_modes(path):
+    try:
+        with open(path) as handle:
+            summary = json.load(handle)
+        groups = summary["groups"]
+        rows = [[title, f"{values['hunt'] * 1e3:.1f}", f"{values['workload'] * 1e3:.1f}"] for title, values in groups.items()]
+        rows.append(["Leakage", f"{summary['leakage']['hunt'] * 1e3:.1f}", f"{summary['leakage']['workload'] * 1e3:.1f}"])
+        rows.append(["Total, from the Liberty views", f"{summary['total']['hunt'] * 1e3:.1f}",
+                     f"{summary['total']['workload'] * 1e3:.1f}"])
+        rows.append(["Clock trees and registers behind the regional gates", f"{summary['gated']['hunt'] * 1e3:.1f}",
+                     f"{summary['gated']['workload'] * 1e3:.1f}"])
+        rows.append(["Of which the banks, decoder port and deframer regions", f"{summary['closed']['hunt'] * 1e3:.2f}",
+                     f"{summary['closed']['workload'] * 1e3:.1f}"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"the power report's figures in {path} cannot be read: {error}")
+    if len(groups) != 4:
+        fail(f"{path} gives {len(groups)} groups, not 4")
+    return rows
 
 
 # Read the slow-corner insertion of clk_line and clk_cli from the region report
@@ -587,6 +609,7 @@ def main():
     database = need(os.path.join(args.build, "final", f"{args.design}.odb"))
     chains_path = need(os.path.join(args.build, "cts", "chains.tsv"))
     region_path = need(os.path.join(args.build, "checks", "region", "region_report.rpt"))
+    modes_path = need(os.path.join(args.build, "checks", "power", "power_modes.json"))
     signoff_def = need(os.path.join(args.signoff, "layout", "final.def"))
 
     # Refuse a sign-off run of another layout
@@ -605,6 +628,8 @@ def main():
     chains = scan_chains(chains_path)
     clocks = insertion(region_path, database)
     power = power_and_ir(args.signoff, args.ir_limit)
+    say(f"reading {modes_path}")
+    modes = power_modes(modes_path)
 
     # Read the hand-off views of the same layout
     if args.views:
@@ -632,6 +657,8 @@ def main():
                                        [16, 28, 24, 32]))
     lines += part("power", list_table("Supply, power and static IR drop (generated)", ["Quantity", "Figure", "Note"], power,
                                       [44, 28, 28]))
+    lines += part("modes", list_table("Power while the line hunts and on the workload, typical corner, in mW (generated)",
+                                      ["Group", "Hunt", "Workload"], modes, [60, 20, 20]))
     if args.views:
         lines += part("latency", list_table(
             f"Clock latency in the hand-off models, rising, at {args.latency_slew:g} ps transition on the clock pin (generated)",

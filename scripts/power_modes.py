@@ -388,6 +388,17 @@ def write_tables(arguments):
     Path(arguments.output).write_text("\n".join(lines))
     say(f"{arguments.output} written")
 
+    # Write the figures that the integration notes take, beside the report
+    summary = {"groups": {title: {run: figures[run][0][group][0] + figures[run][0][group][1] for run in RUNS}
+                          for group, title in GROUPS},
+               "leakage": {run: sum(values[2] for values in figures[run][0].values()) for run in RUNS},
+               "total": {run: figures[run][2][3] for run in RUNS},
+               "gated": gated_power, "closed": closed, "hunt_cycles": arguments.hunt_cycles,
+               "signoff_mw": signoff_mw, "bank_estimate_mw": bank_estimate_mw, "banks": banks}
+    summary_path = Path(arguments.output).with_suffix(".json")
+    summary_path.write_text(json.dumps(summary, indent=1) + "\n")
+    say(f"{summary_path} written")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
