@@ -241,8 +241,11 @@ shift at the fast corner on the extracted routes.
        netlist would still pass the shift simulation, which checks length
        and inversion only.
      - moderate
-     - A trace of the netlist against the table is not yet written.
-     - Open, listed in the README
+     - ``make scan-trace`` follows every chain of the routed netlist from
+       its scan input to its scan output and compares it with the table
+       flop by flop, and checks each scan enable. Its failing twin swaps
+       two flops and moves one to another chain.
+     - Fixed
    * - L6
      - 26 leaf clusters are entered twice, all at synchronizer pairs whose
        two stages hang on different leaves.

@@ -291,3 +291,60 @@ gate-activity-bad:
 	else \
 	  echo "gate-activity-bad: FAIL: the open decport gate was not found alone"; exit 1; \
 	fi
+
+# Scan chains traced through the final netlist and compared with the chain table
+SCAN_TRACE_DIR = $(VERIFY_DIR)/scan_trace
+SCAN_TRACE_BAD_CHAIN ?= 5
+SCAN_TRACE_BAD_POSITION ?= 200
+
+.PHONY: scan-trace scan-trace-bad
+
+# Trace the chains of a table against the netlist: $(1) table, $(2) log
+define scan_trace
+	@$(PIN) python3 -u scripts/scan_chains.py trace $(1) $(SCAN_NETLIST) > $(2) 2>&1; echo $$? > $(2).exit
+	@cat $(2)
+endef
+
+scan-trace:
+	@mkdir -p $(SCAN_TRACE_DIR)
+	@echo "scan-trace: $(SCAN_NETLIST), chains from $(SCAN_CHAIN_FILE)"
+	$(call scan_trace,$(SCAN_CHAIN_FILE),$(SCAN_TRACE_DIR)/trace.log)
+	@if [ "$$(cat $(SCAN_TRACE_DIR)/trace.log.exit)" != 0 ] || ! grep -q '^scan_chains: trace PASS' $(SCAN_TRACE_DIR)/trace.log; then \
+	  echo "scan-trace: FAIL: exit $$(cat $(SCAN_TRACE_DIR)/trace.log.exit), see $(SCAN_TRACE_DIR)/trace.log"; exit 1; \
+	fi
+	@echo "scan-trace: PASS"
+
+# Show that the trace finds two adjacent flops swapped in the table, and a flop moved to the next chain.
+# Each copy of the table comes with the one message that the trace must stop at.
+scan-trace-bad: chain = $(SCAN_TRACE_BAD_CHAIN)
+scan-trace-bad: position = $(SCAN_TRACE_BAD_POSITION)
+scan-trace-bad:
+	@mkdir -p $(SCAN_TRACE_DIR)
+	@first=$$(awk -F'\t' '$$1 == $(chain) && $$2 == $(position) { print $$3 }' $(SCAN_CHAIN_FILE)); \
+	second=$$(awk -F'\t' '$$1 == $(chain) && $$2 == $(position) + 1 { print $$3 }' $(SCAN_CHAIN_FILE)); \
+	if [ -z "$$first" ] || [ -z "$$second" ]; then \
+	  echo "scan-trace-bad: chain $(chain) of $(SCAN_CHAIN_FILE) has no positions $(position) and $$(( $(position) + 1 ))"; exit 1; \
+	fi; \
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$1 == $(chain) && $$2 == $(position) { $$2 = $(position) + 1; print; next } \
+	  NR > 1 && $$1 == $(chain) && $$2 == $(position) + 1 { $$2 = $(position); print; next } { print }' \
+	  $(SCAN_CHAIN_FILE) > $(SCAN_TRACE_DIR)/swapped.tsv; \
+	echo "scan_chains: chain $(chain) position $(position) is $$first in the netlist and $$second in the table (the table has $$first on chain $(chain) position $$(( $(position) + 1 )))" \
+	  > $(SCAN_TRACE_DIR)/swapped.expected; \
+	next=$$(( $(chain) + 1 )); \
+	length=$$(awk -F'\t' -v to=$$next '$$1 == to' $(SCAN_CHAIN_FILE) | wc -l); \
+	if [ $$length -eq 0 ]; then echo "scan-trace-bad: $(SCAN_CHAIN_FILE) has no chain $$next to move a flop to"; exit 1; fi; \
+	awk -F'\t' -v OFS='\t' -v to=$$next 'NR == 1 { print; next } $$1 == $(chain) && $$2 == $(position) { moved = $$3; next } \
+	  $$1 == $(chain) && $$2 > $(position) { $$2 = $$2 - 1 } $$1 == to { count++; domain = $$4; inverting = $$5 } { print } \
+	  END { print to, count, moved, domain, inverting }' $(SCAN_CHAIN_FILE) > $(SCAN_TRACE_DIR)/moved.tsv; \
+	echo "scan_chains: chain $(chain) position $(position) is $$first in the netlist and $$second in the table (the table has $$first on chain $$next position $$length)" \
+	  > $(SCAN_TRACE_DIR)/moved.expected; \
+	echo "scan-trace-bad: chain $(chain), $$first swapped with the next flop, then moved to the end of chain $$next"
+	$(call scan_trace,$(SCAN_TRACE_DIR)/swapped.tsv,$(SCAN_TRACE_DIR)/swapped.log)
+	$(call scan_trace,$(SCAN_TRACE_DIR)/moved.tsv,$(SCAN_TRACE_DIR)/moved.log)
+	@for copy in swapped moved; do \
+	  if [ "$$(cat $(SCAN_TRACE_DIR)/$$copy.log.exit)" = 0 ] || grep -q '^scan_chains: trace PASS' $(SCAN_TRACE_DIR)/$$copy.log \
+	    || ! grep -qxFf $(SCAN_TRACE_DIR)/$$copy.expected $(SCAN_TRACE_DIR)/$$copy.log; then \
+	    echo "scan-trace-bad: FAIL: the $$copy table did not stop the trace with"; cat $(SCAN_TRACE_DIR)/$$copy.expected; exit 1; \
+	  fi; \
+	done
+	@echo "scan-trace-bad: the swapped and the moved flop were both found, as they must be"
