@@ -235,7 +235,10 @@ Scan
 Every flop is a scan flop except the first two flops of each reset
 synchronizer. Each chain stays in one clock domain. Every scan flop passes
 its inverted output to the next, so a chain with an odd number of flops
-returns the shifted data inverted.
+returns the shifted data inverted. The chains are stitched along the clock
+regions after the trees are built, so each chain's port, length and
+inversion follow the layout. Take them from the table below for the release
+that you integrate, not from an earlier one.
 
 .. include:: integration_figures.rst
    :start-after: .. chains start
@@ -416,7 +419,7 @@ Open limits
      - No paths inside the block, so no crossing exceptions
      - Time the crossings with the stand-alone constraints
    * - Equivalence of the scan path
-     - Covered by the shift simulation only
+     - Covered by the shift simulation and the netlist trace of every chain
      - None for functional use
    * - Placed instances, about 50,000 planned
      - 71,877 (run 05)
