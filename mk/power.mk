@@ -67,7 +67,7 @@ power-modes: $(POWER_REPORT)
 $(POWER_REPORT): $(POWER_DIR)/cells.f $(POWER_DIR)/$(MACRO_NAME).lib $(POWER_NETLIST) $(FINAL_DEF) $(POWER_SPEF) \
   $(POWER_SDC) tests/hunt_tb.sv scripts/power_modes.py scripts/power_modes.tcl
 	@mkdir -p $(POWER_DIR)
-	@rm -f $@ $(POWER_DIR)/*.vcd $(POWER_DIR)/*.tsv
+	@rm -f $@ $(POWER_DIR)/power_modes.json $(POWER_DIR)/*.vcd $(POWER_DIR)/*.tsv
 	$(call power_sim,hunt,hunt_tb.dut,$(POWER_HUNT_SEED),$(POWER_DIR)/hunt_sim.log,\
 	  tests/hunt_tb.sv +seed=$(POWER_HUNT_SEED) +cycles=$(POWER_HUNT_CYCLES) +vcd=$(POWER_DIR)/hunt_nets.vcd)
 	@grep '^hunt_tb:' $(POWER_DIR)/hunt_sim.log
@@ -93,8 +93,10 @@ $(POWER_REPORT): $(POWER_DIR)/cells.f $(POWER_DIR)/$(MACRO_NAME).lib $(POWER_NET
 	done
 	@$(POWER_CHECK) tables --dir $(POWER_DIR) --hunt-cycles $(POWER_HUNT_CYCLES) --hunt-seed $(POWER_HUNT_SEED) \
 	  --workload-seed $(POWER_WORKLOAD_SEED) --workload-from-ns $(POWER_WORKLOAD_FROM_NS) --signoff-report $(POWER_SIGNOFF_REPORT) \
-	  --limits $(POWER_LIMITS) --macro $(MACRO_NAME) --libs $(POWER_LIBS) --spef $(POWER_SPEF) --output $@.new
+	  --limits $(POWER_LIMITS) --macro $(MACRO_NAME) --libs $(POWER_LIBS) --spef $(POWER_SPEF) --output $@.new \
+	  --summary $(POWER_DIR)/power_modes.json.new
 	@rm -f $(POWER_DIR)/hunt.vcd $(POWER_DIR)/workload.vcd
+	@mv $(POWER_DIR)/power_modes.json.new $(POWER_DIR)/power_modes.json
 	@mv $@.new $@
 	@cat $@
 
@@ -118,7 +120,8 @@ endef
 
 POWER_BAD_TABLES = $(POWER_CHECK) tables --hunt-cycles $(POWER_HUNT_CYCLES) --hunt-seed $(POWER_HUNT_SEED) \
   --workload-seed $(POWER_WORKLOAD_SEED) --workload-from-ns $(POWER_WORKLOAD_FROM_NS) --signoff-report $(POWER_SIGNOFF_REPORT) \
-  --limits $(POWER_LIMITS) --macro $(MACRO_NAME) --libs $(POWER_LIBS) --spef $(POWER_SPEF)
+  --limits $(POWER_LIMITS) --macro $(MACRO_NAME) --libs $(POWER_LIBS) --spef $(POWER_SPEF) \
+  --summary $(POWER_BAD_DIR)/summary.json
 
 power-modes-bad: $(POWER_REPORT)
 	@rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)

@@ -395,7 +395,7 @@ def write_tables(arguments):
                "total": {run: figures[run][2][3] for run in RUNS},
                "gated": gated_power, "closed": closed, "hunt_cycles": arguments.hunt_cycles,
                "signoff_mw": signoff_mw, "bank_estimate_mw": bank_estimate_mw, "banks": banks}
-    summary_path = Path(arguments.output).with_suffix(".json")
+    summary_path = Path(arguments.summary)
     summary_path.write_text(json.dumps(summary, indent=1) + "\n")
     say(f"{summary_path} written")
 
@@ -427,6 +427,7 @@ def main():
     tables.add_argument("--libs", nargs="+", required=True)
     tables.add_argument("--spef", required=True)
     tables.add_argument("--output", required=True)
+    tables.add_argument("--summary", required=True)
     arguments = parser.parse_args()
     try:
         {"start": write_start, "pins": write_pins, "tables": write_tables}[arguments.command](arguments)
