@@ -12,7 +12,7 @@ The tables marked as generated are written by
 routed build, the sign-off run and the hand-off views of the same layout,
 which the generated file names in its first lines. Write them again after
 every new layout. The tables in this version come from the build of the
-release run of version 1.0 (run 05).
+release run of version 1.1 (run 08).
 
 
 Outline and pins
@@ -410,8 +410,12 @@ Open limits
      - Figure
      - Consequence for you
    * - ``clk_line`` insertion delay, 350 ps or less at the slow corner
-     - Met at 328.2 ps (run 05); the 320 ps design aim is missed by 8.2 ps
+     - Met at 326.2 ps (run 08); the 320 ps design aim is missed by 6.2 ps
      - None. Balance your tree to the latencies in the clock table.
+   * - Hold slack, 0 or more with 8 ps of uncertainty
+     - Met at +2.3 ps in shift and +3.1 ps in func at the fast corner (run 08)
+     - The block keeps only a few ps of hold above the uncertainty, so time
+       it from its own views, or flat with its own SPEF for its nets.
    * - Bank timing and power
      - Typical-only view, 10% derate, 3 mW per bank assumed
      - Bank figures are estimates, see SRAM view
@@ -422,5 +426,5 @@ Open limits
      - Covered by the shift simulation and the netlist trace of every chain
      - None for functional use
    * - Placed instances, about 50,000 planned
-     - 71,877 (run 05)
+     - 67,068 (run 08)
      - None, because the outline is fixed

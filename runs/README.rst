@@ -112,5 +112,47 @@ the sign-off deck's result is in the record.
      - 71,877
      - 11,439 um2
 
+   * - `06 <06_audit_time.rst>`_, constraint audit
+     - ead9564 (release 1.0 build)
+     - sign-off's constraint checks alone
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not routed again
+     - 71,877
+     - 11,439 um2
+   * - `07 <07_hold_repair.rst>`_, hold breakdown of release 1.0
+     - 3ba0b27 (release 1.0 build)
+     - breakdown on the hand-off parasitics
+     - +35.0 ps, sign-off
+     - 0
+     - +9.2 ps, sign-off
+     - 0
+     - 0
+     - 71,877
+     - 11,439 um2
+   * - `07 <07_hold_repair.rst>`_, trial layout
+     - ec93d50
+     - routed, sign-off's slack and electrical checks
+     - +43.2 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 67,068
+     - see run 08
+
+   * - `08 <08_release.rst>`_, release 1.1
+     - b0b13e5
+     - clean rebuild, GDS, views, sign-off, own checks
+     - +43.2 ps (sign-off +57.2 ps)
+     - 0
+     - +5.2 ps (sign-off +2.3 ps)
+     - 0
+     - 0
+     - 67,068
+     - 11,152 um2
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``.

@@ -18,30 +18,33 @@ top level needs in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from the release run, run 05 in [runs/](runs/README.rst):
-one `make signoff` on a clean checkout of commit 3ba0b27. Bank timing rests
-on the SRAM's typical-only view with a 10% derate, so every figure that
-involves a bank path is an estimate.
+Every figure comes from the release run of 1.1, run 08 in
+[runs/](runs/README.rst): one `make signoff` on a clean checkout of commit
+b0b13e5. Bank timing rests on the SRAM's typical-only view with a 10%
+derate, so every figure that involves a bank path is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 28 checks passed | `signoff run` |
-| Setup slack, slow corner | 0 or more at 1.0 GHz | +35.0 ps func, +939.3 ps shift | sign-off `slack` |
-| Hold slack, fast corner | 0 or more | +9.2 ps in both modes | sign-off `slack` |
+| Setup slack, slow corner | 0 or more at 1.0 GHz | +57.2 ps func, +937.1 ps shift | sign-off `slack` |
+| Hold slack, fast corner | 0 or more | +3.1 ps func, +2.3 ps shift | sign-off `slack` |
+| Hold slack, slow corner | 0 or more | +22.6 ps func, +15.4 ps shift | sign-off `slack` |
 | Sustained throughput, line and return | 100% | 100%, 100% | bench run `workload` |
-| Insertion delay, clk_line | 350 ps or less | 328.2 ps | region report |
-| Insertion delay, clk_cli | 350 ps or less | 226.7 ps | region report |
-| Skew, clk_line across all four regions with banks | 80 ps or less | 47.9 ps | region report |
-| Skew, clk_cli | 80 ps or less | 8.0 ps | region report |
+| Insertion delay, clk_line | 350 ps or less | 326.2 ps | region report |
+| Insertion delay, clk_cli | 350 ps or less | 225.6 ps | region report |
+| Skew, clk_line across all four regions with banks | 80 ps or less | 44.9 ps | region report |
+| Skew, clk_cli | 80 ps or less | 7.2 ps | region report |
 | Gate trunk arrival spread | 25 ps or less | 0.1 ps | region report |
 | clk_line flops behind a regional gate | 90% or more | 98.6% | region report |
-| SLVT share | 35% or less | 1.5% | `make vt-share` |
-| Utilization | 56% at 1.6:1 | 56.3%, 1.600:1 | sign-off `placement` |
+| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.5 mW against 73.9 mW on the workload, from the Liberty views; the three closed regions fall from 20.3 to 0.3 mW | `make power-modes` |
+| SLVT share | 35% or less | 2.9% | `make vt-share` |
+| Utilization | 56% at 1.6:1 | 55.6%, 1.600:1 | sign-off `placement` |
 | Die | 261.792 x 163.620 um, fixed at RTL freeze | 42,834.4 um2 | sign-off `goals` |
-| Static IR drop, 3 mW per bank | 3% per rail | 1.53% (10.7 mV) | sign-off `ir` |
-| Power on the workload | none given | 96.8 mW, of which 44.6 mW in the banks | sign-off `power` |
-| Placed instances | about 50,000 | 71,877 (60,671 before scan, tree and hold cells) | sign-off `placement`, run 01 |
-| Scan | 16 chains, 1,100 flops at most | 16 chains, 1,099 at most, all shift | `make scan-shift` |
+| Static IR drop, 3 mW per bank | 3% per rail | 1.58% (11.1 mV) | sign-off `ir` |
+| Power on the workload | none given | 96.5 mW, of which 44.6 mW in the banks (24 mW of it the 3 mW estimate per bank) | sign-off `power` |
+| Placed instances | about 50,000 | 67,068 (60,671 before scan, tree and hold cells) | sign-off `placement`, run 01 |
+| Hold delay cells | none given | 3,724 (release 1.0: 8,520) | `make hold-breakdown` |
+| Scan | 16 chains, 1,100 flops at most | 16 chains, 1,100 at most, shifted and traced against the netlist | `make scan-shift`, `make scan-trace` |
 | Gate enables after reset, four-state | defined | defined | `make fourstate` |
 | Line and branch coverage | none given | 100%, 99.0% | sign-off `coverage` |
 | Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control logic | sign-off `mutants` |
@@ -49,46 +52,47 @@ involves a bank path is an estimate.
 
 ## Status
 
-The block is signed off. The release run gave SIGNOFF PASS, and every check
-of the project's own passed on the same build: the region report, SLVT share,
-utilization, four-state check, scan shift through every chain and its failing
+Release 1.1 is signed off. Its release run gave SIGNOFF PASS, and every
+check of the project's own passed on the same build: the region report,
+SLVT share, utilization, four-state check, scan shift through every chain
+and its failing copy, the netlist trace of every chain and its failing
 copy, floorplan and scan targets, the gap count proof, the counter and
-gated-clock benches, and the hand-off views timed alone. Nothing stands in
-[signoff/pending](signoff/pending).
+gated-clock benches, the hand-off views timed alone, the power while the
+line hunts and the hold-cell breakdown, each with its failing copy where it
+has one. Nothing stands in [signoff/pending](signoff/pending).
 
-Closed since run 02:
+Closed since release 1.0:
 
-- clk_line insertion is 328.2 ps against 350 ps, down from 350.0 ps, with
-  47.9 ps of skew, from spines to the far regions and a second balancing on
-  the extracted routes (run 04).
-- The hand-off views stand alone: the models give the die as their area,
-  shift mode has models of its own, and the constraints give every port
-  budget as numbers.
-- Of the four mutants that survived, the client-hold mutant is now caught by
-  the bench. The other three have checks of their own: a monitor of
-  gated-clock edges while an enable is low catches the decoder port gate held
-  open, a k-induction proof shows that the gap count's reset cannot change
-  an output, and a counter bench reaches saturation.
+- Release 1.0's sign-off did not reproduce on a second clean rebuild on
+  another machine of the same kind: the constraint audit of functional mode,
+  which runs in one thread, passed the sign-off's 60-minute time-out, so
+  clocks, sdc, constrained and exceptions failed. Run 06 measured the audit
+  at 29.7 minutes in functional mode and 26.7 in shift mode, almost all of it
+  in the path searches from each port, which shorter constraints cannot
+  change. The sign-off configuration now gives every tool three times its
+  time-out. The release 1.1 run (run 08) passed with its audit at 37.3
+  minutes in functional mode and 39.4 in shift mode.
+- Hold delay cells fell from 8,520 to 3,724 (run 07). The scan chains are
+  stitched again along the built clock trees, which took the scan links from
+  1,674 cells to 13, and the hold repair now mends only the ends that miss
+  its margin, where it padded ends that already met it. Setup at the slow
+  corner rose from +35.0 to +57.2 ps, and the placed instances fell from
+  71,877 to 67,068.
+- The block's power while the line hunts is measured: 27.5 mW against 73.9 mW
+  on the workload, both from the Liberty views at the typical corner.
 
 Still open, none of them a limit of the specification:
 
-- Release 1.0's sign-off did not reproduce on a second clean rebuild. A
-  clean clone of commit ead9564 on another machine of the same kind rebuilt
-  the same layout (71,877 cells, the same region report to 0.1 ps) and passed
-  every check of the project's own, but the sign-off's constraint audit of
-  functional mode at the slow corner, which runs in one thread, had not
-  finished after its 60-minute time-out. The checks clocks, sdc, constrained
-  and exceptions failed with it, record could not compare four figures, and
-  the verdict was SIGNOFF FAIL after 140 minutes. Release 1.0 therefore rests
-  on run 05, whose audit finished in about 28 minutes on one machine. The
-  audit's time is being measured on the release build, the constraints made
-  more compact where they can say the same thing so, and the sign-off given a
-  time-out of at least twice the measured time; the release run of 1.1 closes
-  the item, and this section will name it.
-
-- clk_line insertion misses run 04's design aim of 320 ps by 8.2 ps. The
-  router's own extraction, which the last balancing step uses, puts the
-  deframer's spine 7 ps earlier than sign-off's does.
+- The input ports keep about two delay cells a bit (2,189 of the 3,724
+  cells). Their hold check binds in shift at the fast corner, where the
+  budget's reference register and the capture register share the scan clock
+  path without credit for it. Clocking the port registers earlier would move
+  the delay onto their fan-out (run 07).
+- Hold slack at the fast corner is +2.3 ps in shift and +3.1 ps in func, as a
+  repair that aims at its 5 ps margin leaves it after the extraction
+  difference between the router and sign-off.
+- clk_line insertion is 326.2 ps, 6.2 ps over the 320 ps design aim of run
+  04, because the route stage balances on the router's extraction.
 - Three mutants survive the sign-off's bench, within its bars. No port
   shows two of them: the decoder port gate held open, and the gap count's
   reset, proved to change no output. The third, in counter saturation, is
@@ -99,24 +103,33 @@ Still open, none of them a limit of the specification:
   synthesis keeps an inverter for each stored bit, and it has no enable flop,
   so every enabled register takes a multiplexer. `FAW_OFFSETS` is 16, the
   allowed value that comes nearest.
+- Eight scan chains hold exactly 1,100 flops and `clk_line` fills 15,385
+  of 15,400 places, so an ECO that adds a flop to a full chain fails the
+  chain length check.
 - The timing models leave out the crossing exceptions, and equivalence in CI
   covers the placed netlist with the scan enable held low; the sign-off run
   proves the routed netlist, and the scan path rests on the shift
-  simulation.
+  simulation and the netlist trace.
 
-## Release 1.0
+## Releases
 
-Version 1.0 is commit 3ba0b27. Releases are named by their commit: a tag
-made on a working copy is not kept in the repository that holds main. Its
-release run, run 05,
-rebuilt everything from a clean checkout in 58 minutes with one
-`make signoff`, and every figure above comes from it. The later commits add
-only the run records, this README, the integration notes with a generator
-that also reads the hand-off views and its figures from the release build, a
-tools note and a CI tool check.
+Releases are named by their commit. A tag made on a working copy is not
+kept in the repository that holds main.
+
+| Release | Commit | Release run | Verdict |
+|---|---|---|---|
+| 1.0 | 3ba0b27 | run 05, 58 minutes | SIGNOFF PASS; a second clean rebuild on another machine timed out in the constraint audit (run 06) |
+| 1.1 | b0b13e5 | run 08, 73 minutes | SIGNOFF PASS, every project check passed |
+
+Release 1.1 is commit b0b13e5. Its release run rebuilt everything from a
+clean checkout with one `make signoff SIGNOFF_FLAGS=--record CPUS=0-13` at the
+default four threads, and every figure above comes from it. The later
+commits add only the run records, this README, the integration notes'
+generated figures and their references to that run, its sign-off record and
+the pictures.
 
 The hand-off is the folder that `make views` writes, listed with its sizes in
-[runs/05_release.rst](runs/05_release.rst): GDS (the banks stay black boxes,
+[runs/08_release.rst](runs/08_release.rst): GDS (the banks stay black boxes,
 since the kit gives them no layout), LEF abstract, Liberty models for both
 modes at the slow and fast corners, SPEF, netlist, stand-alone constraints
 for each mode and corner, and the region report. How to use them is in
@@ -141,6 +154,9 @@ project's own checks.
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
 | `make views-timing` | The hand-off netlist, SPEF and constraints timed alone, against the sign-off run |
 | `make scan-shift` | Shift simulation through all 16 chains of the final netlist |
+| `make scan-trace` | Trace of every scan chain of the final netlist against the chain table |
+| `make hold-breakdown` | Hold delay cells by class, binding check and requirement |
+| `make power-modes` | Power while the line hunts beside the workload, by group and region |
 | `make fourstate` | Four-state check that no gate enable or control output is unknown after reset |
 | `make gate-activity` | Monitor of gated-clock edges while an enable is low, in six bench runs |
 | `make los-reset-proof` | Proof that the framer's outputs do not depend on the gap count's reset |
@@ -157,8 +173,8 @@ want results kept between clones.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | Simulation models of the SRAM and of the kit cells instantiated in the RTL |
-| `model/`, `tb/` | Reference model and self-checking testbench |
-| `tests/` | Bank, four-state, scan shift, counter and gate benches, the proof's miter, and damaged inputs for the checks |
+| `model/`, `tb/` | Reference model and self-checking testbench, locked beside the limits since release 1.0 |
+| `tests/` | Bank, four-state, scan shift, counter, gate and hunt benches, the proof's miter, and damaged inputs for the checks |
 | `constraints/` | Functional and scan shift constraints, in ps and fF |
 | `flow/` | Layout, view and picture scripts and settings, one file per stage |
 | `tools/` | Everything that names a tool |
