@@ -92,7 +92,7 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 16
 
 # Scan stitch
-export SCAN_CHAIN_MAX = 1100
+export SCAN_CHAIN_MAX = 1110
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Routing layers
@@ -112,6 +112,18 @@ export GDS_ALLOW_EMPTY = $(MACRO_NAME)
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Spare cells: clusters on a grid of at most 24 um over the standard-cell area and one at each control unit,
+# none in the bank row, its pin channels or the spine band above it
+export SPARE_PITCH = 24
+export SPARE_BANK_CLEARANCE = 1
+export SPARE_SPINE_BAND = 6
+export SPARE_CONTROL_UNITS = u_framer u_clock_control u_apb_regs u_counters_line u_counters_cli u_cli_fifo
+export SPARE_CLOCK_NEIGHBOURS = 25
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_GATES = $(foreach cell,INVx2 BUFx2 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AND2x2 OR2x2 AO21x1 OA21x2 AO22x1 XOR2x1 \
+  HB1xp67 HB2xp67 TIEHIx1 TIELOx1,$(cell)_ASAP7_75t_R)
 
 # Clock trees: wires estimated on M5, LVT buffers, spines on M6 and M7 to the far regions, the bank clocks hung on
 # the bank tree ahead of its registers, and the trees balanced with a reserve that balancing on the routes takes up

@@ -11,6 +11,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Add the spare cells among the placed logic
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
