@@ -10,6 +10,10 @@ neither applies nor accepts back-pressure, and it sustains one 512-bit word
 per line cycle in and out. The function behind the ports is given in the
 *Snowbell-RFA specification*.
 
+This document describes revision 1. The differences of revision 0 are given
+with the ID and CONTROL registers below, and in the *Snowbell-RFA
+specification*, section Revisions.
+
 
 Ports
 =====
@@ -396,7 +400,7 @@ Register map
      - ID
      - RO
      - ``pclk``
-     - 0x5B7A0100
+     - 0x5B7A0101
      - constant
    * - 0x004
      - CONTROL
@@ -447,6 +451,13 @@ Register map
      - 0
      - client reset
 
+ID
+--
+
+ID reads 0x5B7A0101. Its lowest byte is the metal revision of the layout,
+which is 1 here. Revision 0, the base layout, reads 0x5B7A0100, and the upper
+three bytes are the same in both.
+
 CONTROL
 -------
 
@@ -480,8 +491,11 @@ CONTROL
      - miss_limit
      - RW
      - 3
-     - Consecutive failed FAW checks that end lock, 1 to 7. A value of 0 acts
-       as 1.
+     - Consecutive failed FAW checks that end lock, 1 to 7. A value of 0
+       keeps lock through failed checks, which still count in FAW_MISS, so
+       only loss of signal or a disable ends lock. A false lock is then kept
+       too, so use 0 only to bring up a line. In revision 0 a value of 0 acts
+       as 1 and ends lock at the first failed check.
    * - ``[31:11]``
      -
      - RO
@@ -686,7 +700,10 @@ says so, and either order is correct.
    * - CONTROL.threshold or miss_limit written while hunting or locked
      - Takes effect at the next comparison or check. Lock is not disturbed,
        except that a consecutive-miss count already at or above a lowered
-       miss_limit ends lock at the next failed check.
+       miss_limit ends lock at the next failed check. The count is 3 bits
+       wide and wraps after 8 misses, so after failed checks at miss_limit 0
+       a new limit of 1 to 7 ends lock at the next failed check only if the
+       misses since the last good check, modulo 8, plus that check reach it.
    * - Client reset while the line is unlocked
      - The deframer gate opens until the FIFO's write side has cleared its
        pointer, then closes again. ``cli_valid`` stays low and nothing is

@@ -185,7 +185,8 @@ The framer returns to hunt, with searched set 0 and its own counts cleared, in
 any of these cases:
 
 * A failed check brings the consecutive misses to CONTROL.miss_limit or
-  more, which also makes a value of 0 act as 1.
+  more, with miss_limit at 1 to 7. At 0 the framer keeps lock through failed
+  checks (see Revisions).
 * 1024 consecutive line cycles pass without a compacted word while locked
   (``rfa_pkg::LOS_LIMIT``), which catches a line that has stopped sending.
 * CONTROL.enable is 0.
@@ -1266,3 +1267,34 @@ The estimates above fall short of these counts for two reasons in the kit.
 Its flops have only an inverted output, so synthesis adds an inverter for each
 stored bit to keep the register's polarity. It has no flop with an enable, so
 every enabled register takes a mux.
+
+
+Revisions
+=========
+
+Revision 0 is the base layout. Revision 1 is a metal-only change of it, in
+which the new logic is wired from spare cells that the base layout already
+holds, so the base layers stay as they are. It makes two changes, and the
+lowest byte of ID tells the revisions apart.
+
+.. list-table:: Changes in revision 1
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Revision 1
+     - Revision 0
+   * - CONTROL.miss_limit = 0
+     - Keeps lock through failed FAW checks, so only loss of signal or a
+       disable ends lock. FAW_MISS counts every failed check, and LOCK_LOSS
+       counts only the lock losses that happen.
+     - Acts as 1, so the first failed check ends lock.
+   * - ID
+     - 0x5B7A0101
+     - 0x5B7A0100
+
+The first change serves line bring-up, where you read FAW_MISS on a degraded
+line without the framer falling back to hunt. A miss_limit of 1 to 7 acts the
+same in both revisions, and the reset value stays 3. In the RTL the change is
+one more term in the framer's miss loss (``cfg_miss_limit != 3'd0``) and the
+new ``rfa_pkg::ID_VALUE``.
