@@ -22,7 +22,22 @@ PLACE_DIR = $(BUILD)/place
 SCAN_DIR = $(BUILD)/scan
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
-FINAL_DIR = $(BUILD)/final
+
+# A metal-only change (ECO=eco1) starts from the base's final database and has its own final folder and views
+ECO ?=
+BASE_FINAL_DIR = $(BUILD)/final
+FINAL_DIR = $(if $(ECO),$(BUILD)/$(ECO)/final,$(BASE_FINAL_DIR))
+
+# The change's checks read the patched sources and write beside its layout
+CHECK_SOURCE_ROOT = $(if $(ECO),$(BUILD)/$(ECO)/src/)
+CHECK_RTL_FILES = $(addprefix $(CHECK_SOURCE_ROOT),$(RTL_FILES))
+CHECK_BENCH_FILES = $(addprefix $(CHECK_SOURCE_ROOT),model/rfa_model_pkg.sv tb/rfa_tb.sv)
+ifneq ($(ECO),)
+CHECKS_DIR = $(BUILD)/$(ECO)/checks
+HOLD_DIR = $(CHECKS_DIR)/hold
+VERIFY_DIR = $(BUILD)/$(ECO)/verify
+PICTURE_BUILD = $(BUILD)/$(ECO)
+endif
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN_NAME).odb
@@ -42,7 +57,8 @@ FLOORPLAN_VARIABLES = LIB_FILES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATI
   MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN TAP_CELL_NAME TAP_DISTANCE \
   PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_M7_WIDTH SCAN_FLOP_MAP SCAN_ENABLE_PORT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_NAME PLACE_SITE
-PLACE_VARIABLES = LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_VARIABLES = LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_BANK_CLEARANCE \
+  SPARE_SPINE_BAND SPARE_CONTROL_UNITS SPARE_CLOCK_NEIGHBOURS SPARE_TIE_LOW SPARE_FLOP SPARE_GATES SCAN_ENABLE_PORT
 SCAN_VARIABLES = LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_BUFFER
 CTS_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
   CTS_REGIONS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_RESERVE CTS_BANK_BUFFER CTS_BANK_LEAD \
@@ -54,16 +70,17 @@ ROUTE_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_REG
 FINAL_VARIABLES = LIB_FILES FILL_CELLS
 GDS_VARIABLES = TECH_LEF SC_LEF MACRO_LEF SC_GDS GDS_LAYER_TECH GDS_ALLOW_EMPTY
 
-.PHONY: all synth synth-units floorplan place scan cts route final gds views layout-picture report ci-place ci-steps signoff-function bank-test signoff signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
+.PHONY: all synth synth-units floorplan place scan cts route final gds views layout-picture report ci-place ci-steps signoff-function bank-test signoff signoff-layout signoff-early check-floorplan check-floorplan-bad picture versions clean FORCE
 all: place
 
 .DELETE_ON_ERROR:
 
 # Rewrite a stage's input digest only when the content of its inputs or settings changes
+# The new digest has a name of its own, since the base and the change are signed off side by side
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(foreach v,$(2),printf '%s=%s\n' '$(v)' '$($(v))';) } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1); $(foreach v,$(2),printf '%s=%s\n' '$(v)' '$($(v))';) } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 # Synthesis
@@ -106,7 +123,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 place: $(PLACE_DB)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call digest,$(FLOORPLAN_DB) $(FUNC_SDC) flow/setup.tcl flow/place.tcl,$(PLACE_VARIABLES))
+	$(call digest,$(FLOORPLAN_DB) $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl,$(PLACE_VARIABLES))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	@echo "place: $(FLOORPLAN_DB)"
@@ -156,6 +173,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 # Fill, final database, DEF and netlist
 final: $(FINAL_DB)
 
+ifeq ($(ECO),)
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call digest,$(ROUTE_DB) flow/setup.tcl flow/final.tcl,$(FINAL_VARIABLES))
 
@@ -164,6 +182,7 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	@FLOW_INPUT_DB=$(ROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT_DIR=$(FINAL_DIR) \
 	  $(RUN_PNR) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 	@grep -E "^Final" -A3 $(FINAL_DIR)/final.log
+endif
 
 # GDS merged from the final DEF and the cells' layouts
 gds: $(FINAL_GDS)
@@ -177,7 +196,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha256
 	@tail -3 $(FINAL_DIR)/gds.log
 
 # Hand-off views: abstract, timing models, SPEF, stand-alone constraints, region report and copies of the final files
-BUILD_VIEWS ?= $(BUILD)/views
+BUILD_VIEWS ?= $(BUILD)/$(if $(ECO),$(ECO)/)views
 VIEWS_DIR = $(BUILD_VIEWS)
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 VIEWS_REPORT = $(VIEWS_DIR)/views.rpt
@@ -371,11 +390,11 @@ ci-place: scan
 ci-steps:
 	@echo signoff-function bank-test fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
-	  check-floorplan-bad
+	  check-floorplan-bad eco-bench eco-bench-bad
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-SIGNOFF_OUT = build/signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(ECO),_$(ECO)).toml
+SIGNOFF_OUT = build/signoff$(if $(ECO),/$(ECO))
 
 signoff-function:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
@@ -398,11 +417,29 @@ SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-sh
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
 SIGNOFF_FLAGS ?=
 
+# The base is signed off while revision 1 is built from its final database and signed off beside it
 signoff: gds layout-picture report views
-	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS); status=$$?; \
-	  for check in $(SIGNOFF_CHECKS) $(SIGNOFF_OUTPUTS); do \
-	    $(MAKE) --no-print-directory $$check REGION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef || status=1; \
+	@$(MAKE) --no-print-directory ECO=$(ECO_NAME) gds layout-picture views eco-synth
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: base and $(ECO_NAME) side by side, logs in $(SIGNOFF_OUT)/base.log and $(SIGNOFF_OUT)/$(ECO_NAME).log"
+	@$(MAKE) --no-print-directory signoff-layout > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
+	  sleep 60; \
+	  $(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-layout > $(SIGNOFF_OUT)/$(ECO_NAME).log 2>&1; change=$$?; \
+	  wait $$base; status=$$?; \
+	  for log in base $(ECO_NAME); do \
+	    echo "signoff: $$log"; grep -E '^SIGNOFF |^signoff-layout: ' $(SIGNOFF_OUT)/$$log.log | sed 's/^/  /'; \
 	  done; \
+	  echo "signoff: base exit $$status, $(ECO_NAME) exit $$change"; \
+	  test $$status = 0 && test $$change = 0
+
+# One layout's sign-off, then the project's own checks on it
+signoff-layout: gds layout-picture report views
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS); status=$$?; \
+	  for check in $(SIGNOFF_CHECKS) $(if $(ECO),eco-layers $(SIGNOFF_OUTPUTS)); do \
+	    $(MAKE) --no-print-directory $$check REGION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef || { status=1; \
+	      echo "signoff-layout: $$check FAILED"; }; \
+	  done; \
+	  echo "signoff-layout: $(if $(ECO),$(ECO),base) exit $$status"; \
 	  exit $$status
 
 # Constraints and taps on the placed design
@@ -425,12 +462,12 @@ check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	  && echo "check-floorplan-bad: the turned bank was found, as it must be" \
 	  || { echo "check-floorplan-bad: the turned bank was not found"; exit 1; }
 	@awk -F '\t' 'NR == 1 { print; next } $$1 == 0 { last = $$0 } { print } END { split(last, f, "\t"); \
-	  for (i = 1; i <= 1101 - f[2] - 1; i++) print "0\t" f[2] + i "\textra_" i "\t" f[4] "\tyes" }' \
+	  for (i = 1; i <= $(SCAN_CHAIN_MAX) + 1 - f[2] - 1; i++) print "0\t" f[2] + i "\textra_" i "\t" f[4] "\tyes" }' \
 	  $(CTS_DIR)/chains.tsv > $(BUILD)/check/long_chain.tsv
 	@python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(BUILD)/check/long_chain.tsv --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/long_chain.log; echo "exit $$?" >> $(BUILD)/check/long_chain.log
 	@grep "chain_length" $(BUILD)/check/long_chain.log
-	@grep -q "MISS     chain_length     longest chain 1101 flops" $(BUILD)/check/long_chain.log && grep -q "^exit 1$$" $(BUILD)/check/long_chain.log \
+	@grep -q "MISS     chain_length     longest chain $(shell echo $$(($(SCAN_CHAIN_MAX) + 1))) flops" $(BUILD)/check/long_chain.log && grep -q "^exit 1$$" $(BUILD)/check/long_chain.log \
 	  && echo "check-floorplan-bad: the long chain was found, as it must be" \
 	  || { echo "check-floorplan-bad: the long chain was not found"; exit 1; }
 
@@ -456,3 +493,7 @@ include mk/verify.mk
 include mk/pictures.mk
 include mk/power.mk
 include mk/hold.mk
+include mk/eco_sources.mk
+ifneq ($(ECO),)
+include mk/eco.mk
+endif

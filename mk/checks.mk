@@ -83,7 +83,7 @@ utilization:
 ifndef RUN_SIM
 include tools/sim.mk
 endif
-FOURSTATE_FILES = $(RTL_FILES) $(wildcard macros/*.sv) tests/fourstate_tb.sv
+FOURSTATE_FILES = $(CHECK_RTL_FILES) $(wildcard macros/*.sv) tests/fourstate_tb.sv
 
 # Run the testbench: source files, output folder
 define fourstate

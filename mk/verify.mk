@@ -160,16 +160,17 @@ LOS_PROOF_DIR = $(VERIFY_DIR)/los_reset_proof
 LOS_PROOF_BUDGET_S ?= 300
 LOS_PROOF_DEPTH = 3
 LOS_PROOF_CLEAR = if (!rst_n || !locked || cmp_valid) begin
-LOS_PROOF_SOURCES = rtl/rfa_pkg.sv rtl/rfa_framer.sv tests/framer_los_miter.sv
+LOS_PROOF_FRAMER = $(CHECK_SOURCE_ROOT)rtl/rfa_framer.sv
+LOS_PROOF_SOURCES = $(CHECK_SOURCE_ROOT)rtl/rfa_pkg.sv $(LOS_PROOF_FRAMER) tests/framer_los_miter.sv
 
 # Prove the framer against a changed copy: $(1) folder, $(2) the gap count's clear in the copy, $(3) what changed
 define los_proof
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	@sed -e 's/^module rfa_framer\b/module rfa_framer_copy/' -e 's/$(LOS_PROOF_CLEAR)/$(2)/' \
-	  rtl/rfa_framer.sv > $(1)/framer_copy.sv
-	@test "$$(diff rtl/rfa_framer.sv $(1)/framer_copy.sv | grep -c '^>')" = 2 \
-	  || { echo "$@: the gap count's clear was not found in rtl/rfa_framer.sv"; exit 1; }
+	  $(LOS_PROOF_FRAMER) > $(1)/framer_copy.sv
+	@test "$$(diff $(LOS_PROOF_FRAMER) $(1)/framer_copy.sv | grep -c '^>')" = 2 \
+	  || { echo "$@: the gap count's clear was not found in $(LOS_PROOF_FRAMER)"; exit 1; }
 	@echo "$@: framer against a copy $(3)"
 	@{ echo "[options]"; echo "mode prove"; echo "depth $(LOS_PROOF_DEPTH)"; echo; \
 	  echo "[engines]"; echo "smtbmc yices"; echo; \
@@ -251,7 +252,7 @@ counter-saturation-bad:
 # each region has cleared its outputs and come to rest before its gate closes.
 GATE_DIR = $(VERIFY_DIR)/gate_activity
 GATE_RUNS = hunt lockloss disable gaps reset_line reset_cli
-GATE_SOURCES = $(wildcard macros/*.sv) $(RTL_FILES) model/rfa_model_pkg.sv tb/rfa_tb.sv tests/gate_monitor.sv
+GATE_SOURCES = $(wildcard macros/*.sv) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/gate_monitor.sv
 GATE_BAD_RTL = $(GATE_DIR)/bad/snowbell_rfa.sv
 
 # Run the testbench with the monitor: $(1) sources, $(2) folder, for each run in $(runs)

@@ -582,6 +582,54 @@ def views_figures(folder, design, def_path, die_area, ports, slew):
     return latency_table, budgets, [f"``{model}``" for model, *_ in models], model_table, views_listing(folder)
 
 
+SPARE_REGIONS = [("u_gate_ingress", "ingress"), ("u_gate_banks", "banks"), ("u_gate_decport", "decport"),
+                 ("u_gate_deframer", "deframer"), ("clock_line_ungated", "line root"), ("u_mux_line", "line root"),
+                 ("u_mux_cli", "``clk_cli``"), ("u_mux_apb", "``pclk``")]
+
+
+def spare_set(path):
+    """Free spare cells by master and clock region, from the final netlist"""
+    cells = {}
+    text = open(path).read()
+    for master, name, pins in re.findall(r"^\s*(\w+)\s+(spare_\d+_\w+)\s*\((.*?)\);", text, re.S | re.M):
+        connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+        cells[name] = (master, connections)
+    if not cells:
+        fail(f"{path} has no spare cells")
+    regions = {}
+    for name, (master, connections) in cells.items():
+        if name.endswith("_flop"):
+            clock = connections.get("CLK", "")
+            found = [label for key, label in SPARE_REGIONS if key in clock]
+            if not found:
+                fail(f"the clock {clock} of {name} belongs to no region")
+            regions[name.split("_")[1]] = found[0]
+    labels = []
+    for _, label in SPARE_REGIONS:
+        if label not in labels and label in regions.values():
+            labels.append(label)
+    free = {}
+    clusters = {label: 0 for label in labels}
+    for cluster, label in regions.items():
+        clusters[label] += 1
+    for name, (master, connections) in cells.items():
+        cluster = name.split("_")[1]
+        if cluster not in regions:
+            fail(f"spare {name} has no cluster flop")
+        outputs = [net for pin, net in connections.items() if pin in ("Y", "QN", "H", "L") and net.strip()]
+        used = any(not net.startswith(f"spare_{cluster}_") for net in outputs)
+        if name.endswith("_hold"):
+            continue
+        if not used:
+            key = master
+            free.setdefault(key, {label: 0 for label in labels})[regions[cluster]] += 1
+    rows = [["Clusters"] + [str(clusters[label]) for label in labels] + [str(sum(clusters.values()))]]
+    for master in sorted(free):
+        counts = [free[master][label] for label in labels]
+        rows.append([f"``{master}``"] + [str(count) for count in counts] + [str(sum(counts))])
+    return labels, rows
+
+
 def list_table(title, header, rows, widths):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(str(w) for w in widths)}", ""]
     for row in [header] + rows:
@@ -610,6 +658,7 @@ def main():
     chains_path = need(os.path.join(args.build, "cts", "chains.tsv"))
     region_path = need(os.path.join(args.build, "checks", "region", "region_report.rpt"))
     modes_path = need(os.path.join(args.build, "checks", "power", "power_modes.json"))
+    netlist_path = need(os.path.join(args.build, "final", f"{args.design}.v"))
     signoff_def = need(os.path.join(args.signoff, "layout", "final.def"))
 
     # Refuse a sign-off run of another layout
@@ -630,6 +679,8 @@ def main():
     power = power_and_ir(args.signoff, args.ir_limit)
     say(f"reading {modes_path}")
     modes = power_modes(modes_path)
+    say(f"reading the spare cells in {netlist_path}")
+    spare_labels, spares = spare_set(netlist_path)
 
     # Read the hand-off views of the same layout
     if args.views:
@@ -659,6 +710,9 @@ def main():
                                       [44, 28, 28]))
     lines += part("modes", list_table("Power while the line hunts and on the workload, typical corner, in mW (generated)",
                                       ["Group", "Hunt", "Workload"], modes, [60, 20, 20]))
+    lines += part("spares", list_table("Free spare cells by clock region of their cluster (generated)",
+                                       ["Cell"] + spare_labels + ["Total"], spares,
+                                       [30] + [max(6, 70 // (len(spare_labels) + 1))] * (len(spare_labels) + 1)))
     if args.views:
         lines += part("latency", list_table(
             f"Clock latency in the hand-off models, rising, at {args.latency_slew:g} ps transition on the clock pin (generated)",
