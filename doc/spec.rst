@@ -802,10 +802,16 @@ synchronizers' outputs are forced to the released state.
 
 Every flop is a scan flop except the first two flops of each reset
 synchronizer. There are 16 chains. Each stays within one clock domain and
-holds at most 1,100 flops, and none ends on a synchronizer's first stage.
+holds at most 1,110 flops, and none ends on a synchronizer's first stage.
 Keeping each chain in one domain avoids hold paths between trees whose
 insertion delays differ. In the RTL, ``scan_in`` is unused and ``scan_out``
 is tied to 0.
+
+The bound sets the shift cycles of each pattern. It was 1,100 until the spare
+flops (see Spare cells) brought ``clk_line`` to 15,432 flops, which 14 chains
+of 1,100 cannot hold. The other two domains keep one chain each, so the bound
+rises to 1,110 rather than taking a chain from them. That adds 0.9% to the
+shift time of each pattern and leaves 108 flops of room in ``clk_line``.
 
 The chains are first stitched after placement by location, so that the
 scan ports and the scan enable tree can be placed, and are stitched again
@@ -814,9 +820,9 @@ stitch. It follows the trees, so each chain runs through the leaf clusters of
 one clock region. Flops on one leaf buffer are consecutive, in a short path
 by location, and each leaf cluster is visited once, apart from synchronizer
 pairs whose two stages hang on different leaves. Synchronizer pairs stay
-adjacent and in order. The 14 ``clk_line`` chains hold 15,385 flops, which
-leaves 15 flops below 14 full chains, so four links must cross from one
-region to another, the least for these region sizes. Such a link meets hold
+adjacent and in order. The 14 ``clk_line`` chains hold the flops of five
+regions, so some links must cross from one region to another, and the stitch
+chooses the cuts with the fewest such links. Such a link meets hold
 in shift from the launching flop's clock to output and, where that is not
 enough, a delay cell from hold repair. It needs no lock-up latch, because
 both flops are on one domain's balanced tree and their clocks differ by
@@ -995,6 +1001,107 @@ banks' M4 supply pins, and M8 and M9 straps, which are the block's supply pins
 and carry power alone. The block is flat, so the whole static IR drop limit of
 3% per rail belongs to this level. The analysis assumes 3 mW per bank at 1 GHz,
 which is an estimate.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a late change to the function can be
+made on the metal masks alone (see Revisions). The placement script adds them
+right after global placement, ties their inputs low and keeps the gates from
+the resizer and the hold repair. The spare flops are left free, so the tree
+builder clocks them like any other sink and the scan stitch puts them on
+their region's chain.
+
+The clusters stand on a regular grid over the standard-cell area of every
+clock region, with steps of 23.2 um across and 22.8 um up, and one more
+cluster at the middle of each control unit (framer, clock control, APB
+registers, both counter blocks and the client FIFO). None stands in the bank
+row, in its pin channels, or in the 6 um band above it that the spines take.
+The step follows from the wire that a patched path can afford at 1 GHz. No
+cell is farther than 16.3 um from a cluster, so a patch adds at most about
+33 um of wire to a path. With the kit's signal wire (32 ohm and 0.17 fF per
+um) driven by a x1 spare, that costs about 20 ps at the slow corner, about as
+much as the spare gate itself. The 30 um limit between neighbouring clusters
+would allow about 42 um and 30 ps.
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Cell
+     - Count
+     - Use
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - Holds the cluster's inputs low
+   * - ``INVx2``, ``BUFx2``
+     - 1 each
+     - Inversion, buffering
+   * - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AND2x2``,
+       ``OR2x2``
+     - 1 each
+     - Gating and decoding
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - AND-OR and OR-AND forms
+   * - ``AO22x1``
+     - 1
+     - Multiplexer, with the inverter for the select, since the kit has no
+       mux cell
+   * - ``XOR2x1``
+     - 1
+     - Parity, comparison
+   * - ``HB1xp67``, ``HB2xp67``
+     - 1 each
+     - Delay cells for hold
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - Ties to reconnect an input
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - Spare state, on the scan chain of its region
+
+The logic spares are RVT (``_ASAP7_75t_R``) and the flop is LVT, as the
+flops of the design are. Each spare flop is clocked from the clock of most
+of the 25 flops nearest to its cluster, so it takes its region's gated clock,
+or the ungated root, the client or the APB clock where the cluster serves
+those.
+
+.. list-table:: Spare clusters by clock region
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region (clock of the spare flop)
+     - Clusters
+     - Cells
+   * - ingress (``u_gate_ingress``)
+     - 20
+     - 360
+   * - deframer (``u_gate_deframer``)
+     - 16
+     - 288
+   * - decport (``u_gate_decport``)
+     - 6
+     - 108
+   * - banks (``u_gate_banks``)
+     - 2
+     - 36
+   * - ``clk_line`` ungated root
+     - 3
+     - 54
+   * - ``clk_cli``
+     - 2
+     - 36
+   * - ``pclk``
+     - 2
+     - 36
+   * - Total
+     - 51
+     - 918
+
+The 918 spare cells are about 1.4% of the placed instances. They add about
+0.2 points of utilization on the fixed outline. The integration notes list
+the spares left free in the delivered layout, by cell and region.
 
 Targets
 -------
