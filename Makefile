@@ -451,7 +451,8 @@ check-floorplan: $(SCAN_DB) $(CTS_DB)
 	python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(CTS_DIR)/chains.tsv --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
-# Show that the check fails on a stitched design with one bank turned, and on a chain one flop too long
+# Show that the check fails on a stitched design with one bank turned, on a chain one flop too long, and on a
+# spare moved into the bank row
 check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@mkdir -p $(BUILD)/check
 	@sed -E '/u_bank3[^ ]* fakeram_256x128/ s/\) N( |;)/) S\1/' $(SCAN_DEF) > $(BUILD)/check/turned_bank.def
@@ -470,6 +471,16 @@ check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@grep -q "MISS     chain_length     longest chain $(shell echo $$(($(SCAN_CHAIN_MAX) + 1))) flops" $(BUILD)/check/long_chain.log && grep -q "^exit 1$$" $(BUILD)/check/long_chain.log \
 	  && echo "check-floorplan-bad: the long chain was found, as it must be" \
 	  || { echo "check-floorplan-bad: the long chain was not found"; exit 1; }
+	@sed -E 's/^( +- spare_0_1_\S+ \S+ \+ PLACED \( )[0-9]+ [0-9]+( \).*)/\1100000 20000\2/' $(SCAN_DEF) > $(BUILD)/check/spare_in_bank_row.def
+	@test "$$(grep -c 'spare_0_1_.*( 100000 20000 )' $(BUILD)/check/spare_in_bank_row.def)" = 1 \
+	  || { echo "check-floorplan-bad: the spare spare_0_1 was not found in $(SCAN_DEF)"; exit 1; }
+	@python3 scripts/check_floorplan.py --def $(BUILD)/check/spare_in_bank_row.def --chains $(CTS_DIR)/chains.tsv --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/spare_in_bank_row.log; echo "exit $$?" >> $(BUILD)/check/spare_in_bank_row.log
+	@grep "spare_keepout" $(BUILD)/check/spare_in_bank_row.log
+	@grep -q "MISS     spare_keepout    1 spares in the bank row or spine band" $(BUILD)/check/spare_in_bank_row.log \
+	  && grep -q "^exit 1$$" $(BUILD)/check/spare_in_bank_row.log \
+	  && echo "check-floorplan-bad: the spare in the bank row was found, as it must be" \
+	  || { echo "check-floorplan-bad: the spare in the bank row was not found"; exit 1; }
 
 # Placement density picture
 picture: $(PLACE_DIR)/density.png

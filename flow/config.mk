@@ -122,8 +122,9 @@ export SPARE_CONTROL_UNITS = u_framer u_clock_control u_apb_regs u_counters_line
 export SPARE_CLOCK_NEIGHBOURS = 25
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
 export SPARE_FLOP = SDFHx1_ASAP7_75t_L
-export SPARE_GATES = $(foreach cell,INVx2 BUFx2 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AND2x2 OR2x2 AO21x1 OA21x2 AO22x1 XOR2x1 \
-  HB1xp67 HB2xp67 TIEHIx1 TIELOx1,$(cell)_ASAP7_75t_R)
+export SPARE_GATES = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  NOR3x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+  XOR2x1_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
 
 # Clock trees: wires estimated on M5, LVT buffers, spines on M6 and M7 to the far regions, the bank clocks hung on
 # the bank tree ahead of its registers, and the trees balanced with a reserve that balancing on the routes takes up

@@ -67,7 +67,8 @@ proc eco_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Take the free spare of a cell type nearest to a point, and free its inputs from the cluster's tie
+# Take the free spare of a cell type nearest to a point, and free its inputs from the cluster's tie. A spare is
+# free while every input but the clock and scan pins is on its cluster's tie.
 proc eco_spare {master x y} {
   set best ""
   set best_distance 0
@@ -78,7 +79,8 @@ proc eco_spare {master x y} {
     }
     set free 1
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[$iterm isInputSignal] && [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] < 0
+          && ([$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
         set free 0
       }
     }
@@ -97,7 +99,7 @@ proc eco_spare {master x y} {
   }
   $best setDoNotTouch 0
   foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_low [[$iterm getNet] getName]]} {
       set tie [$iterm getNet]
       $tie setDoNotTouch 0
       $iterm disconnect
@@ -124,6 +126,15 @@ proc eco_connect {iterm net} {
 puts "Change $::env(ECO_NAME)"
 global_route -start_incremental
 source $::env(ECO_SCRIPT)
+
+# Stop if a taken spare still has an input on its tie or none at all
+foreach inst $::eco_spares {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [string match spare_*_low [[$iterm getNet] getName]])} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is not connected to the change"
+    }
+  }
+}
 
 # Remove the wires of the touched nets only, and route them again
 foreach net $::eco_nets {

@@ -57,31 +57,67 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 set grid_sites [llength $sites]
 
-# Add a cluster at the middle of each control unit's cells
+# Add a cluster at each control unit, on its cell nearest the middle of its cells, since a unit's
+# cells can lie in two groups with nothing of the unit between them
 foreach unit $::env(SPARE_CONTROL_UNITS) {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  set points {}
   foreach inst [$block getInsts] {
     if {[string first "$unit." [$inst getName]] == 0} {
       set box [$inst getBBox]
-      set sum_x [expr {$sum_x + [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-      set sum_y [expr {$sum_y + [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-      incr count
+      lappend points [list [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
-  if {$count == 0} {
+  if {[llength $points] == 0} {
     error "spares: no cells of $unit"
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  if {[spare_kept_out $x $y]} {
-    set y [expr {[lindex $keep_out 3] + 1.0}]
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set best ""
+  foreach point $points {
+    lassign $point x y
+    if {[spare_kept_out $x $y]} {
+      continue
+    }
+    set distance [expr {hypot($x - $mean_x, $y - $mean_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
   }
-  lappend sites [list $x $y $unit]
+  if {$best eq ""} {
+    error "spares: every cell of $unit lies in the keep-out"
+  }
+  lappend sites [list [lindex $best 1] [lindex $best 2] $unit]
 }
 
-# Collect the flops with their clock nets, to clock each spare flop from its neighbours' region
+# Clock a control unit's spare flop as most of the unit's own flops
+proc spare_unit_clock {unit} {
+  array set votes {}
+  foreach inst [$::block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {[string first "$unit." [$inst getName]] != 0 || $clock eq "NULL" || [$clock getNet] eq "NULL"
+        || [[$inst getMaster] findMTerm SI] eq "NULL"} {
+      continue
+    }
+    set net [$clock getNet]
+    if {![info exists votes($net)]} {
+      set votes($net) 0
+    }
+    incr votes($net)
+  }
+  set best ""
+  foreach net [lsort [array names votes]] {
+    if {$best eq "" || $votes($net) > $votes($best)} {
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "spares: $unit has no flops"
+  }
+  return $best
+}
+
+# Collect the flops with their clock nets, to clock each grid cluster's flop from its neighbours' region
 set flops {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -162,7 +198,11 @@ foreach site $sites {
 
   # Clock the flop from the region around it, with its data input low and its enable on the scan tree; the
   # scan stitch links its scan input
-  set clock [spare_clock $x $y]
+  if {$kind eq "grid"} {
+    set clock [spare_clock $x $y]
+  } else {
+    set clock [spare_unit_clock $kind]
+  }
   set flop [odb::dbInst_create $block $flop_master "${prefix}_flop"]
   [$flop findITerm CLK] connect $clock
   [$flop findITerm D] connect $low

@@ -2,8 +2,8 @@
 
 HOLD_DIR ?= $(BUILD)/checks/hold
 HOLD_DB ?= $(FINAL_DB)
-HOLD_FAST_SPEF ?= $(BUILD)/views/$(DESIGN_NAME)_fast.spef
-HOLD_SLOW_SPEF ?= $(BUILD)/views/$(DESIGN_NAME)_slow.spef
+HOLD_FAST_SPEF ?= $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+HOLD_SLOW_SPEF ?= $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
 HOLD_RST = $(HOLD_DIR)/hold_breakdown.rst
 HOLD_BAD_DIR = $(HOLD_DIR)/bad
 

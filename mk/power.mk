@@ -18,7 +18,7 @@ POWER_LIBS = $(subst _SS_,_TT_,$(filter-out %/$(MACRO_NAME).lib,$(LIB_FILES))) $
 POWER_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 POWER_SPEF = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
 POWER_SDC = $(VIEWS_DIR)/func_slow.sdc
-POWER_SOURCES = macros/fakeram_256x128.sv $(POWER_NETLIST) rtl/rfa_pkg.sv
+POWER_SOURCES = macros/fakeram_256x128.sv $(POWER_NETLIST) $(CHECK_SOURCE_ROOT)rtl/rfa_pkg.sv
 POWER_CHECK = python3 scripts/power_modes.py
 
 # Cell models as the scan shift bench takes them, sequential cells from Liberty
@@ -74,7 +74,7 @@ $(POWER_REPORT): $(POWER_DIR)/cells.f $(POWER_DIR)/$(MACRO_NAME).lib $(POWER_NET
 	@test "$$(cat $(POWER_DIR)/hunt_sim.log.exit)" = 0 && grep -q '^hunt_tb: PASS' $(POWER_DIR)/hunt_sim.log \
 	  || { tail -5 $(POWER_DIR)/hunt_sim.log; echo "power-modes: FAIL: the hunt run, see $(POWER_DIR)/hunt_sim.log"; exit 1; }
 	$(call power_sim,workload,power_workload.bench.dut,$(POWER_WORKLOAD_SEED),$(POWER_DIR)/workload_sim.log,\
-	  model/rfa_model_pkg.sv tb/rfa_tb.sv tests/hunt_tb.sv +test=workload +seed=$(POWER_WORKLOAD_SEED) +period_ns=1 \
+	  $(CHECK_BENCH_FILES) tests/hunt_tb.sv +test=workload +seed=$(POWER_WORKLOAD_SEED) +period_ns=1 \
 	  +power_vcd=$(POWER_DIR)/workload_nets.vcd +power_from_ns=$(POWER_WORKLOAD_FROM_NS))
 	@grep '^power_workload:\|^FIGURE cycles\|^BENCH' $(POWER_DIR)/workload_sim.log
 	@test "$$(cat $(POWER_DIR)/workload_sim.log.exit)" = 0 && grep -q '^BENCH PASS' $(POWER_DIR)/workload_sim.log \

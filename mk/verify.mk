@@ -206,7 +206,7 @@ los-reset-proof-bad:
 
 # Counter saturation, with each line counter loaded just below the top by the testbench
 SATURATION_DIR = $(VERIFY_DIR)/counter_saturation
-SATURATION_SOURCES = rtl/rfa_pkg.sv rtl/rfa_sync.sv rtl/rfa_counters.sv tests/counters_tb.sv
+SATURATION_SOURCES = $(addprefix $(CHECK_SOURCE_ROOT),rtl/rfa_pkg.sv rtl/rfa_sync.sv rtl/rfa_counters.sv) tests/counters_tb.sv
 SATURATION_BAD_RTL = $(SATURATION_DIR)/bad/rfa_counters.sv
 
 # Run the testbench in the four-state simulator: $(1) sources, $(2) folder

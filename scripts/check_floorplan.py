@@ -384,6 +384,61 @@ def main():
                           "no chain ends on a synchronizer's first stage" if not synchronizer_ends
                           else f"chains {synchronizer_ends} end on a synchronizer's first stage")
 
+    # Spare clusters: the planned cells, outside the bank row and the spine band, at most 30 um apart
+    # (the specification, section Spare cells), and each flop clocked and on a chain
+    spares = {}
+    for name, component in components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            spares.setdefault(int(match.group(1)), []).append((name, component))
+    if not spares:
+        report.result("spare_cells", False, "no spare clusters")
+    else:
+        planned = sorted(config["SPARE_GATES"].split() + [config["SPARE_TIE_LOW"], config["SPARE_FLOP"]])
+        wrong = [cluster for cluster, members in spares.items() if sorted(c["master"] for _, c in members) != planned]
+        report.result("spare_cells", not wrong,
+                      f"{len(spares)} clusters of {len(planned)} cells" if not wrong
+                      else f"clusters {sorted(wrong)[:6]} differ from the {len(planned)} planned cells")
+        banks = [c for c in components.values() if c["master"] == macro_name and c["placed"]]
+        band = float(config["SPARE_SPINE_BAND"])
+        if banks:
+            west = min(c["x"] for c in banks)
+            east = max(c["x"] + sizes[macro_name][0] for c in banks)
+            top = max(c["y"] + sizes[macro_name][1] for c in banks)
+            inside = [name for members in spares.values() for name, c in members
+                      if west < c["x"] < east and c["y"] < top + band]
+            report.result("spare_keepout", not inside,
+                          f"none in the bank row from x {west:.1f} to {east:.1f} um or below {top + band:.1f} um"
+                          if not inside else f"{len(inside)} spares in the bank row or spine band: {inside[:3]}")
+        centres = {cluster: (sum(c["x"] for _, c in members) / len(members), sum(c["y"] for _, c in members) / len(members))
+                   for cluster, members in spares.items()}
+        farthest = 0.0
+        for cluster, (x, y) in centres.items():
+            nearest = min((math.hypot(x - ox, y - oy) for other, (ox, oy) in centres.items() if other != cluster),
+                          default=float("inf"))
+            farthest = max(farthest, nearest)
+        report.result("spare_spacing", farthest <= 30.0,
+                      f"every cluster within {farthest:.1f} um of its nearest neighbour, at most 30")
+        count = sum(len(members) for members in spares.values())
+        share = 100.0 * count / max(cells, 1)
+        report.result("spare_share", 1.0 <= share <= 2.0, f"{count} spare cells, {share:.2f}% of {cells} cells, 1 to 2%")
+        pins = {}
+        for net, terms in design["nets"].items():
+            for instance, pin in terms:
+                pins[(instance, pin)] = net
+        loose = []
+        for members in spares.values():
+            for name, component in members:
+                if component["master"] != config["SPARE_FLOP"]:
+                    continue
+                clock = pins.get((name, "CLK"))
+                scan_in = pins.get((name, "SI"))
+                if not clock or not scan_in or scan_in == pins.get((name, "QN")):
+                    loose.append(name)
+        report.result("spare_flops", not loose,
+                      f"{len(spares)} spare flops clocked and on a chain" if not loose
+                      else f"{len(loose)} spare flops unclocked or off the chains: {loose[:3]}")
+
     if report.misses:
         print(f"check_floorplan: FAIL, {len(report.misses)} targets missed: {' '.join(report.misses)}")
         return 1

@@ -582,8 +582,11 @@ def views_figures(folder, design, def_path, die_area, ports, slew):
     return latency_table, budgets, [f"``{model}``" for model, *_ in models], model_table, views_listing(folder)
 
 
-SPARE_REGIONS = [("u_gate_ingress", "ingress"), ("u_gate_banks", "banks"), ("u_gate_decport", "decport"),
-                 ("u_gate_deframer", "deframer"), ("clock_line_ungated", "line root"), ("u_mux_line", "line root"),
+# Clock net names of each region before and after the trees: the gates' outputs, the spines' taps and the roots
+SPARE_REGIONS = [("u_gate_ingress", "ingress"), ("clock_tap_ingress", "ingress"), ("u_gate_banks", "banks"),
+                 ("clock_tap_banks", "banks"), ("u_gate_decport", "decport"), ("clock_tap_decport", "decport"),
+                 ("u_gate_deframer", "deframer"), ("clock_tap_deframer", "deframer"),
+                 ("clock_line_ungated", "line root"), ("u_mux_line", "line root"),
                  ("u_mux_cli", "``clk_cli``"), ("u_mux_apb", "``pclk``")]
 
 
