@@ -11,8 +11,45 @@ The tables marked as generated are written by
 ``scripts/integration_figures.py`` (``make integration-figures``) from a
 routed build, the sign-off run and the hand-off views of the same layout,
 which the generated file names in its first lines. Write them again after
-every new layout. The tables in this version come from the build of the
-release run of version 1.1 (run 08).
+every new layout. The tables in this version come from the revision 1 layout
+of the release run of version 1.2 (run 11).
+
+You receive revision 1 of the layout. It is the base layout (revision 0) with
+a metal-only change, and the hand-off views are built from it.
+
+
+Revision 1
+==========
+
+Revision 1 changes two things that software sees, and nothing that the top
+level's floorplan or timing sees.
+
+.. list-table:: Changes of revision 1 for the top level
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Change
+   * - ID register
+     - Reads 0x5B7A0101. Revision 0 reads 0x5B7A0100.
+   * - CONTROL.miss_limit = 0
+     - Keeps lock through failed FAW checks. Revision 0 ended lock at the
+       first failed check.
+   * - Outline, pins, supply straps, clock trees
+     - Unchanged
+   * - Cells
+     - Unchanged in type, place and orientation, fill included. The change
+       is wired from spare cells that the base layout holds.
+   * - Layers
+     - Only the signal wires and vias of 11 nets on M1 to M7 differ. V7, M8,
+       V8 and M9 are unchanged.
+   * - Timing models and constraints
+     - Written again from revision 1. The changed paths end on registers
+       inside the block, so the port arcs are those of the same cells and
+       wires as in revision 0.
+
+The change and its proof are in the *Snowbell-RFA specification*, section
+Revisions, and in the run records.
 
 
 Outline and pins
@@ -297,9 +334,10 @@ stay black boxes in the GDS.
 Hand-off views
 ==============
 
-``make views`` writes the views of the final layout into the views folder
-(``VIEWS_DIR`` in the Makefile, ``build/flow/views`` by default), reads each
-one back and lists them in ``views.rpt`` in the same folder.
+``make ECO=eco1 views`` writes the views of the revision 1 layout into its
+views folder (``build/flow/eco1/views``), reads each one back and lists them
+in ``views.rpt`` in the same folder. ``make views`` does the same for the
+base layout in ``build/flow/views``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -397,6 +435,22 @@ those copies in place of the kit's for shift-mode timing.
 in each mode at both corners, and compares every endpoint's slack with the
 sign-off run of the same layout. It fails when any endpoint differs by more
 than 1 ps.
+
+
+Spare cells
+===========
+
+The layout holds 51 clusters of spare cells for later metal-only changes.
+The *Snowbell-RFA specification*, section Spare cells, gives their contents
+and placement. A spare gate's inputs are tied low by its cluster's tie cell,
+and the gates are marked so that the resizer and hold repair leave them
+alone. Each spare flop is on the scan chain of its region. The table counts
+the spares that are still free in the delivered layout, by the clock region
+of their cluster.
+
+.. include:: integration_figures.rst
+   :start-after: .. spares start
+   :end-before: .. spares end
 
 
 Open limits
