@@ -703,7 +703,8 @@ says so, and either order is correct.
        miss_limit ends lock at the next failed check. The count is 3 bits
        wide and wraps after 8 misses, so after failed checks at miss_limit 0
        a new limit of 1 to 7 ends lock at the next failed check only if the
-       misses since the last good check, modulo 8, plus that check reach it.
+       misses since the last good check, modulo 8, plus that check reach it The
+       count then goes on from its wrapped value.
    * - Client reset while the line is unlocked
      - The deframer gate opens until the FIFO's write side has cleared its
        pointer, then closes again. ``cli_valid`` stays low and nothing is

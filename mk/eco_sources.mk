@@ -1,6 +1,6 @@
 # Metal change sources
 
-ECO_NAME = eco1
+ECO_NAME = $(or $(ECO),eco1)
 ECO_DIR = $(BUILD)/$(ECO_NAME)
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/bench.patch
@@ -35,36 +35,35 @@ $(ECO_SRC)/design.json: design.json $(ECO_ORIGINALS) $(ECO_PATCHES) mk/eco_sourc
 	  design["files"] = [source + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [source + "/" + name for name in design["bench"]["files"]]; \
 	  design["model"] = source + "/" + design["model"]; \
-	  design["bench"]["plusargs"] += ["+test=miss_zero", "+test=id"]; \
+	  design["bench"]["plusargs"] += ["+test=miss_zero"]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@.new
 	@mv $@.new $@
 	@echo "eco: wrote $@"
 
-# Patched testbench on the patched RTL, with the revision 0 runs for lock loss and the registers
+# Patched testbench on the patched RTL, with the revision 0 runs for lock loss and the registers.
+# Sign-off allows the bench twelve runs, so only miss_zero is added to the design description.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
-ECO_BENCH_RUNS = miss_zero id lockloss regs
-ECO_BAD_RUNS = miss_zero id
+ECO_BENCH_RUNS = miss_zero id miss_limit lockloss regs
 ECO_RUN_BUDGET_S = 600
 ECO_TESTBENCH = $(ECO_SRC)/model/rfa_model_pkg.sv $(ECO_SRC)/tb/rfa_tb.sv
 
-# Run the patched testbench: $(1) RTL files, $(2) folder, for each run in $(runs)
+# Run the patched testbench: $(1) RTL files, $(2) folder, $(3) runs, $(4) name of the RTL
 define eco_runs
 	@mkdir -p $(2)
-	@for run in $(runs); do \
+	@for run in $(3); do \
 	  start=$$(date +%s); \
 	  timeout $(ECO_RUN_BUDGET_S) $(RUN_SIM) --top rfa_tb --timescale 1ns/1ps $(wildcard macros/*.sv) $(1) $(ECO_TESTBENCH) +test=$$run \
 	    > $(2)/$$run.log 2>&1; echo $$? > $(2)/$$run.exit; \
 	  verdict=$$(grep -h '^BENCH PASS$$\|^BENCH FAIL$$' $(2)/$$run.log | tail -1); \
 	  cycles=$$(grep -h '^FIGURE cycles' $(2)/$$run.log | cut -d' ' -f3); \
-	  echo "$@: run $$run: $${verdict:-no verdict}, exit $$(cat $(2)/$$run.exit)," \
+	  echo "$@: run $$run on $(4): $${verdict:-no verdict}, exit $$(cat $(2)/$$run.exit)," \
 	    "$${cycles:-no} line cycles in $$(( $$(date +%s) - start )) s"; \
 	  grep -h '^BENCH FAIL: ' $(2)/$$run.log | head -3 | sed 's/^/  /'; \
 	done
 endef
 
-eco-bench: runs = $(ECO_BENCH_RUNS)
 eco-bench: $(ECO_SRC)/design.json
-	$(call eco_runs,$(ECO_RTL_FILES),$(ECO_BENCH_DIR))
+	$(call eco_runs,$(ECO_RTL_FILES),$(ECO_BENCH_DIR),$(ECO_BENCH_RUNS),the $(ECO_NAME) RTL)
 	@failed=""; \
 	for run in $(ECO_BENCH_RUNS); do \
 	  if [ "$$(cat $(ECO_BENCH_DIR)/$$run.exit)" != 0 ] || ! grep -q '^BENCH PASS$$' $(ECO_BENCH_DIR)/$$run.log \
@@ -73,18 +72,57 @@ eco-bench: $(ECO_SRC)/design.json
 	if [ -n "$$failed" ]; then echo "eco-bench: FAIL in$$failed, see $(ECO_BENCH_DIR)"; exit 1; fi; \
 	echo "eco-bench: PASS: $(words $(ECO_BENCH_RUNS)) runs of the $(ECO_NAME) testbench on the $(ECO_NAME) RTL"
 
-# Show that the new runs fail on the revision 0 RTL, each with the message of its own check
-eco-bench-bad: runs = $(ECO_BAD_RUNS)
+# Bad inputs: the revision 0 RTL, and mutants of the patched framer for the checks that revision 0 passes.
+# Each mutant is one substitution, which must change the file.
+ECO_BAD_DIR = $(ECO_BENCH_DIR)/bad
+ECO_BAD_RUNS = miss_zero id miss_limit
+ECO_FRAMER = $(ECO_SRC)/rtl/rfa_framer.sv
+ECO_MUTANT_RUN_early_loss = miss_limit
+ECO_MUTANT_SED_early_loss = s/+ 4'd1 >=/+ 4'd2 >=/
+ECO_MUTANT_RUN_limit_bit_dropped = miss_limit
+ECO_MUTANT_SED_limit_bit_dropped = s/cfg_miss_limit != 3'd0/cfg_miss_limit[1:0] != 2'd0/
+ECO_MUTANT_RUN_release_gated = miss_zero
+ECO_MUTANT_SED_release_gated = s/assign release_lock = locked &&/& cfg_miss_limit != 3'd0 \&\&/
+
+# Messages that the bad runs must print, as run:message, with the folder of a mutant before its run
+ECO_BAD_EXPECTED = \
+  'miss_zero:ID reads 5b7a0100 with pslverr 0 after 0 waits (expected 5b7a0101)' \
+  'miss_zero:miss_limit 0: after failed FAW check 1 of 10: STATUS' \
+  'id:ID reads 5b7a0100 with pslverr 0 after 0 waits (expected 5b7a0101)' \
+  'miss_limit:miss_limit 0 then 3: after failed FAW check 1 of 11: STATUS' \
+  'miss_limit:miss_limit 0 then 4: after failed FAW check 1 of 6: STATUS' \
+  'early_loss/miss_limit:miss_limit 7: after failed FAW check 6 of 7: STATUS' \
+  'limit_bit_dropped/miss_limit:miss_limit 4: after failed FAW check 4 of 4: STATUS' \
+  'release_gated/miss_zero:disable at miss_limit 0: hunt state and every gate closed: STATUS'
+
+# Build one mutant and run it: $(1) mutant
+define eco_mutant
+	@mkdir -p $(ECO_BAD_DIR)/$(1)
+	@sed "$(ECO_MUTANT_SED_$(1))" $(ECO_FRAMER) > $(ECO_BAD_DIR)/$(1)/rfa_framer.sv
+	@if cmp -s $(ECO_FRAMER) $(ECO_BAD_DIR)/$(1)/rfa_framer.sv; then \
+	  echo "eco-bench-bad: FAIL: mutant $(1) left rfa_framer.sv unchanged"; exit 1; fi
+	$(call eco_runs,$(patsubst $(ECO_FRAMER),$(ECO_BAD_DIR)/$(1)/rfa_framer.sv,$(ECO_RTL_FILES)),$(ECO_BAD_DIR)/$(1),$(ECO_MUTANT_RUN_$(1)),mutant $(1))
+endef
+
+# Show that the new checks fail on the bad inputs, each with the message of its own check, and that
+# revision 0 passes the limits 1 to 7, which the change leaves as they were
 eco-bench-bad: $(ECO_SRC)/design.json
-	$(call eco_runs,$(ECO_DESIGN_FILES),$(ECO_BENCH_DIR)/bad)
-	@missed=""; \
-	for expected in 'miss_zero:after failed FAW check 1 of 10 at miss_limit 0: STATUS' \
-	  'id:ID reads 5b7a0100 with pslverr 0 after 0 waits (expected 5b7a0101)'; do \
-	  run=$${expected%%:*}; log=$(ECO_BENCH_DIR)/bad/$$run.log; \
-	  if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL$$' $$log \
+	$(call eco_runs,$(ECO_DESIGN_FILES),$(ECO_BAD_DIR),$(ECO_BAD_RUNS),the revision 0 RTL)
+	$(call eco_mutant,early_loss)
+	$(call eco_mutant,limit_bit_dropped)
+	$(call eco_mutant,release_gated)
+	@missed=""; seen=0; \
+	for expected in $(ECO_BAD_EXPECTED); do \
+	  seen=$$((seen + 1)); run=$${expected%%:*}; log=$(ECO_BAD_DIR)/$$run.log; \
+	  if [ ! -f $$log ] || grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL$$' $$log \
 	    || ! grep '^BENCH FAIL: ' $$log | grep -qF "$${expected#*:}"; then \
 	    echo "eco-bench-bad: run $$run did not fail with: $${expected#*:}"; missed="$$missed $$run"; \
 	  fi; \
 	done; \
-	if [ -n "$$missed" ]; then echo "eco-bench-bad: FAIL: the revision 0 RTL passed or failed otherwise in$$missed"; exit 1; fi; \
-	echo "eco-bench-bad: both new runs failed on the revision 0 RTL, as they must"
+	if grep '^BENCH FAIL: ' $(ECO_BAD_DIR)/miss_limit.log | grep -q '\] miss_limit [1-7]: '; then \
+	  echo "eco-bench-bad: revision 0 failed a check at miss_limit 1 to 7:"; \
+	  grep '^BENCH FAIL: ' $(ECO_BAD_DIR)/miss_limit.log | grep '\] miss_limit [1-7]: ' | head -3 | sed 's/^/  /'; \
+	  missed="$$missed miss_limit"; \
+	fi; \
+	if [ -n "$$missed" ]; then echo "eco-bench-bad: FAIL: a bad input passed or failed otherwise in$$missed"; exit 1; fi; \
+	echo "eco-bench-bad: all $$seen expected failures seen on the revision 0 RTL and the mutants"
