@@ -1014,15 +1014,25 @@ their region's chain.
 
 The clusters stand on a regular grid over the standard-cell area of every
 clock region, with steps of 23.2 um across and 22.8 um up, and one more
-cluster at the middle of each control unit (framer, clock control, APB
-registers, both counter blocks and the client FIFO). None stands in the bank
+cluster at each control unit (framer, clock control, APB registers, both
+counter blocks and the client FIFO), on the unit's cell nearest the middle of
+its cells. None stands in the bank
 row, in its pin channels, or in the 6 um band above it that the spines take.
-The step follows from the wire that a patched path can afford at 1 GHz. No
-cell is farther than 16.3 um from a cluster, so a patch adds at most about
-33 um of wire to a path. With the kit's signal wire (32 ohm and 0.17 fF per
-um) driven by a x1 spare, that costs about 20 ps at the slow corner, about as
-much as the spare gate itself. The 30 um limit between neighbouring clusters
-would allow about 42 um and 30 ps.
+The step follows from the wire that a patched path can afford at 1 GHz. A
+grid point is at most 16.3 um from any place in its step, and legalization
+spreads a cluster's cells over a few microns, so every cell outside the bank
+row lies within 21.5 um of a cluster (run 09). A patch there adds at most
+about 43 um of wire to a path. With the kit's signal wire (32 ohm and 0.17 fF
+per um) driven by a x1 spare, that costs about 25 ps at the slow corner,
+about as much as the spare gate itself. The 30 um limit between neighbouring
+clusters would allow about 60 um and 35 ps.
+
+The bank row's channels hold about 5,000 cells (the bank input registers and
+their hold delay cells) and no spares, since a cluster there would take
+channel tracks. Their nearest clusters stand in the band above the row, 41 um
+away at the median and 86 um at most, so a patch in a channel costs up to
+about 65 ps of wire. A patch between two units, as in revision 1, runs from
+its sources to the cluster nearest the logic it changes.
 
 .. list-table:: Cluster contents
    :header-rows: 1
@@ -1062,21 +1072,21 @@ would allow about 42 um and 30 ps.
      - Spare state, on the scan chain of its region
 
 The logic spares are RVT (``_ASAP7_75t_R``) and the flop is LVT, as the
-flops of the design are. Each spare flop is clocked from the clock of most
-of the 25 flops nearest to its cluster, so it takes its region's gated clock,
-or the ungated root, the client or the APB clock where the cluster serves
-those.
+flops of the design are. A grid cluster's flop is clocked from the clock of
+most of the 25 flops nearest to it, so it takes its region's gated clock, or
+the ungated root, the client or the APB clock where the cluster serves those.
+A control unit's flop takes the clock of most of that unit's flops.
 
 .. list-table:: Spare clusters by clock region
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Region (clock of the spare flop)
+   * - Region (clock of the spare flop, run 09)
      - Clusters
      - Cells
    * - ingress (``u_gate_ingress``)
-     - 20
-     - 360
+     - 19
+     - 342
    * - deframer (``u_gate_deframer``)
      - 16
      - 288
@@ -1087,8 +1097,8 @@ those.
      - 2
      - 36
    * - ``clk_line`` ungated root
-     - 3
-     - 54
+     - 4
+     - 72
    * - ``clk_cli``
      - 2
      - 36
@@ -1099,8 +1109,8 @@ those.
      - 51
      - 918
 
-The 918 spare cells are about 1.4% of the placed instances. They add about
-0.2 points of utilization on the fixed outline. The integration notes list
+The 918 spare cells are 1.3% of the placed instances. They add about 0.2
+points of utilization on the fixed outline. The integration notes list
 the spares left free in the delivered layout, by cell and region.
 
 Targets
