@@ -209,8 +209,10 @@ proc register_region {inst} {
 
 # Find the hold cells in the database
 set block [ord::get_db_block]
+# Free spare delay cells, whose input is still on their cluster's tie, are no hold cells
 set hold_cells {}
 set instances 0
+set free_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && ![$master isEndCap] && ![string match FILLER* [$master getName]] \
@@ -218,12 +220,18 @@ foreach inst [$block getInsts] {
     incr instances
   }
   if {[string match $hold_pattern [[$inst getMaster] getName]]} {
+    set input [lindex [signal_terms $inst INPUT] 0]
+    if {[string match spare_* [$inst getName]] && $input ne "" && [$input getNet] ne "NULL"
+        && [string match spare_*_low [[$input getNet] getName]]} {
+      incr free_spares
+      continue
+    }
     lappend hold_cells $inst
     set is_hold([$inst getName]) 1
   }
 }
 set database_count [llength $hold_cells]
-say "$database_count hold cells ($hold_pattern) among $instances placed cells"
+say "$database_count hold cells ($hold_pattern) among $instances placed cells, $free_spares free spare delay cells left out"
 if {$database_count == 0} {
   fail "no hold cells in $::env(FLOW_INPUT_DB)"
 }
