@@ -227,14 +227,16 @@ shift at the fast corner on the extracted routes.
        a full chain fails the length check, and 16 more ``clk_line`` flops
        need a 17th chain.
      - note
-     - None. The limit existed before, since ``clk_line`` fills 15,385 of
-       15,400 places.
-     - Open, listed in the README
+     - The spare flops of release 1.2 brought ``clk_line`` to 15,432 flops,
+       and the bound rose to 1,110 (specification, section Modes and scan).
+       A later change uses spare flops that are already on the chains.
+     - Closed in release 1.2
    * - L4
      - The stitch's search over region orders grows with the spare chain
        capacity: about 6 minutes at a limit of 1,200 flops.
      - note
-     - None at 1,100 flops, where it takes about a second.
+     - None at 1,110 flops, where 108 places are free and the clock tree
+       stage, stitch included, took under 5 minutes.
      - Open
    * - L5
      - The checks trust the chain table. Two adjacent flops swapped in the
@@ -264,3 +266,137 @@ in one clock domain, synchronizer pairs adjacent and in order with no chain
 ending on a first stage, the scan enable of every flop from ``scan_en``, and
 hold in shift met on every scan input (worst +5.85 ps). It found no place
 that needs a lock-up latch.
+
+
+Spare cells and revision 1
+--------------------------
+
+The spare cells of release 1.2 and the procedure that makes revision 1 on
+them change the floorplan and the scan structure, so they were reviewed on
+their own by one reviewer who had no part in them. The review read the
+requirements, the specification and the scripts, and parsed the placed and
+final DEF and netlist of the first base and revision 1 layouts. It ran no
+layout step and no sign-off.
+
+.. list-table:: Findings on the spare cells and revision 1
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - E1
+     - The integration figures named a spare flop's region from its clock
+       net, and the nets of the spine regions are called after their taps
+       once the trees are built, so the generator failed on revision 1.
+     - serious
+     - The generator knows the tap nets. ``make signoff`` writes the table
+       from revision 1.
+     - Fixed, run 11
+   * - E2
+     - In revision 1, the hold breakdown read the base's parasitics.
+     - moderate
+     - It reads the SPEF of the views folder of the layout it checks.
+     - Fixed, run 11
+   * - E3
+     - The specification said that no cell was farther than 16.3 um from a
+       cluster. 886 cells outside the bank row and every channel cell are
+       farther.
+     - moderate
+     - The specification gives the measured reach, 21.5 um outside the bank
+       row and up to 86 um in the channels, with the wire cost of each.
+     - Fixed in the text; the channels stay without spares
+   * - E4
+     - No check read the spare set.
+     - moderate
+     - The floorplan check counts each cluster's cells, keeps spares out of
+       the bank row and spine band, bounds the distance between neighbours
+       at 30 um and the share at 1 to 2%, and finds each spare flop clocked
+       and on a chain. Its failing twin moves a spare into the bank row.
+     - Fixed, in CI and ``make signoff``
+   * - E5
+     - The floorplan check reads the chain bound from the flow's settings,
+       so a raised setting passes there, and its utilization tolerance is 4
+       points against the 1 point that release 1.2 aims at.
+     - note
+     - None. The bound is one setting, given in the specification. The
+       final utilization comes from sign-off's ``placement`` check.
+     - Open
+   * - E6
+     - The clock-control cluster stood at the mean place of the unit's
+       cells, which lie in two groups, over the banks and on the ingress
+       clock.
+     - minor
+     - A control unit's cluster stands on its cell nearest that mean, and
+       its flop takes the clock of most of the unit's flops.
+     - Fixed, run 09
+   * - E7
+     - Revision 1's frozen start is the base that the same run rebuilds,
+       so a later change to a base script would re-base revision 1 without
+       notice.
+     - note
+     - The README names the commit of both. A change of the base means a
+       new revision 0, and revision 1 is made and signed off on it again.
+     - Accepted
+   * - E8
+     - The change stage checks neither function nor timing, and its mapping
+       assumes the polarity of the limit registers' output.
+     - moderate
+     - The stage stops if a taken spare keeps an input on its tie. Sign-off
+       of revision 1 proves it equal to the netlist synthesized from the
+       patched RTL, runs the patched bench on its netlist and times it, so a
+       wrong polarity fails there.
+     - Fixed in part; function and timing rest on revision 1's sign-off
+   * - E9
+     - The layer report cannot fail, and the power wiring on M1 to M7 is not
+       among the frozen layers.
+     - note
+     - None. The frozen check keeps the base layers and V7 to M9, as the
+       change allows. The layer report is a figure, not a check.
+     - Accepted
+   * - E10
+     - The patched bench did not test a disable at miss_limit 0, a limit of
+       7, or a write of a non-zero limit after failed checks at 0.
+     - moderate
+     - ``miss_zero`` disables the block at miss_limit 0, and the
+       ``miss_limit`` run ends lock at exactly each limit from 7 to 1 and
+       writes a limit after 9 and after 5 misses. ``eco-bench-bad`` adds
+       three one-line mutants of the patched framer.
+     - Fixed, in CI
+   * - E11
+     - In revision 1, power and counter checks simulated revision 0 sources.
+     - minor
+     - They read the patched copies.
+     - Fixed, run 11
+   * - E12
+     - Some ECO folders followed a fixed name and others the ``ECO``
+       variable.
+     - minor
+     - Every folder follows ``ECO``. ``make ECO=eco1`` never rebuilds the
+       base, which ``make signoff`` builds first.
+     - Fixed
+   * - E13
+     - The change stage could never take a spare flop, since its output
+       always carries the scan link.
+     - minor
+     - A spare is free while every input but its clock and scan pins sits
+       on its cluster's tie.
+     - Fixed
+   * - E14
+     - The README, this review and the integration figures still gave 1,100
+       flops a chain, and no run record covered the spare cells.
+     - minor
+     - Written again from run 11, with run records 09 to 11.
+     - Fixed, run 11
+
+The review found all 918 spares placed with the planned cells, ties and
+marks, none in the bank row, channels or spine band, every cluster within
+23.1 um of its nearest neighbour, every chain in one clock domain with the
+longest at 1,110 flops and every spare flop on a chain, and only the 11
+touched nets different between the base and revision 1. Its reading of the
+patched gates against the RTL patch agreed with sign-off's equivalence check.
+It did not check the scan shift and trace, DRC or LVS of revision 1, which
+the release run does.
+
