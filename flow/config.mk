@@ -133,6 +133,9 @@ export CTS_LINE_MUX = u_mux_line.u_cell
 export CTS_OTHER_MUXES = u_mux_cli.u_cell u_mux_apb.u_cell
 export CTS_REGIONS = ingress banks decport deframer
 export CTS_BUFFERS = BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f
+# Leaf clusters of at most 56 sinks: at the default of 64, the spare flops and the placement that they shift
+# took the deframer tree from two levels to four and clk_line insertion to 379 ps (run 09)
+export CTS_CLUSTER_SIZE = 56
 export CTS_ROOT_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -116,7 +116,8 @@ set clock_cells {}
 foreach cell $::env(CTS_BUFFERS) {
   lappend clock_cells ${cell}_ASAP7_75t_L
 }
-clock_tree_synthesis -buf_list $clock_cells -clk_nets [concat $line_trees $other_trees] {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -buf_list $clock_cells -clk_nets [concat $line_trees $other_trees] {*}$::env(CTS_TOOL_ARGS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 estimate_parasitics -placement
 
 # Hang each bank pair's clock pins on one buffer in its pin channel, fed from the bank tree where the arrival
