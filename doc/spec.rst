@@ -1415,3 +1415,12 @@ line without the framer falling back to hunt. A miss_limit of 1 to 7 acts the
 same in both revisions, and the reset value stays 3. In the RTL the change is
 one more term in the framer's miss loss (``cfg_miss_limit != 3'd0``) and the
 new ``rfa_pkg::ID_VALUE``.
+
+The RTL of revision 0 stays frozen. Revision 1's RTL, testbench and model
+are patches that the build applies to copies. The layout of revision 1 is
+made by a script on the base's final database, which wires the change from
+spare cells (see Spare cells) and routes the touched nets again. It adds,
+removes, moves and resizes no cell. Revision 1 is signed off with its own
+configuration, which holds the base layers, ports, pins, pin order, outline
+and clock tree, and the layers above M7, to those of the base, and proves
+the layout equal to the netlist synthesized from the patched RTL.

@@ -154,5 +154,57 @@ the sign-off deck's result is in the record.
      - 67,068
      - 11,152 um2
 
-``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``.
+   * - `09 <09_spare_cells.rst>`_, spare cells, first layout
+     - c49508a
+     - routed; trial sign-off stopped
+     - +34.7 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - `09 <09_spare_cells.rst>`_, control units' clusters moved
+     - 93ec1de
+     - clean rebuild, sign-off, own checks
+     - +29.1 ps (sign-off +35.1 ps)
+     - 0
+     - +5.2 ps (sign-off +1.7 ps)
+     - 0
+     - 0
+     - 67,815
+     - 11,232 um2
+   * - `09 <09_spare_cells.rst>`_, leaf clusters of 56 sinks
+     - 4079ec8
+     - routed, region report
+     - +61.0 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 68,120
+     - see run 11
+   * - `10 <10_revision1_eco.rst>`_, revision 1
+     - 6ecc36f
+     - change on the final database, frozen and equivalence checks
+     - see run 11
+     - 0
+     - see run 11
+     - 0
+     - 0
+     - 68,120
+     - 11,255 um2
+   * - `11 <11_release.rst>`_, release 1.2, base and revision 1
+     - 6ecc36f
+     - clean rebuild, change, GDS, views, two sign-offs, own checks
+     - +61.0 ps (sign-off +72.2 ps)
+     - 0
+     - +5.2 ps (sign-off +0.7 ps)
+     - 0
+     - 0
+     - 68,120
+     - 11,255 um2
+
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the
+base and ``snowbell_rfa_eco1`` for revision 1.

@@ -18,81 +18,82 @@ top level needs in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from the release run of 1.1, run 08 in
+Every figure comes from the release run of 1.2, run 11 in
 [runs/](runs/README.rst): one `make signoff` on a clean checkout of commit
-b0b13e5. Bank timing rests on the SRAM's typical-only view with a 10%
-derate, so every figure that involves a bank path is an estimate.
+6ecc36f, which built the base layout, made revision 1 from it as a
+metal-only change and signed off both. The table gives revision 1, which is
+the delivered layout. The base gave the same figures, apart from those of
+the change itself. Bank timing rests on the SRAM's typical-only view with a
+10% derate, so every figure that involves a bank path is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 28 checks passed | `signoff run` |
-| Setup slack, slow corner | 0 or more at 1.0 GHz | +57.2 ps func, +937.1 ps shift | sign-off `slack` |
-| Hold slack, fast corner | 0 or more | +3.1 ps func, +2.3 ps shift | sign-off `slack` |
-| Hold slack, slow corner | 0 or more | +22.6 ps func, +15.4 ps shift | sign-off `slack` |
+| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed (base: 28) | `signoff run` |
+| Setup slack, slow corner | 0 or more at 1.0 GHz | +72.2 ps func, +844.0 ps shift | sign-off `slack` |
+| Hold slack, fast corner | 0 or more | +0.7 ps func, +0.7 ps shift | sign-off `slack` |
+| Hold slack, slow corner | 0 or more | +14.5 ps func, +14.5 ps shift | sign-off `slack` |
 | Sustained throughput, line and return | 100% | 100%, 100% | bench run `workload` |
-| Insertion delay, clk_line | 350 ps or less | 326.2 ps | region report |
-| Insertion delay, clk_cli | 350 ps or less | 225.6 ps | region report |
-| Skew, clk_line across all four regions with banks | 80 ps or less | 44.9 ps | region report |
-| Skew, clk_cli | 80 ps or less | 7.2 ps | region report |
-| Gate trunk arrival spread | 25 ps or less | 0.1 ps | region report |
+| Insertion delay, clk_line | 350 ps or less | 324.8 ps | region report |
+| Insertion delay, clk_cli | 350 ps or less | 247.1 ps | region report |
+| Skew, clk_line across all four regions with banks | 80 ps or less | 39.8 ps | region report |
+| Skew, clk_cli | 80 ps or less | 11.1 ps | region report |
+| Gate trunk arrival spread | 25 ps or less | 0.2 ps | region report |
 | clk_line flops behind a regional gate | 90% or more | 98.6% | region report |
-| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.5 mW against 73.9 mW on the workload, from the Liberty views; the three closed regions fall from 20.3 to 0.3 mW | `make power-modes` |
-| SLVT share | 35% or less | 2.9% | `make vt-share` |
-| Utilization | 56% at 1.6:1 | 55.6%, 1.600:1 | sign-off `placement` |
+| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.4 mW against 73.7 mW on the workload, from the Liberty views; the three closed regions fall from 20.1 to 0.3 mW | `make power-modes` |
+| SLVT share | 35% or less | 3.0% | `make vt-share` |
+| Utilization | 56% at 1.6:1 | 55.8%, 1.600:1 | sign-off `placement` |
 | Die | 261.792 x 163.620 um, fixed at RTL freeze | 42,834.4 um2 | sign-off `goals` |
-| Static IR drop, 3 mW per bank | 3% per rail | 1.58% (11.1 mV) | sign-off `ir` |
-| Power on the workload | none given | 96.5 mW, of which 44.6 mW in the banks (24 mW of it the 3 mW estimate per bank) | sign-off `power` |
-| Placed instances | about 50,000 | 67,068 (60,671 before scan, tree and hold cells) | sign-off `placement`, run 01 |
-| Hold delay cells | none given | 3,724 (release 1.0: 8,520) | `make hold-breakdown` |
-| Scan | 16 chains, 1,100 flops at most | 16 chains, 1,100 at most, shifted and traced against the netlist | `make scan-shift`, `make scan-trace` |
+| Static IR drop, 3 mW per bank | 3% per rail | 1.28% (9.0 mV) | sign-off `ir` |
+| Power on the workload | none given | 96.3 mW, of which 44.6 mW in the banks (24 mW of it the 3 mW estimate per bank) | sign-off `power` |
+| Placed instances | about 50,000 | 68,120, of which 918 spare cells (60,671 before scan, spares, tree and hold cells) | sign-off `placement`, run 01 |
+| Spare cells | 1% to 2% of placed instances, at most 30 um apart | 918 in 51 clusters (1.35%), 23.1 um apart at most, 3 used by revision 1 | `make check-floorplan` |
+| Revision 1, metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0, with 11 nets rerouted on M1 to M7 | sign-off `frozen` |
+| Hold delay cells | none given | 3,615 (release 1.1: 3,724) | `make hold-breakdown` |
+| Scan | 16 chains, 1,110 flops at most | 16 chains, 1,110 at most, shifted and traced against the netlist | `make scan-shift`, `make scan-trace` |
 | Gate enables after reset, four-state | defined | defined | `make fourstate` |
 | Line and branch coverage | none given | 100%, 99.0% | sign-off `coverage` |
 | Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control logic | sign-off `mutants` |
-| Hand-off views timed alone | equal to sign-off | every endpoint within 0.001 ps | `make views-timing` |
+| Hand-off views timed alone | equal to sign-off | every endpoint within 1 ps | `make views-timing` |
 
 ## Status
 
-Release 1.1 is signed off. Its release run gave SIGNOFF PASS, and every
-check of the project's own passed on the same build: the region report,
-SLVT share, utilization, four-state check, scan shift through every chain
-and its failing copy, the netlist trace of every chain and its failing
-copy, floorplan and scan targets, the gap count proof, the counter and
-gated-clock benches, the hand-off views timed alone, the power while the
-line hunts and the hold-cell breakdown, each with its failing copy where it
-has one. Nothing stands in [signoff/pending](signoff/pending).
+Release 1.2 is signed off. Its release run gave SIGNOFF PASS for the base
+layout and for revision 1, and every check of the project's own passed on
+each: the region report, SLVT share, utilization, four-state check, scan
+shift through every chain and its failing copy, the netlist trace of every
+chain and its failing copy, the floorplan and scan targets with the spare
+cells, the gap count proof, the counter and gated-clock benches, the
+hand-off views timed alone, the power while the line hunts and the
+hold-cell breakdown, each with its failing copy where it has one. Nothing
+stands in [signoff/pending](signoff/pending).
 
-Closed since release 1.0:
+New in release 1.2:
 
-- Release 1.0's sign-off did not reproduce on a second clean rebuild on
-  another machine of the same kind: the constraint audit of functional mode,
-  which runs in one thread, passed the sign-off's 60-minute time-out, so
-  clocks, sdc, constrained and exceptions failed. Run 06 measured the audit
-  at 29.7 minutes in functional mode and 26.7 in shift mode, almost all of it
-  in the path searches from each port, which shorter constraints cannot
-  change. The sign-off configuration now gives every tool three times its
-  time-out. The release 1.1 run (run 08) passed with its audit at 37.3
-  minutes in functional mode and 39.4 in shift mode.
-- Hold delay cells fell from 8,520 to 3,724 (run 07). The scan chains are
-  stitched again along the built clock trees, which took the scan links from
-  1,674 cells to 13, and the hold repair now mends only the ends that miss
-  its margin, where it padded ends that already met it. Setup at the slow
-  corner rose from +35.0 to +57.2 ps, and the placed instances fell from
-  71,877 to 67,068.
-- The block's power while the line hunts is measured: 27.5 mW against 73.9 mW
-  on the workload, both from the Liberty views at the typical corner.
+- The base layout holds 918 spare cells in 51 clusters, with a scan flop in
+  each on its region's chain (run 09). The chain bound rose from 1,100 to
+  1,110 flops to take them. With the spares, the clock trees came out up to
+  55 ps later until their leaf clusters were held to 56 sinks.
+- Revision 1 is the first change, made on metal masks alone from the spare
+  cells (run 10): CONTROL.miss_limit = 0 keeps lock through failed FAW
+  checks, and ID reads 0x5B7A0101. The change is a script on the base's
+  final database, with the RTL, testbench and model change as patches in
+  `eco/` that make applies to copies, and revision 1 has its own sign-off
+  configuration with a frozen table. The hand-off views come from revision 1.
 
 Still open, none of them a limit of the specification:
 
-- The input ports keep about two delay cells a bit (2,189 of the 3,724
+- Hold slack at the fast corner is +0.7 ps in both modes, on one path into
+  the bank write data, where release 1.1 kept +3.1 and +2.3 ps. The repair
+  aims at its 5 ps margin on the router's extraction.
+- The input ports keep about two delay cells a bit (2,167 of the 3,615
   cells). Their hold check binds in shift at the fast corner, where the
   budget's reference register and the capture register share the scan clock
-  path without credit for it. Clocking the port registers earlier would move
-  the delay onto their fan-out (run 07).
-- Hold slack at the fast corner is +2.3 ps in shift and +3.1 ps in func, as a
-  repair that aims at its 5 ps margin leaves it after the extraction
-  difference between the router and sign-off.
-- clk_line insertion is 326.2 ps, 6.2 ps over the 320 ps design aim of run
-  04, because the route stage balances on the router's extraction.
+  path without credit for it (run 07).
+- The bank row's channels hold no spares, so a fix there takes spares up to
+  86 um away, at about 65 ps of wire.
+- The tree builder's topology moves with small changes of the placement:
+  the spares took clk_line insertion from 326 to 379 ps before the cluster
+  limit brought it to 324.8 ps, 5 ps inside the 330 ps aim of this release.
 - Three mutants survive the sign-off's bench, within its bars. No port
   shows two of them: the decoder port gate held open, and the gap count's
   reset, proved to change no output. The third, in counter saturation, is
@@ -103,13 +104,13 @@ Still open, none of them a limit of the specification:
   synthesis keeps an inverter for each stored bit, and it has no enable flop,
   so every enabled register takes a multiplexer. `FAW_OFFSETS` is 16, the
   allowed value that comes nearest.
-- Eight scan chains hold exactly 1,100 flops and `clk_line` fills 15,385
-  of 15,400 places, so an ECO that adds a flop to a full chain fails the
-  chain length check.
 - The timing models leave out the crossing exceptions, and equivalence in CI
   covers the placed netlist with the scan enable held low; the sign-off run
   proves the routed netlist, and the scan path rests on the shift
   simulation and the netlist trace.
+- Revision 1's frozen check starts from the base that the same run
+  rebuilds, so a later change of a base script makes a new revision 0 on
+  which revision 1 must be made and signed off again.
 
 ## Releases
 
@@ -120,20 +121,22 @@ kept in the repository that holds main.
 |---|---|---|---|
 | 1.0 | 3ba0b27 | run 05, 58 minutes | SIGNOFF PASS; a second clean rebuild on another machine timed out in the constraint audit (run 06) |
 | 1.1 | b0b13e5 | run 08, 73 minutes | SIGNOFF PASS, every project check passed |
+| 1.2 | 6ecc36f, base and revision 1 | run 11, 78 minutes | SIGNOFF PASS for both, every project check passed on both |
 
-Release 1.1 is commit b0b13e5. Its release run rebuilt everything from a
-clean checkout with one `make signoff SIGNOFF_FLAGS=--record CPUS=0-13` at the
-default four threads, and every figure above comes from it. The later
-commits add only the run records, this README, the integration notes'
-generated figures and their references to that run, its sign-off record and
-the pictures.
+Release 1.2 is commit 6ecc36f, for both the base layout and revision 1. Its
+release run rebuilt everything from a clean checkout with one
+`make signoff SIGNOFF_FLAGS=--record CPUS=0-14` at the default four threads,
+and every figure above comes from it. The later commits add only the run
+records, this README, the integration notes' generated figures and their
+references to that run, its sign-off record and the pictures.
 
-The hand-off is the folder that `make views` writes, listed with its sizes in
-[runs/08_release.rst](runs/08_release.rst): GDS (the banks stay black boxes,
-since the kit gives them no layout), LEF abstract, Liberty models for both
-modes at the slow and fast corners, SPEF, netlist, stand-alone constraints
-for each mode and corner, and the region report. How to use them is in
-[doc/integration.rst](doc/integration.rst).
+The hand-off is the folder that `make ECO=eco1 views` writes from revision
+1, listed with its sizes in the integration notes' generated figures: GDS
+(the banks stay black boxes, since the kit gives them no layout), LEF
+abstract, Liberty models for both modes at the slow and fast corners, SPEF,
+netlist, stand-alone constraints for each mode and corner, and the region
+report. How to use them, and what revision 1 changes for the top level, is
+in [doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -149,7 +152,12 @@ project's own checks.
 | `bash .ci/run` | The test command: every step that `make ci-steps` lists, ending with a pass and fail count |
 | `make gds` | Synthesis, floorplan, placement, scan stitch, clock trees, routing, fill and GDS in `build/flow/` |
 | `make views` | The hand-off views in `build/flow/views/`, read back and checked |
-| `make signoff` | The whole flow, the views, the full `signoff run`, the project's own checks, the pictures and the integration figures |
+| `make ECO=eco1 gds` | Revision 1 from the base's final database, in `build/flow/eco1/` |
+| `make ECO=eco1 views` | The hand-off views of revision 1 in `build/flow/eco1/views/` |
+| `make eco-bench` | The patched testbench on the patched RTL copies, with `eco-bench-bad` on revision 0 |
+| `make ECO=eco1 eco-layers` | The signal wiring that revision 1 changed, by layer |
+| `make check-floorplan` | Floorplan, scan and spare-cell targets on the placed design |
+| `make signoff` | The base and revision 1 with their views, both sign-offs side by side with the project's own checks on each, the pictures and the integration figures |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
 | `make views-timing` | The hand-off netlist, SPEF and constraints timed alone, against the sign-off run |
@@ -172,13 +180,14 @@ want results kept between clones.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | Changes made on the metal masks: RTL and testbench patches and the layout script of each revision |
 | `macros/` | Simulation models of the SRAM and of the kit cells instantiated in the RTL |
-| `model/`, `tb/` | Reference model and self-checking testbench, locked beside the limits since release 1.0 |
+| `model/`, `tb/` | Reference model and self-checking testbench, locked beside the limits since release 1.0, as the RTL is since release 1.2 |
 | `tests/` | Bank, four-state, scan shift, counter, gate and hunt benches, the proof's miter, and damaged inputs for the checks |
 | `constraints/` | Functional and scan shift constraints, in ps and fF |
 | `flow/` | Layout, view and picture scripts and settings, one file per stage |
 | `tools/` | Everything that names a tool |
 | `mk/`, `scripts/` | The project's own checks and generators |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations of the base and of revision 1, the locked limits and the pending list |
 | `runs/` | Run table, records and pictures |
 | `doc/` | Specification, interface, design review and integration notes |
