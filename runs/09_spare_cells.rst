@@ -86,3 +86,7 @@ The scan chains take the 51 spare flops. ``clk_line`` holds 15,432 flops, so
 its 14 chains cannot stay within 1,100 each, and the bound is now 1,110. The
 stitch cut them into chains of 1,101 to 1,110 flops with three region
 crossings, where release 1.1 had four.
+
+The release run of this layout (run 11) gives the table of placed cells,
+cell area, utilization, slack in both modes at both corners, region report,
+power and hold cells against release 1.1.
