@@ -1,12 +1,26 @@
 # Snowbell-RFA functional mode
 
+# Periods in ps. A speed grade sets LINE_PERIOD_PS and CLIENT_PERIOD_PS, as a Tcl or an environment
+# variable; the defaults are the periods of the 1.0 GHz block.
+proc period_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set line_period [period_setting LINE_PERIOD_PS 1000]
+set client_period [period_setting CLIENT_PERIOD_PS 1250]
+
 # Line clock
-create_clock -name clk_line -period 1000 [get_ports clk_line]
+create_clock -name clk_line -period $line_period [get_ports clk_line]
 set_clock_uncertainty -setup 30 [get_clocks clk_line]
 set_clock_uncertainty -hold 8 [get_clocks clk_line]
 
 # Client clock
-create_clock -name clk_cli -period 1250 [get_ports clk_cli]
+create_clock -name clk_cli -period $client_period [get_ports clk_cli]
 set_clock_uncertainty -setup 38 [get_clocks clk_cli]
 set_clock_uncertainty -hold 8 [get_clocks clk_cli]
 
@@ -77,11 +91,11 @@ set client_tails [lmap register [all_registers -clock clk_cli] {get_full_name $r
 set apb_tails [lmap register [all_registers -clock pclk] {get_full_name $register}]
 foreach port [get_ports scan_out*] {
   set outside $line_outside
-  set budget 400
+  set budget [expr {0.4 * $line_period}]
   foreach tail [get_fanin -to $port -flat -startpoints_only -only_cells] {
     if {[get_full_name $tail] in $client_tails} {
       set outside $client_outside
-      set budget 500
+      set budget [expr {0.4 * $client_period}]
     } elseif {[get_full_name $tail] in $apb_tails} {
       set outside $apb_outside
       set budget 4000
@@ -94,9 +108,9 @@ foreach port [get_ports scan_out*] {
 # Resets
 # Each reset pin only clears the first two flops of its own synchronizer, which retimes the release.
 # Bound it to one period of that clock, and drop the hold check, since release is asynchronous to the clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_line_n]
+set_max_delay $line_period -ignore_clock_latency -from [get_ports rst_line_n]
 set_false_path -hold -from [get_ports rst_line_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_cli_n]
+set_max_delay $client_period -ignore_clock_latency -from [get_ports rst_cli_n]
 set_false_path -hold -from [get_ports rst_cli_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -122,37 +136,37 @@ set apb_sync [synchronizer_inputs pclk]
 
 # Line to client: write pointer, writer readiness and lock state
 # Bound the line signals into the client synchronizers, which are asynchronous to them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_line] -to $client_sync
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks clk_line] -to $client_sync
 set_false_path -hold -from [get_clocks clk_line] -to $client_sync
 
 # Line to client: FIFO entries, read only where the synchronized write pointer shows them written
 set fifo_entries [get_cells u_cli_fifo.entry_data*]
 # Bound the FIFO entries into the client read registers, since they cross without synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_cli]
+set_max_delay $line_period -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_cli]
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_cli]
 
 # Client to line: read pointer and reader readiness
 # Bound the client signals into the line synchronizers, which are asynchronous to them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cli] -to $line_sync
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks clk_cli] -to $line_sync
 set_false_path -hold -from [get_clocks clk_cli] -to $line_sync
 
 # APB to line: request, flags and the held request fields taken once the request toggle is seen
 set line_handshake [concat $line_sync [get_cells {u_counters_line.take_* u_counters_line.g_config.take_*}]]
 # Bound the APB handshake into the line domain, which is asynchronous to it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $line_handshake
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks pclk] -to $line_handshake
 set_false_path -hold -from [get_clocks pclk] -to $line_handshake
 
 # APB to client: request, flags and the held request address
 set client_handshake [concat $client_sync [get_cells u_counters_cli.take_*]]
 # Bound the APB handshake into the client domain, which is asynchronous to it.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to $client_handshake
+set_max_delay $client_period -ignore_clock_latency -from [get_clocks pclk] -to $client_handshake
 set_false_path -hold -from [get_clocks pclk] -to $client_handshake
 
 # Line and client to APB: acknowledges, flags, reset states, status and the held read data
 set apb_handshake [concat $apb_sync [get_cells u_apb_regs.apb_prdata*]]
 # Bound the line domain's answers into the APB domain, which is asynchronous to it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_line] -to $apb_handshake
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks clk_line] -to $apb_handshake
 set_false_path -hold -from [get_clocks clk_line] -to $apb_handshake
 # Bound the client domain's answers into the APB domain, which is asynchronous to it.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_cli] -to $apb_handshake
+set_max_delay $client_period -ignore_clock_latency -from [get_clocks clk_cli] -to $apb_handshake
 set_false_path -hold -from [get_clocks clk_cli] -to $apb_handshake

@@ -1,5 +1,19 @@
 # Snowbell-RFA scan shift mode
 
+# Periods of the functional clocks in ps, for the reset bounds. A speed grade sets LINE_PERIOD_PS and
+# CLIENT_PERIOD_PS, as a Tcl or an environment variable; the defaults are the periods of the 1.0 GHz block.
+proc period_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set line_period [period_setting LINE_PERIOD_PS 1000]
+set client_period [period_setting CLIENT_PERIOD_PS 1250]
+
 # Scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
@@ -48,9 +62,9 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # Resets
 # Each reset pin only clears the first two flops of its own synchronizer, whose output scan_mode holds released.
 # Bound it as in functional mode, and drop the hold check, since the pin is asynchronous to scan_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_line_n]
+set_max_delay $line_period -ignore_clock_latency -from [get_ports rst_line_n]
 set_false_path -hold -from [get_ports rst_line_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_cli_n]
+set_max_delay $client_period -ignore_clock_latency -from [get_ports rst_cli_n]
 set_false_path -hold -from [get_ports rst_cli_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
