@@ -393,7 +393,9 @@ proc restitch_scan_chains {out_dir} {
         set toward [expr {$next_leaf ne "" ? $cluster_center($next_leaf) : $exit}]
         set plain {}
         set bridges {}
-        foreach unit [dict get $members [list $name $key $leaf]] {
+        # A leaf can hold only second stages whose first stage hangs on another leaf, and so no unit of its own
+        set units_here [expr {[dict exists $members [list $name $key $leaf]] ? [dict get $members [list $name $key $leaf]] : {}}]
+        foreach unit $units_here {
           if {$cluster([lindex $unit end]) eq $leaf} {
             lappend plain $unit
           } else {
