@@ -3,14 +3,27 @@
 # The layout repeats exactly only at a fixed thread count, and release 1.1 is built at four
 THREADS ?= 4
 CPUS ?= 0-7
+# A speed grade (GRADE=1100) is a layout of its own, built from revision 1's patched sources with its own
+# settings and periods in its own folder
+GRADE ?=
+ifneq ($(GRADE),)
+BUILD ?= build/grade$(GRADE)
+endif
 BUILD ?= build/flow
 export THREADS
 
 include flow/config.mk
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 include tools/tools.mk
 include tools/sim.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(GRADE),)
+GRADE_SOURCES = $(BUILD)/eco1/src/design.json
+RTL_FILES := $(addprefix $(BUILD)/eco1/src/,$(RTL_FILES))
+endif
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SYNTH_PARAMETERS ?=
@@ -28,8 +41,8 @@ ECO ?=
 BASE_FINAL_DIR = $(BUILD)/final
 FINAL_DIR = $(if $(ECO),$(BUILD)/$(ECO)/final,$(BASE_FINAL_DIR))
 
-# The change's checks read the patched sources and write beside its layout
-CHECK_SOURCE_ROOT = $(if $(ECO),$(BUILD)/$(ECO)/src/)
+# The change's checks read the patched sources and write beside its layout; a grade's read revision 1's
+CHECK_SOURCE_ROOT = $(if $(ECO),$(BUILD)/$(ECO)/src/,$(if $(GRADE),$(BUILD)/eco1/src/))
 CHECK_RTL_FILES = $(addprefix $(CHECK_SOURCE_ROOT),$(RTL_FILES))
 CHECK_BENCH_FILES = $(addprefix $(CHECK_SOURCE_ROOT),model/rfa_model_pkg.sv tb/rfa_tb.sv)
 ifneq ($(ECO),)
@@ -50,21 +63,21 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-SYNTH_VARIABLES = DESIGN_TOP LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS SYNTH_PARAMETERS
-FLOORPLAN_VARIABLES = LIB_FILES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT \
+SYNTH_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DESIGN_TOP LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS SYNTH_PARAMETERS
+FLOORPLAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT \
   GROWTH_BANK_HOLD_CELLS GROWTH_SCAN_HOLD_PER_FLOP GROWTH_TREE_CELLS GROWTH_CELL_AREA GROWTH_REPAIR_PCT \
   DIE_MARGIN_Y BANK_ROW_X BANK_CHANNEL BANK_EAST_MARGIN BANK_PAIRS MACRO_PLACE_HALO MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN TAP_CELL_NAME TAP_DISTANCE \
   PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_M7_WIDTH SCAN_FLOP_MAP SCAN_ENABLE_PORT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_NAME PLACE_SITE
-PLACE_VARIABLES = LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_BANK_CLEARANCE \
+PLACE_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_BANK_CLEARANCE \
   SPARE_SPINE_BAND SPARE_CONTROL_UNITS SPARE_CLOCK_NEIGHBOURS SPARE_TIE_LOW SPARE_FLOP SPARE_GATES SCAN_ENABLE_PORT
-SCAN_VARIABLES = LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_BUFFER
-CTS_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
+SCAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_BUFFER
+CTS_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
   CTS_REGIONS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_RESERVE CTS_BANK_BUFFER CTS_BANK_LEAD \
   CTS_BANK_STAGE_DELAY CTS_SPINE_REGIONS CTS_SPINE_BUFFER CTS_SPINE_LAYERS CTS_SPINE_DRIVER CTS_GATE_CELL SCAN_CLOCK_PORT CTS_SCAN_REPEATER CTS_SCAN_REPEATER_PITCH CTS_TOOL_ARGS CTS_CLUSTER_SIZE PORT_BUFFER \
   PORT_BUFFER_HELD SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_REPAIR_ARGS SCAN_CHAINS SCAN_CHAIN_MAX
-ROUTE_VARIABLES = LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_REGIONS CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BANK_LEAD PORT_BUFFER_HELD MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+ROUTE_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_REGIONS CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BANK_LEAD PORT_BUFFER_HELD MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS HOLD_REPAIR_ARGS \
   RCX_RULES ROUTED_REPAIR ROUTE_CHECK
 FINAL_VARIABLES = LIB_FILES FILL_CELLS
@@ -86,8 +99,8 @@ endef
 # Synthesis
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call digest,$(RTL_FILES) design.json $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VARIABLES))
+$(SYNTH_DIR)/inputs.sha256: $(GRADE_SOURCES) FORCE
+	$(call digest,$(RTL_FILES) $(or $(GRADE_SOURCES),design.json) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VARIABLES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(words $(RTL_FILES)) files, top $(DESIGN_TOP)"
@@ -208,7 +221,7 @@ VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(m
 VIEWS_REGIONS = $(DESIGN_NAME)_regions.rpt
 VIEWS_FILES = $(DESIGN_NAME).lef $(VIEWS_MODELS) $(VIEWS_SPEFS) $(DESIGN_NAME).v $(DESIGN_NAME).gds $(VIEWS_SDCS) \
   $(VIEWS_REGIONS) README.txt
-VIEWS_VARIABLES = LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES SET_RC_TCL ABSTRACT_ARGS \
+VIEWS_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES SET_RC_TCL ABSTRACT_ARGS \
   IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN
 VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
 
@@ -390,11 +403,11 @@ ci-place: scan
 ci-steps:
 	@echo signoff-function bank-test fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
-	  check-floorplan-bad eco-bench eco-bench-bad
+	  check-floorplan-bad eco-bench eco-bench-bad grade-early
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(ECO),_$(ECO)).toml
-SIGNOFF_OUT = build/signoff$(if $(ECO),/$(ECO))
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_OUT = build/signoff$(if $(ECO),/$(ECO))$(if $(GRADE),/$(GRADE))
 
 signoff-function:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
@@ -415,36 +428,33 @@ SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-sh
   los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad \
   hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
+GRADE_CHECKS = abstract-compare abstract-compare-bad
 SIGNOFF_FLAGS ?=
 
-# The base is signed off while revision 1 is built from its final database and signed off beside it
-signoff: gds layout-picture report views
-	@$(MAKE) --no-print-directory ECO=$(ECO_NAME) gds layout-picture views eco-synth
-	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: base and $(ECO_NAME) side by side, logs in $(SIGNOFF_OUT)/base.log and $(SIGNOFF_OUT)/$(ECO_NAME).log"
-	@$(MAKE) --no-print-directory signoff-layout > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
-	  sleep 60; \
-	  $(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff-layout > $(SIGNOFF_OUT)/$(ECO_NAME).log 2>&1; change=$$?; \
-	  wait $$base; status=$$?; \
-	  for log in base $(ECO_NAME); do \
-	    echo "signoff: $$log"; grep -E '^SIGNOFF |^signoff-layout: ' $(SIGNOFF_OUT)/$$log.log | sed 's/^/  /'; \
-	  done; \
-	  echo "signoff: base exit $$status, $(ECO_NAME) exit $$change"; \
-	  test $$status = 0 && test $$change = 0
+# The base, revision 1 and the speed grade, with at most two sign-offs at once
+GRADE_NAME = 1100
+
+signoff:
+	@MAKE="$(MAKE)" sh scripts/signoff_schedule.sh $(SIGNOFF_OUT) $(ECO_NAME) $(GRADE_NAME)
 
 # One layout's sign-off, then the project's own checks on it
 signoff-layout: gds layout-picture report views
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS); status=$$?; \
-	  for check in $(SIGNOFF_CHECKS) $(if $(ECO),eco-layers $(SIGNOFF_OUTPUTS)); do \
+	  for check in $(SIGNOFF_CHECKS) $(if $(ECO),eco-layers $(SIGNOFF_OUTPUTS)) $(if $(GRADE),$(GRADE_CHECKS)); do \
 	    $(MAKE) --no-print-directory $$check REGION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef || { status=1; \
 	      echo "signoff-layout: $$check FAILED"; }; \
 	  done; \
-	  echo "signoff-layout: $(if $(ECO),$(ECO),base) exit $$status"; \
+	  echo "signoff-layout: $(if $(ECO),$(ECO),$(if $(GRADE),grade $(GRADE),base)) exit $$status"; \
 	  exit $$status
 
 # Constraints and taps on the placed design
 signoff-early: $(SCAN_DB)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(SCAN_DEF) --out $(SIGNOFF_OUT)/early
+
+# The same on the speed grade's own placement
+.PHONY: grade-early
+grade-early:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) signoff-early
 
 # Floorplan and scan targets on the placed design, with the chains as restitched on the clock trees
 check-floorplan: $(SCAN_DB) $(CTS_DB)
@@ -505,6 +515,7 @@ include mk/pictures.mk
 include mk/power.mk
 include mk/hold.mk
 include mk/eco_sources.mk
+include mk/abstract.mk
 ifneq ($(ECO),)
 include mk/eco.mk
 endif
