@@ -9,8 +9,9 @@ POWER_HUNT_CYCLES ?= 4000
 POWER_HUNT_SEED ?= 1
 POWER_WORKLOAD_SEED ?= 1
 POWER_WORKLOAD_FROM_NS ?= 400
+POWER_PERIOD_NS ?= $(or $(GRADE_LINE_NS),1)
 POWER_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
-POWER_LIMITS = signoff/$(DESIGN_NAME).limits.toml
+POWER_LIMITS = signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE)).limits.toml
 
 # Typical corner, as sign-off's power check takes it. The hand-off SPEF has the one RC corner of the kit's
 # extraction rules, under the name slow, and matches sign-off's extraction of the same DEF.
@@ -69,12 +70,12 @@ $(POWER_REPORT): $(POWER_DIR)/cells.f $(POWER_DIR)/$(MACRO_NAME).lib $(POWER_NET
 	@mkdir -p $(POWER_DIR)
 	@rm -f $@ $(POWER_DIR)/power_modes.json $(POWER_DIR)/*.vcd $(POWER_DIR)/*.tsv
 	$(call power_sim,hunt,hunt_tb.dut,$(POWER_HUNT_SEED),$(POWER_DIR)/hunt_sim.log,\
-	  tests/hunt_tb.sv +seed=$(POWER_HUNT_SEED) +cycles=$(POWER_HUNT_CYCLES) +vcd=$(POWER_DIR)/hunt_nets.vcd)
+	  tests/hunt_tb.sv +seed=$(POWER_HUNT_SEED) +cycles=$(POWER_HUNT_CYCLES) +period_ns=$(POWER_PERIOD_NS) +vcd=$(POWER_DIR)/hunt_nets.vcd)
 	@grep '^hunt_tb:' $(POWER_DIR)/hunt_sim.log
 	@test "$$(cat $(POWER_DIR)/hunt_sim.log.exit)" = 0 && grep -q '^hunt_tb: PASS' $(POWER_DIR)/hunt_sim.log \
 	  || { tail -5 $(POWER_DIR)/hunt_sim.log; echo "power-modes: FAIL: the hunt run, see $(POWER_DIR)/hunt_sim.log"; exit 1; }
 	$(call power_sim,workload,power_workload.bench.dut,$(POWER_WORKLOAD_SEED),$(POWER_DIR)/workload_sim.log,\
-	  $(CHECK_BENCH_FILES) tests/hunt_tb.sv +test=workload +seed=$(POWER_WORKLOAD_SEED) +period_ns=1 \
+	  $(CHECK_BENCH_FILES) tests/hunt_tb.sv +test=workload +seed=$(POWER_WORKLOAD_SEED) +period_ns=$(POWER_PERIOD_NS) \
 	  +power_vcd=$(POWER_DIR)/workload_nets.vcd +power_from_ns=$(POWER_WORKLOAD_FROM_NS))
 	@grep '^power_workload:\|^FIGURE cycles\|^BENCH' $(POWER_DIR)/workload_sim.log
 	@test "$$(cat $(POWER_DIR)/workload_sim.log.exit)" = 0 && grep -q '^BENCH PASS' $(POWER_DIR)/workload_sim.log \
@@ -92,7 +93,7 @@ $(POWER_REPORT): $(POWER_DIR)/cells.f $(POWER_DIR)/$(MACRO_NAME).lib $(POWER_NET
 	    || { tail -5 $(POWER_DIR)/$${run}_power.log; echo "power-modes: FAIL: the $$run session, see $(POWER_DIR)/$${run}_power.log"; exit 1; }; \
 	done
 	@$(POWER_CHECK) tables --dir $(POWER_DIR) --hunt-cycles $(POWER_HUNT_CYCLES) --hunt-seed $(POWER_HUNT_SEED) \
-	  --workload-seed $(POWER_WORKLOAD_SEED) --workload-from-ns $(POWER_WORKLOAD_FROM_NS) --signoff-report $(POWER_SIGNOFF_REPORT) \
+	  --workload-seed $(POWER_WORKLOAD_SEED) --period-ns $(POWER_PERIOD_NS) --workload-from-ns $(POWER_WORKLOAD_FROM_NS) --signoff-report $(POWER_SIGNOFF_REPORT) \
 	  --limits $(POWER_LIMITS) --macro $(MACRO_NAME) --libs $(POWER_LIBS) --spef $(POWER_SPEF) --output $@.new \
 	  --summary $(POWER_DIR)/power_modes.json.new
 	@rm -f $(POWER_DIR)/hunt.vcd $(POWER_DIR)/workload.vcd
@@ -119,7 +120,7 @@ define power_bad_tables
 endef
 
 POWER_BAD_TABLES = $(POWER_CHECK) tables --hunt-cycles $(POWER_HUNT_CYCLES) --hunt-seed $(POWER_HUNT_SEED) \
-  --workload-seed $(POWER_WORKLOAD_SEED) --workload-from-ns $(POWER_WORKLOAD_FROM_NS) --signoff-report $(POWER_SIGNOFF_REPORT) \
+  --workload-seed $(POWER_WORKLOAD_SEED) --period-ns $(POWER_PERIOD_NS) --workload-from-ns $(POWER_WORKLOAD_FROM_NS) --signoff-report $(POWER_SIGNOFF_REPORT) \
   --limits $(POWER_LIMITS) --macro $(MACRO_NAME) --libs $(POWER_LIBS) --spef $(POWER_SPEF) \
   --summary $(POWER_BAD_DIR)/summary.json
 

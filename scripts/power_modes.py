@@ -290,7 +290,7 @@ def write_tables(arguments):
                  "random line words at full rate with every slot kept, no return rows, APB idle",
          f"{arguments.hunt_cycles} line cycles and a closing STATUS read, from about 230 cycles after the line reset",
          "ingress open, banks, decport and deframer closed"],
-        ["workload", f"``tb/rfa_tb.sv``, ``+test=workload +seed={arguments.workload_seed} +period_ns=1``",
+        ["workload", f"``tb/rfa_tb.sv``, ``+test=workload +seed={arguments.workload_seed} +period_ns={arguments.period_ns:g}``",
          f"from {arguments.workload_from_ns:g} ns (after the resets) to the end of the run",
          "all four open after the lock"]], [12, 48, 24, 16])
     lines += [
@@ -420,6 +420,7 @@ def main():
     tables.add_argument("--hunt-cycles", type=int, required=True)
     tables.add_argument("--hunt-seed", type=int, required=True)
     tables.add_argument("--workload-seed", type=int, required=True)
+    tables.add_argument("--period-ns", type=float, default=1.0)
     tables.add_argument("--workload-from-ns", type=float, required=True)
     tables.add_argument("--signoff-report", required=True)
     tables.add_argument("--limits", required=True)

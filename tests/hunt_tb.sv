@@ -86,11 +86,21 @@ module hunt_tb;
   int failures;
 
   // Clocks at the periods of the sign-off constraints, with edges kept apart
-  always #0.5 clk_line = ~clk_line;
+  real period_ns = 1.0;
+  real line_half_ns = 0.5;
+  real client_half_ns = 0.625;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    line_half_ns = 0.5 * period_ns;
+    client_half_ns = 0.625 * period_ns;
+  end
+
+  always #(line_half_ns) clk_line = ~clk_line;
 
   initial begin
     #0.201;
-    forever #0.625 clk_cli = ~clk_cli;
+    forever #(client_half_ns) clk_cli = ~clk_cli;
   end
 
   initial begin
