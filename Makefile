@@ -426,7 +426,7 @@ bank-test:
 # integration notes and the README picture come from the signed-off layout
 SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-shift-bad check-floorplan \
   los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad \
-  hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad
+  hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad leakage-report leakage-report-bad
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
 GRADE_CHECKS = abstract-compare abstract-compare-bad
 SIGNOFF_FLAGS ?=

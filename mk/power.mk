@@ -147,3 +147,42 @@ power-modes-bad: $(POWER_REPORT)
 	$(call power_bad_case,no_report,$(POWER_BAD_TABLES) --dir $(POWER_BAD_DIR)/no_report --output $(POWER_BAD_DIR)/no_report.rst,\
 	  no power report in .*workload_power.log)
 	@echo "power-modes-bad: every damaged input failed the check, as it must"
+
+# Leakage at the slow and typical corners by threshold flavour, each corner in a session of its own
+.PHONY: leakage-report
+LEAKAGE_DIR = $(CHECKS_DIR)/leakage
+LEAKAGE_REPORT = $(LEAKAGE_DIR)/leakage.rpt
+LEAKAGE_CORNERS = SS TT
+
+leakage-report: $(LEAKAGE_REPORT)
+
+$(LEAKAGE_REPORT): $(FINAL_DEF) $(VIEWS_DIR)/func_slow.sdc scripts/leakage.tcl
+	@mkdir -p $(LEAKAGE_DIR)
+	@rm -f $@ $(LEAKAGE_DIR)/*.tsv
+	@for corner in $(LEAKAGE_CORNERS); do \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_LIBS="$(subst _SS_,_$${corner}_,$(LIB_FILES))" LEAKAGE_LEFS="$(POWER_LEFS)" \
+	    LEAKAGE_DEF=$(FINAL_DEF) LEAKAGE_SDC=$(VIEWS_DIR)/func_slow.sdc LEAKAGE_TABLE=$(LEAKAGE_DIR)/$$corner.tsv \
+	    $(RUN_PNR) scripts/leakage.tcl > $(LEAKAGE_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(LEAKAGE_DIR)/$$corner.log; echo "leakage-report: FAIL at $$corner"; exit 1; }; \
+	  grep '^leakage: ' $(LEAKAGE_DIR)/$$corner.log | tail -1; \
+	done
+	@{ echo "Leakage of $(FINAL_DEF) by threshold flavour, in mW, each corner in a session of its own"; \
+	  printf '%-7s %-6s %9s %12s\n' corner flavour cells leakage_mw; \
+	  cat $(addprefix $(LEAKAGE_DIR)/,$(addsuffix .tsv,$(LEAKAGE_CORNERS))) | awk -F '\t' '{ printf "%-7s %-6s %9d %12.4f\n", $$1, $$2, $$3, $$4 }'; } > $@.new
+	@test "$$(grep -c ' total ' $@.new)" = "$(words $(LEAKAGE_CORNERS))" || { cat $@.new; echo "leakage-report: a corner has no total"; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Show that the report stops when the SLVT libraries are left out, instead of counting their cells as nothing
+.PHONY: leakage-report-bad
+leakage-report-bad: $(FINAL_DEF) $(VIEWS_DIR)/func_slow.sdc
+	@mkdir -p $(LEAKAGE_DIR)/bad
+	@LEAKAGE_CORNER=TT LEAKAGE_LIBS="$(filter-out %_SLVT_TT_nldm_220123.lib %_SLVT_TT_nldm_220122.lib.gz %_SLVT_TT_nldm_211120.lib.gz,$(subst _SS_,_TT_,$(LIB_FILES)))" \
+	  LEAKAGE_LEFS="$(POWER_LEFS)" LEAKAGE_DEF=$(FINAL_DEF) LEAKAGE_SDC=$(VIEWS_DIR)/func_slow.sdc \
+	  LEAKAGE_TABLE=$(LEAKAGE_DIR)/bad/TT.tsv $(RUN_PNR) scripts/leakage.tcl > $(LEAKAGE_DIR)/bad/TT.log 2>&1; \
+	  echo "exit $$?" >> $(LEAKAGE_DIR)/bad/TT.log
+	@grep '^leakage: FAIL\|^exit' $(LEAKAGE_DIR)/bad/TT.log
+	@grep -q '^leakage: FAIL: cell .*_ASAP7_75t_SL has no threshold flavour or no timing view' $(LEAKAGE_DIR)/bad/TT.log \
+	  && ! grep -q '^exit 0$$' $(LEAKAGE_DIR)/bad/TT.log \
+	  && echo "leakage-report-bad: the missing SLVT libraries were found, as they must be" \
+	  || { echo "leakage-report-bad: the missing SLVT libraries were not found"; exit 1; }
