@@ -9,7 +9,9 @@ interleaver in eight single-port SRAM banks before it sends the rows to the
 staircase decoder. Corrected rows come back on a return port. The block drops
 their overhead, rebuilds 257b-transcoded 400GbE blocks, adapts the rate with
 idle blocks and hands two blocks per client cycle to the host-side PCS. It is
-built flat as the level ``snowbell_rfa`` in ASAP7 at 1.0 GHz.
+built flat as the level ``snowbell_rfa`` in ASAP7 at 1.0 GHz. A 1.1 GHz
+speed grade of revision 1 is built in the same outline (see Speed grade
+1.1 GHz).
 
 The ports, the registers and the outcome wherever requests meet are given in
 the *Snowbell-RFA interface* document.
@@ -522,7 +524,9 @@ Clocks
      - ``shift``
 
 The three functional clocks are mutually asynchronous. ``clk_line`` comes
-from the DSP's recovered-clock PLL, ``clk_cli`` from the host-side PLL.
+from the DSP's recovered-clock PLL, ``clk_cli`` from the host-side PLL. The
+1.1 GHz speed grade shortens the periods of ``clk_line`` and ``clk_cli`` and
+keeps the rest of this table (see Speed grade 1.1 GHz).
 
 Regions
 -------
@@ -1138,11 +1142,15 @@ Targets
      - 56%
 
 A short script reports, for each region, the insertion delay, the skew and the
-gate's trunk arrival, and the share of gated ``clk_line`` flops.
+gate's trunk arrival, and the share of gated ``clk_line`` flops. The 1.1 GHz
+speed grade keeps these targets (see Speed grade 1.1 GHz).
 
 
 Sizes and margins
 =================
+
+The rates, budgets and times in this section are those of the 1.0 GHz block.
+Speed grade 1.1 GHz derives again those that change with its periods.
 
 Frame arithmetic
 ----------------
@@ -1424,3 +1432,236 @@ removes, moves and resizes no cell. Revision 1 is signed off with its own
 configuration, which holds the base layers, ports, pins, pin order, outline
 and clock tree, and the layers above M7, to those of the base, and proves
 the layout equal to the netlist synthesized from the patched RTL.
+
+
+Speed grade 1.1 GHz
+===================
+
+The 1.1 GHz speed grade is a second layout of revision 1. It runs ``clk_line``
+at 909 ps (1.1 GHz) and ``clk_cli`` at 1,136 ps (880 MHz), while ``pclk`` and
+``scan_clk`` stay at 100 MHz. It is synthesized and laid out from revision 1's
+RTL, which is the frozen RTL of revision 0 with revision 1's change, so its
+function and registers are those of revision 1 (see Revisions). ID reads
+0x5B7A0101 as in revision 1, and software cannot tell the two layouts apart by
+it. Unlike revision 1, the grade is a complete layout with its own base
+layers. It keeps the outline, ports, pins and pin order of release 1.2, so one
+abstract serves both grades, and it carries its own spare cells, placed and
+clocked as in Spare cells.
+
+Clocks and constraints
+----------------------
+
+The grade is timed at the same slow corner with the same 5% derates, and at
+the same fast corner for hold. The uncertainties and the port delays keep
+their values in picoseconds, because the port delays are the neighbours' own
+figures (see the *Snowbell-RFA interface* document, section Port timing).
+
+.. list-table:: Clocks by grade
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - Clock
+     - Period at 1.0 GHz
+     - Period at 1.1 GHz
+     - Setup uncertainty
+     - Hold uncertainty
+     - Modes
+   * - ``clk_line``
+     - 1.000 ns
+     - 0.909 ns
+     - 30 ps
+     - 8 ps
+     - ``func``
+   * - ``clk_cli``
+     - 1.250 ns
+     - 1.136 ns
+     - 38 ps
+     - 8 ps
+     - ``func``
+   * - ``pclk``
+     - 10.0 ns
+     - 10.0 ns
+     - 30 ps
+     - 8 ps
+     - ``func``
+   * - ``scan_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - 30 ps
+     - 8 ps
+     - ``shift``
+
+The two grade periods are rounded down from 1.1 GHz and 880 MHz (909.09 ps and
+1,136.36 ps), which makes the constraints slightly tighter than the nominal
+clocks.
+
+The grade uses the same functional and shift constraints as the 1.0 GHz block.
+They read the periods in picoseconds from ``LINE_PERIOD_PS`` and
+``CLIENT_PERIOD_PS``, which default to 1000 and 1250, and the grade's sign-off
+configuration sets them to 909 and 1136. The bounds below follow the periods.
+
+.. list-table:: Bounds that follow the periods
+   :header-rows: 1
+   :widths: 36 32 16 16
+
+   * - Bound
+     - Rule
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Output delay of a scan output in ``func``, chain on ``clk_line``
+     - 40% of the period of the chain's clock
+     - 400 ps
+     - 363.6 ps
+   * - Output delay of a scan output in ``func``, chain on ``clk_cli``
+     - 40% of the period of the chain's clock
+     - 500 ps
+     - 454.4 ps
+   * - Crossings between ``clk_line`` and ``clk_cli`` or ``pclk``
+     - One period of the faster clock of the pair
+     - 1,000 ps
+     - 909 ps
+   * - Crossings between ``pclk`` and ``clk_cli``
+     - One period of the faster clock of the pair
+     - 1,250 ps
+     - 1,136 ps
+   * - ``rst_line_n`` to its synchronizer
+     - One period of ``clk_line``
+     - 1,000 ps
+     - 909 ps
+   * - ``rst_cli_n`` to its synchronizer
+     - One period of ``clk_cli``
+     - 1,250 ps
+     - 1,136 ps
+
+A scan chain on ``pclk`` keeps its 4,000 ps, and ``presetn`` keeps its bound
+of one ``pclk`` period. Because the port delays stay as they are, the block's
+share of each port path shrinks by the whole change of period, 91 ps at the
+line and decoder ports and 114 ps at the client port.
+
+Rates and the FIFO view
+-----------------------
+
+This repeats the arithmetic of Rates at the grade's periods, with the block
+and row counts of Frame arithmetic. With one row every line cycle on the
+return port, 1625 blocks arrive per 1020 x 0.909 = 927.2 ns, or 1.753 blocks
+per ns. As before, this is an upper bound. The client port carries two blocks
+per 1.136 ns, or 1.761 blocks per ns, so the client side has at least 0.45% of
+spare capacity.
+
+The client period is 1,136/909 = 1.2497 line periods, just under the 1.25 of
+the 1.0 GHz block. The client port therefore takes 909/1,136 = 0.8002 words
+per line word, against 0.8 at 1.0 GHz, while the return port brings at most
+1625/2040 = 0.7966 pairs per line word. The ratio of the two is 1.0045, the
+same 0.45% of spare (1.0043 and 0.43% at 1.0 GHz). At the nominal 1.1 GHz and
+880 MHz the ratio is exactly 1.25 and the spare is 0.43% as in release 1.2, so
+the extra 0.02 points come from the rounding of the periods. Either margin is
+far more than the offset of two PLLs.
+
+The round trip of FIFO view offset scales with the periods. The write pointer
+crosses two ``clk_cli`` flops (1.136 to 2.272 ns), the reader takes the entry
+at its next edge (1.136 ns), and the read pointer crosses two ``clk_line``
+flops (0.909 to 1.818 ns), which is 3.181 to 5.226 ns in all. Pairs arrive at
+0.876 per ns, so 2.8 to 4.6 pairs are written during the round trip, as at
+1.0 GHz. ``fifo_view`` again sits 3 to 5 entries above the true fill, and the
+deletion level stays at 4 entries.
+
+Path budgets
+------------
+
+The grade's budgets are derived as in Timing budgets, with the same estimates
+for the flops, the derate and the bank read, and with the period and setup
+uncertainty of ``clk_line`` from Clocks by grade.
+
+.. list-table:: Budgets at the slow corner by grade (estimates)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 1.0 GHz (ps)
+     - 1.1 GHz (ps)
+   * - Period of ``clk_line``
+     - 1000
+     - 909
+   * - Setup uncertainty
+     - 30
+     - 30
+   * - Register path, clock to output and setup of the flops
+     - 80
+     - 80
+   * - Register path, 5% derate on the data path
+     - 40
+     - 38
+   * - Register path, left for logic and wire
+     - 850
+     - 761
+   * - Bank read path, clock to ``rd_out``, wire, select and setup
+     - 390
+     - 390
+   * - Bank read path, margin against the period after uncertainty
+     - 580
+     - 489
+
+The derate is 5% of what is left for logic and wire, 38 ps of 761 ps. The
+compactor, the hunter's popcount and the gearbox were pipelined to the 850 ps
+budget, about 12 to 15 gate levels, and the grade keeps that RTL. Their
+deepest paths therefore have about 10% less time, or about 11 to 13 gate
+levels at the same delay per level, and synthesis and the layout must make up
+the difference with cell sizes and thresholds, within the SLVT share below.
+
+The bank read path keeps about 490 ps of estimated margin, against 580 ps at
+1.0 GHz, so the bank clock lead of Clock trees still serves the bank inputs'
+hold alone. Hold does not depend on the period, so the sections Skew window
+and bank hold and Hold repair apply unchanged. A patch through a spare cell
+costs the same wire as at 1.0 GHz, about 25 ps from a grid cluster and up to
+about 65 ps in a pin channel (see Spare cells), which is a larger share of the
+761 ps.
+
+Targets and outline
+-------------------
+
+The grade keeps the targets of the 1.0 GHz block. A target given in cycles
+keeps its count, and its time at 909 ps is shown where it matters.
+
+.. list-table:: Targets of the 1.1 GHz grade
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Limit
+   * - Insertion delay on ``clk_line`` and ``clk_cli``
+     - 350 ps or less
+   * - Skew per domain, across all four regions and the bank clock pins
+     - 80 ps or less
+   * - Spread of the four gates' trunk arrivals
+     - 25 ps or less
+   * - Share of ``clk_line`` flops behind a regional gate
+     - 90% or more
+   * - Gate opening after lock
+     - Within 4 line cycles, which is 3,636 ps
+   * - Timing of each gate enable
+     - Setup and hold closed against its own gate's clock arrival, with no
+       timing exception
+   * - Gate enables in four-state simulation
+     - 0 or 1, never unknown, after the line reset
+   * - SLVT share of cells
+     - 35% or less
+   * - Signal layers
+     - M1 to M7
+   * - Scan
+     - Full scan, chains of at most 1,110 flops
+   * - Static IR drop per rail
+     - 3% or less, with 3.3 mW per bank
+   * - Sustained throughput on the line and return ports
+     - 100%, one word per line cycle
+   * - Utilization
+     - Reported against 56%
+
+The bank power for static IR drop is the 3 mW estimate of Layers and power
+scaled to 1.1 GHz. Loss of signal still takes 1024 line cycles
+(``rfa_pkg::LOS_LIMIT``), which is 930.8 ns at 909 ps against 1,024 ns at
+1.0 GHz. The other counts in cycles, row slots and frame periods are unchanged
+and shorten in time with the line period.
+
+The outline is the one in the table Outline at RTL freeze and does not move,
+so utilization is reported against 56% rather than chosen from it. The grade's
+cell area and utilization are given in the integration notes.
