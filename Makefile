@@ -428,7 +428,7 @@ SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-sh
   los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad \
   hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad leakage-report leakage-report-bad
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
-GRADE_CHECKS = abstract-compare abstract-compare-bad
+GRADE_CHECKS = abstract-compare abstract-compare-bad $(SIGNOFF_OUTPUTS)
 SIGNOFF_FLAGS ?=
 
 # The base, revision 1 and the speed grade, with at most two sign-offs at once

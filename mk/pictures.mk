@@ -55,7 +55,7 @@ clock-picture-bad:
 
 # Tables of the integration notes from the build, the sign-off run and the hand-off views of the same layout
 INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)/full
-INTEGRATION_FIGURES ?= doc/integration_figures.rst
+INTEGRATION_FIGURES ?= doc/integration_figures$(if $(GRADE),_$(GRADE)).rst
 
 integration-figures:
 	@python3 scripts/integration_figures.py --build $(PICTURE_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
