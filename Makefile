@@ -221,9 +221,10 @@ VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(m
 VIEWS_REGIONS = $(DESIGN_NAME)_regions.rpt
 VIEWS_FILES = $(DESIGN_NAME).lef $(VIEWS_MODELS) $(VIEWS_SPEFS) $(DESIGN_NAME).v $(DESIGN_NAME).gds $(VIEWS_SDCS) \
   $(VIEWS_REGIONS) README.txt
-VIEWS_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES SET_RC_TCL ABSTRACT_ARGS \
+VIEWS_VARIABLES = VIEWS_LAYOUT LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES SET_RC_TCL ABSTRACT_ARGS \
   IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN
 VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
+VIEWS_LAYOUT = $(if $(GRADE),$(GRADE_DESCRIPTION),$(if $(ECO),revision 1$(comma) the base layout with the metal-only change of eco/$(ECO),the base layout$(comma) revision 0$(comma) at 1.0 GHz))
 
 # The kit's sequential libraries as run-time copies whose clock gates pass the clock when held open
 VIEWS_KIT = $(VIEWS_DIR)/kit
@@ -264,7 +265,7 @@ $(VIEWS_REPORT): $(VIEWS_DIR)/inputs.sha256
 	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(FINAL_DEF) $(PIN) openroad -no_splash -threads $(THREADS) -exit flow/views_extract.tcl \
 	  > $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
 	@cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS_DIR)/
-	@cp flow/views_readme.txt $(VIEWS_DIR)/README.txt
+	@{ sed -n 1,2p flow/views_readme.txt; echo "Layout: $(VIEWS_LAYOUT)."; echo; sed '1,2d' flow/views_readme.txt; } > $(VIEWS_DIR)/README.txt
 	@for mode in $(VIEWS_MODES); do \
 	  grep -v '^set_driving_cell' $(call views_sdc,$$mode) > $(VIEWS_DIR)/model_$$mode.sdc; \
 	  for corner in $(VIEWS_CORNERS); do \

@@ -52,6 +52,78 @@ The change and its proof are in the *Snowbell-RFA specification*, section
 Revisions, and in the run records.
 
 
+Speed grade 1.1 GHz
+===================
+
+The 1.1 GHz speed grade is a second layout of revision 1 for a top level
+that runs ``clk_line`` at 909 ps and ``clk_cli`` at 1,136 ps. It is
+synthesized and laid out afresh from revision 1's RTL, in the outline and
+with the pins of release 1.2, so you can place either grade from one
+abstract. ``make GRADE=1100 views`` writes its hand-off views into
+``build/grade1100/views``, with the same file names as the 1.0 GHz views.
+The generated tables in this section come from the grade's file
+``integration_figures_1100.rst``, which ``make GRADE=1100
+integration-figures`` writes from the grade's build, sign-off run and views.
+
+.. list-table:: What the grade changes for the top level
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Grade against revision 1
+   * - Periods
+     - ``clk_line`` 909 ps and ``clk_cli`` 1,136 ps, against 1,000 and
+       1,250 ps. ``pclk`` and ``scan_clk`` stay at 10 ns.
+   * - Port budgets outside the block
+     - The same in ps (line 400, decoder 450, client 550, APB 4,000), so
+       the block's share of each port path is 91 ps shorter on the line
+       and decoder ports and 114 ps shorter on the client port
+   * - Timing models and constraints
+     - Written from the grade's layout. The functional models carry the
+       grade's clock tree latency and arcs, and the stand-alone
+       constraints give 909 and 1,136 ps
+   * - Netlist, GDS, SPEF
+     - The grade's own cells and routes. Cell names inside the block, the
+       scan chains' contents and the spare cells' places differ.
+   * - Power
+     - Higher with the clock rate, given in the table below for the grade's
+       workload at 909 ps
+   * - Abstract
+     - Unchanged outline, pins, pin order, pin shapes and supply straps.
+       Only the obstructions inside the block can differ.
+   * - Function, registers, ID
+     - Unchanged. ID reads 0x5B7A0101 in both.
+
+The abstract check (``make GRADE=1100 abstract-compare``) compares the
+grade's LEF with revision 1's: outline, pin names and order, each pin's
+direction, use and shapes, and the supply pins. It fails on any difference,
+and a failing copy with one pin moved by a track shows that it does.
+
+The ID register does not tell the grades apart. Software reads the same ID
+and the same registers, and the block behaves the same at either grade's
+clocks. The top level knows which grade it holds from what it was given:
+the first lines of the views folder's ``README.txt`` name the layout and
+its periods, and the stand-alone constraints carry the periods. Keep the
+grade's name with the views in your own release records, because the GDS,
+the abstract and the models are named ``snowbell_rfa`` in both.
+
+.. include:: integration_figures_1100.rst
+   :start-after: .. clocks start
+   :end-before: .. clocks end
+
+.. include:: integration_figures_1100.rst
+   :start-after: .. latency start
+   :end-before: .. latency end
+
+.. include:: integration_figures_1100.rst
+   :start-after: .. power start
+   :end-before: .. power end
+
+.. include:: integration_figures_1100.rst
+   :start-after: .. modes start
+   :end-before: .. modes end
+
+
 Outline and pins
 ================
 

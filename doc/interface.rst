@@ -12,7 +12,10 @@ per line cycle in and out. The function behind the ports is given in the
 
 This document describes revision 1. The differences of revision 0 are given
 with the ID and CONTROL registers below, and in the *Snowbell-RFA
-specification*, section Revisions.
+specification*, section Revisions. The 1.1 GHz speed grade of revision 1 has
+the same ports, registers and port budgets, with ``clk_line`` at 909 ps
+(1.1 GHz) and ``clk_cli`` at 1,136 ps (880 MHz), as the specification's
+section Speed grade 1.1 GHz gives.
 
 
 Ports
@@ -215,8 +218,8 @@ Ports
 Port timing
 -----------
 
-The budgets hold in functional mode and are counted from the mean clock
-arrival at the port registers. Every port is driven by a ``BUFx2_ASAP7_75t_R``
+The budgets hold in functional mode, at either speed grade, and are counted
+from the mean clock arrival at the port registers. Every port is driven by a ``BUFx2_ASAP7_75t_R``
 and loaded with 4 fF. The port registers sit next to their pins.
 
 .. list-table:: Port budgets

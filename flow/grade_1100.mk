@@ -17,3 +17,6 @@ export CTS_CLUSTER_SIZE = 64
 # Hold repair aims 2 ps past the base's 5 ps margin. On release 1.2 the repair met 5 ps on the router's
 # extraction and sign-off read +0.7 ps, 4.3 ps less, so 7 ps here is to leave about 2.7 ps at sign-off.
 export HOLD_MARGIN = 7
+
+# Hand-off views
+GRADE_DESCRIPTION = the 1.1 GHz speed grade of revision 1, clk_line at 909 ps and clk_cli at 1,136 ps
