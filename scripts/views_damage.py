@@ -33,7 +33,7 @@ def rewrite(bad, name, change):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["edge", "layer", "obstruction", "supply", "area", "empty", "helper", "budget"])
+    parser.add_argument("case", choices=["edge", "layer", "obstruction", "supply", "area", "empty", "helper", "period", "budget"])
     parser.add_argument("good")
     parser.add_argument("bad")
     parser.add_argument("--name", required=True)
@@ -78,6 +78,14 @@ def main():
         # Make the functional constraints source the sign-off helper again
         rewrite(args.bad, "func_slow.sdc",
                 lambda text: text.replace("# Port budgets\n", "# Port budgets\nsource /opt/signoff/sdc.tcl\n", 1))
+    elif args.case == "period":
+        # Leave the line clock's period to the committed constraints' variable
+        def unresolve(text):
+            changed = re.sub(r"^(create_clock -name clk_line -period )[\d.]+", r"\g<1>$line_period", text, count=1, flags=re.M)
+            if changed == text:
+                raise SystemExit("views_damage: no clk_line period in func_slow.sdc")
+            return changed
+        rewrite(args.bad, "func_slow.sdc", unresolve)
     elif args.case == "budget":
         # Tighten the first output budget of the functional slow constraints by 5 ps
         def tighten(text):
