@@ -15,6 +15,10 @@ export THREADS
 include flow/config.mk
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
+else
+# The base's periods are set here, so that a grade's left in the environment cannot reach the base
+export LINE_PERIOD_PS = 1000
+export CLIENT_PERIOD_PS = 1250
 endif
 include tools/tools.mk
 include tools/sim.mk
@@ -45,6 +49,9 @@ FINAL_DIR = $(if $(ECO),$(BUILD)/$(ECO)/final,$(BASE_FINAL_DIR))
 CHECK_SOURCE_ROOT = $(if $(ECO),$(BUILD)/$(ECO)/src/,$(if $(GRADE),$(BUILD)/eco1/src/))
 CHECK_RTL_FILES = $(addprefix $(CHECK_SOURCE_ROOT),$(RTL_FILES))
 CHECK_BENCH_FILES = $(addprefix $(CHECK_SOURCE_ROOT),model/rfa_model_pkg.sv tb/rfa_tb.sv)
+ifneq ($(GRADE),)
+VERIFY_DIR = $(BUILD)/verify
+endif
 ifneq ($(ECO),)
 CHECKS_DIR = $(BUILD)/$(ECO)/checks
 HOLD_DIR = $(CHECKS_DIR)/hold
@@ -315,7 +322,7 @@ views-timing: $(VIEWS_REPORT)
 	@rm -f $(VIEWS_DIR)/timing.rpt
 	@status=0; for mode in $(VIEWS_MODES); do \
 	  pids=""; for corner in $(VIEWS_CORNERS); do \
-	    env -u SIGNOFF_SDC_DIR VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	    env -u SIGNOFF_SDC_DIR -u LINE_PERIOD_PS -u CLIENT_PERIOD_PS VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
 	      VIEWS_SIGNOFF_FACTS=$(VIEWS_SIGNOFF)/timing/$$mode/$$( [ $$corner = fast ] && echo FF || echo SS )/sta.tsv \
 	      VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
 	      VIEWS_LIBS="$$( [ $$corner = fast ] && echo '$(VIEWS_FAST_LIB_FILES)' || echo '$(VIEWS_LIB_FILES)' )" \
@@ -335,7 +342,7 @@ views-timing: $(VIEWS_REPORT)
 # Show that the comparison fails when one output budget of the functional slow constraints is 5 ps tighter
 views-timing-bad: $(VIEWS_REPORT)
 	@$(VIEWS_PYTHON) scripts/views_damage.py --name $(DESIGN_NAME) budget $(VIEWS_DIR) $(VIEWS_DIR)/bad/budget
-	@env -u SIGNOFF_SDC_DIR VIEWS_DIR=$(VIEWS_DIR)/bad/budget VIEWS_MODE=func VIEWS_CORNER=slow \
+	@env -u SIGNOFF_SDC_DIR -u LINE_PERIOD_PS -u CLIENT_PERIOD_PS VIEWS_DIR=$(VIEWS_DIR)/bad/budget VIEWS_MODE=func VIEWS_CORNER=slow \
 	  VIEWS_SIGNOFF_FACTS=$(VIEWS_SIGNOFF)/timing/func/SS/sta.tsv VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
 	  VIEWS_LIBS="$(VIEWS_LIB_FILES)" $(PIN) openroad -no_splash -threads 1 -exit flow/views_timing.tcl \
 	  > $(VIEWS_DIR)/bad/budget.log 2>&1; echo "exit $$?" >> $(VIEWS_DIR)/bad/budget.log
@@ -365,6 +372,7 @@ views-bad: $(VIEWS_REPORT)
 	$(call views_bad_case,area,$(DESIGN_NAME)_slow.lib area 22)
 	$(call views_bad_case,empty,$(DESIGN_NAME)_fast.lib is empty)
 	$(call views_bad_case,helper,func_slow.sdc does not stand alone)
+	$(call views_bad_case,period,func_slow.sdc leaves a period to a variable)
 
 # Layout picture of the final design
 layout-picture: $(FINAL_DIR)/layout.png
@@ -429,13 +437,14 @@ SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-sh
   los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad \
   hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad leakage-report leakage-report-bad
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
-GRADE_CHECKS = abstract-compare abstract-compare-bad $(SIGNOFF_OUTPUTS)
+GRADE_CHECKS = abstract-compare abstract-compare-bad abstract-common abstract-common-bad $(SIGNOFF_OUTPUTS)
 SIGNOFF_FLAGS ?=
 
 # The base, revision 1 and the speed grade, with at most two sign-offs at once
 GRADE_NAME = 1100
 
 signoff:
+	@test -z "$(GRADE)$(ECO)" || { echo "signoff: run it without GRADE and ECO, since it builds and signs off all three layouts"; exit 1; }
 	@MAKE="$(MAKE)" sh scripts/signoff_schedule.sh $(SIGNOFF_OUT) $(ECO_NAME) $(GRADE_NAME)
 
 # One layout's sign-off, then the project's own checks on it

@@ -55,14 +55,14 @@ grade_build_status=$?
 tail -n 5 "$out/grade$grade.build.log"
 echo "signoff: grade $grade built with exit $grade_build_status after $(elapsed)"
 
-# Start the grade when the first of the other two ends
+# Start the grade when the first of the other two ends; its frozen check and abstract compare need the base
 grade_status=1
 if [ $base_build = 0 ]; then
   while kill -0 $base_run 2>/dev/null && kill -0 $eco_run 2>/dev/null; do
     sleep 20
   done
 fi
-if [ $grade_build_status = 0 ]; then
+if [ $grade_build_status = 0 ] && [ $base_build = 0 ]; then
   echo "signoff: grade $grade started after $(elapsed), log in $out/grade$grade.log"
   $make_command GRADE="$grade" signoff-layout > "$out/grade$grade.log" 2>&1
   grade_status=$?

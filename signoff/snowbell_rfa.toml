@@ -17,10 +17,12 @@ gds = "$layout.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LINE_PERIOD_PS = "1000", CLIENT_PERIOD_PS = "1250" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { LINE_PERIOD_PS = "1000", CLIENT_PERIOD_PS = "1250" }
 
 # Tester budget in scan shift, where the specification gives none
 [[timing.port]]
