@@ -41,8 +41,6 @@ $(ECO_SRC)/design.json: design.json $(ECO_ORIGINALS) $(ECO_PATCHES) mk/eco_sourc
 	  periods = {"clk_line": sys.argv[3], "clk_cli": sys.argv[4]}; \
 	  [clock.update(period_ns=float(periods[clock["port"]]), target_ns=float(periods[clock["port"]])) \
 	    for clock in design["clocks"] if periods.get(clock["port"])]; \
-	  design["bench"]["plusargs"] = [run + " +period_ns=" + sys.argv[3] if sys.argv[3] and run == "+test=workload" else run \
-	    for run in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@.new "$(GRADE_LINE_NS)" "$(GRADE_CLIENT_NS)"
 	@mv $@.new $@
 	@echo "eco: wrote $@"

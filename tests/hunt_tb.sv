@@ -86,17 +86,20 @@ module hunt_tb;
   int failures;
 
   // Clocks at the periods of the sign-off constraints, with edges kept apart
+  // An odd line period in ps takes its extra ps in the high phase.
   real period_ns = 1.0;
-  real line_half_ns = 0.5;
+  real line_low_ns = 0.5;
+  real line_high_ns = 0.5;
   real client_half_ns = 0.625;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    line_half_ns = 0.5 * period_ns;
-    client_half_ns = 0.625 * period_ns;
+    line_low_ns = $floor(500.0 * period_ns) / 1000.0;
+    line_high_ns = $floor(1000.0 * period_ns + 0.5) / 1000.0 - line_low_ns;
+    client_half_ns = $floor(625.0 * period_ns + 0.5) / 1000.0;
   end
 
-  always #(line_half_ns) clk_line = ~clk_line;
+  always #(clk_line ? line_high_ns : line_low_ns) clk_line = ~clk_line;
 
   initial begin
     #0.201;

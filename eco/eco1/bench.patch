@@ -1,6 +1,32 @@
 --- a/tb/rfa_tb.sv
 +++ b/tb/rfa_tb.sv
-@@ -1816,6 +1816,147 @@
+@@ -113,6 +113,7 @@
+   // phase steps are even numbers of ps, so client edges stay on odd ps and never meet another edge.
+   real period_ns;
+   int line_half_ps = 500;
++  int line_extra_ps = 0;
+   int apb_half_ps = 5000;
+   int cli_high_ps = 625;
+   int cli_low_ps = 625;
+@@ -206,7 +207,7 @@
+   initial begin
+     wait (clocks_ready);
+     forever begin
+-      #(line_half_ps * 1ps);
++      #((clk_line ? line_half_ps + line_extra_ps : line_half_ps) * 1ps);
+       if (line_clock_on || clk_line) clk_line = ~clk_line;
+     end
+   end
+@@ -1036,7 +1037,7 @@
+     end
+     while (return_frames < 3) @(line_tick);
+     client_accounting(1'b1);
+-    if (cli_high_ps + cli_low_ps > 2 * line_half_ps * 5 / 4) run_overflow();
++    if (cli_high_ps + cli_low_ps > (2 * line_half_ps + line_extra_ps) * 5 / 4) run_overflow();
+   endtask
+ 
+   // Overflow a slow client with packets that have no idle between them
+@@ -1816,6 +1817,147 @@
      check(moved == 0, $sformatf("every output holds for 200 client cycles in shift mode with scan_clk stopped (%0d changes)", moved));
    endtask
  
@@ -148,7 +174,20 @@
    // Run selection
    initial begin
      longint cycles;
-@@ -1919,6 +2060,9 @@
+@@ -1832,8 +1974,10 @@
+     seed = seed ^ mix64(64'(test_name.len())) ^ {32'h5b7a, 32'(test_name.getc(0))};
+     period_ns = 1.0;
+     if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+-    line_half_ps = int'(500.0 * period_ns);
+-    apb_half_ps = int'(5000.0 * period_ns);
++    // An odd line period in ps takes its extra ps in the high phase, and pclk stays at 10 ns
++    line_half_ps = int'($floor(500.0 * period_ns));
++    line_extra_ps = int'(1000.0 * period_ns) - 2 * line_half_ps;
++    apb_half_ps = 5000;
+     ppm = 0;
+     if (!$value$plusargs("cli_ppm=%d", ppm)) ppm = 0;
+     half = int'(625.0 * period_ns / (1.0 + ppm * 1.0e-6));
+@@ -1919,11 +2063,14 @@
        "reset_cli": watchdog_ns = 45000.0;
        "reset_apb": watchdog_ns = 16000.0;
        "regs": watchdog_ns = 20000.0;
@@ -158,7 +197,13 @@
        default: watchdog_ns = 1000.0;
      endcase
      watchdog_ns = watchdog_ns * period_ns;
-@@ -1936,6 +2080,9 @@
+     note($sformatf("run %s, clk_line %0d ps, clk_cli %0d ps, pclk %0d ps", test_name,
+-                   2 * line_half_ps, cli_high_ps + cli_low_ps, 2 * apb_half_ps));
++                   2 * line_half_ps + line_extra_ps, cli_high_ps + cli_low_ps, 2 * apb_half_ps));
+ 
+     case (test_name)
+       "workload": run_workload();
+@@ -1936,6 +2083,9 @@
        "reset_cli": run_reset_cli();
        "reset_apb": run_reset_apb();
        "regs": run_regs();
