@@ -5,8 +5,11 @@ ABSTRACT_CANDIDATE ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
 ABSTRACT_REPORT = $(VIEWS_DIR)/abstract_compare.rpt
 ABSTRACT_BAD_DIR = $(VIEWS_DIR)/bad/abstract
 ABSTRACT_COMPARE = python3 scripts/abstract_compare.py --cell $(DESIGN_NAME)
+ABSTRACT_COMMON = $(VIEWS_DIR)/$(DESIGN_NAME)_common.lef
+ABSTRACT_COMMON_REPORT = $(VIEWS_DIR)/abstract_common.rpt
+ABSTRACT_MERGE = python3 scripts/abstract_common.py --cell $(DESIGN_NAME)
 
-.PHONY: abstract-compare abstract-compare-bad
+.PHONY: abstract-compare abstract-compare-bad abstract-common abstract-common-bad
 
 # Refuse to start without both abstracts
 define abstract_inputs
@@ -55,3 +58,60 @@ abstract-compare-bad:
 	$(call abstract_bad_case,moved_pin)
 	$(call abstract_bad_case,wide)
 	$(call abstract_bad_case,swapped)
+
+# Write one abstract for both layouts, OBS being the union of theirs, and check that it covers each.
+# The old common abstract is removed first, so that a failed merge leaves none to be checked or used.
+abstract-common:
+	$(abstract_inputs)
+	@rm -f $(ABSTRACT_COMMON)
+	@( echo "abstract-common: $(ABSTRACT_COMMON) from $(ABSTRACT_REFERENCE) and $(ABSTRACT_CANDIDATE)"; \
+	  $(ABSTRACT_MERGE) $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE) $(ABSTRACT_COMMON) || exit 1; \
+	  status=0; \
+	  for lef in $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE); do \
+	    echo; echo "abstract-common: obstructions of $$lef within the common abstract"; \
+	    $(ABSTRACT_COMPARE) --obstructions-within $(ABSTRACT_COMMON) $$lef || status=1; \
+	  done; \
+	  exit $$status ) > $(ABSTRACT_COMMON_REPORT) 2>&1; status=$$?; \
+	  cat $(ABSTRACT_COMMON_REPORT); exit $$status
+
+# Edit: one M7 rectangle added inside the west edge band of OBS
+ABSTRACT_BAD_OBSTRUCTION = RECT  0.512 100 1.536 100.032 ;
+abstract_edit_obstruction = awk '$$1 == "OBS" { inside = 1 } { print } \
+  inside && $$1 == "LAYER" && $$2 == "M7" { print "      $(ABSTRACT_BAD_OBSTRUCTION)"; inside = 0 }'
+
+# The grade's own OBS must fail inside revision 1's, and a copy with one extra shape stands in only if they match.
+# The merge must then refuse a moved pin.
+abstract-common-bad:
+	$(abstract_inputs)
+	@mkdir -p $(ABSTRACT_BAD_DIR)
+	@$(ABSTRACT_COMPARE) --obstructions-within $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE) \
+	  > $(ABSTRACT_BAD_DIR)/obstruction_own.log 2>&1; status=$$?; \
+	  if [ $$status = 0 ]; then \
+	    echo "abstract-common-bad: the OBS of $(ABSTRACT_CANDIDATE) all lie in the reference's, so a copy with one extra M7 shape is used"; \
+	    $(abstract_edit_obstruction) $(ABSTRACT_CANDIDATE) > $(ABSTRACT_BAD_DIR)/obstruction.lef; \
+	    ! cmp -s $(ABSTRACT_CANDIDATE) $(ABSTRACT_BAD_DIR)/obstruction.lef \
+	      || { echo "abstract-common-bad: the obstruction edit left $(ABSTRACT_CANDIDATE) unchanged"; exit 1; }; \
+	    diff $(ABSTRACT_CANDIDATE) $(ABSTRACT_BAD_DIR)/obstruction.lef | grep '^[<>]'; \
+	    $(ABSTRACT_COMPARE) --obstructions-within $(ABSTRACT_REFERENCE) $(ABSTRACT_BAD_DIR)/obstruction.lef \
+	      > $(ABSTRACT_BAD_DIR)/obstruction.log 2>&1; \
+	    echo "exit $$?" >> $(ABSTRACT_BAD_DIR)/obstruction.log; \
+	  else \
+	    echo "abstract-common-bad: $(ABSTRACT_CANDIDATE) as it is, its OBS differing from the reference's"; \
+	    { cat $(ABSTRACT_BAD_DIR)/obstruction_own.log; echo "exit $$status"; } > $(ABSTRACT_BAD_DIR)/obstruction.log; \
+	  fi
+	@awk '/^FAIL  obstruction / && !seen[$$3]++' $(ABSTRACT_BAD_DIR)/obstruction.log; grep "^FAIL  obstructions within\|^INFO  obstructions\|^abstract_compare: \|^exit" $(ABSTRACT_BAD_DIR)/obstruction.log
+	@grep -q "^FAIL  obstruction " $(ABSTRACT_BAD_DIR)/obstruction.log && grep -q "^exit 1$$" $(ABSTRACT_BAD_DIR)/obstruction.log \
+	  && ! { grep "^FAIL" $(ABSTRACT_BAD_DIR)/obstruction.log | grep -qv "^FAIL  obstruction"; } \
+	  && echo "abstract-common-bad: an obstruction outside the reference was found, as it must be" \
+	  || { echo "abstract-common-bad: no obstruction failure was found"; exit 1; }
+	@$(abstract_edit_moved_pin) $(ABSTRACT_CANDIDATE) > $(ABSTRACT_BAD_DIR)/common_moved_pin.lef
+	@! cmp -s $(ABSTRACT_CANDIDATE) $(ABSTRACT_BAD_DIR)/common_moved_pin.lef \
+	  || { echo "abstract-common-bad: the moved_pin edit left $(ABSTRACT_CANDIDATE) unchanged"; exit 1; }
+	@rm -f $(ABSTRACT_BAD_DIR)/common_moved_pin_out.lef
+	@$(ABSTRACT_MERGE) $(ABSTRACT_REFERENCE) $(ABSTRACT_BAD_DIR)/common_moved_pin.lef $(ABSTRACT_BAD_DIR)/common_moved_pin_out.lef \
+	  > $(ABSTRACT_BAD_DIR)/common_moved_pin.log 2>&1; echo "exit $$?" >> $(ABSTRACT_BAD_DIR)/common_moved_pin.log
+	@echo "abstract-common-bad: merge with $(ABSTRACT_BAD_PIN) moved"; grep "^FAIL\|^abstract_common: FAIL\|^exit" $(ABSTRACT_BAD_DIR)/common_moved_pin.log
+	@grep -qF "$(abstract_expect_moved_pin)" $(ABSTRACT_BAD_DIR)/common_moved_pin.log && grep -q "^exit 1$$" $(ABSTRACT_BAD_DIR)/common_moved_pin.log \
+	  && test ! -e $(ABSTRACT_BAD_DIR)/common_moved_pin_out.lef \
+	  && echo "abstract-common-bad: the merge refused the moved pin and wrote nothing, as it must" \
+	  || { echo "abstract-common-bad: the merge did not refuse the moved pin"; exit 1; }

@@ -129,7 +129,9 @@ def read_pin(reader, name):
             raise LefError("line %d: %s in pin %s is not compared" % (reader.line, word, name))
 
 
-def read_obstructions(reader, layers):
+def read_obstructions(reader, macro):
+    # Keep each statement as written, shapes being normalized only when they are compared
+    layers = macro["obstructions"]
     layer = "(no layer)"
     while True:
         word = reader.next("OBS")
@@ -139,6 +141,7 @@ def read_obstructions(reader, layers):
         if key not in OBSTRUCTION_STATEMENTS:
             raise LefError("line %d: %s in OBS is not known" % (reader.line, word))
         words = reader.statement(key)
+        macro["obstruction_statements"].append((key, words, reader.line))
         if key == "LAYER":
             layer = words[0] if words else layer
             layers.setdefault(layer, 0)
@@ -146,9 +149,36 @@ def read_obstructions(reader, layers):
             layers[layer] = layers.get(layer, 0) + 1
 
 
+def first_on_line(reader, index):
+    return index == 0 or reader.tokens[index - 1][1] != reader.tokens[index][1]
+
+
+def last_on_line(reader, index):
+    return index + 1 >= len(reader.tokens) or reader.tokens[index + 1][1] != reader.tokens[index][1]
+
+
+def obstruction_shapes(macro):
+    # Collect RECT and POLYGON per layer in first-seen order, refusing what a shape list cannot hold
+    layers = {}
+    layer = None
+    for key, words, line in macro["obstruction_statements"]:
+        if key == "LAYER":
+            if len(words) != 1:
+                raise LefError("line %d: LAYER %s in OBS is not a plain layer" % (line, " ".join(words)))
+            layer = words[0]
+            layers.setdefault(layer, {})
+        elif key in ("RECT", "POLYGON"):
+            if layer is None:
+                raise LefError("line %d: %s before any LAYER in OBS" % (line, key))
+            layers[layer][shape(key, words, line)] = None
+        else:
+            raise LefError("line %d: %s in OBS cannot be compared shape by shape" % (line, key))
+    return {layer: list(shapes) for layer, shapes in layers.items()}
+
+
 def read_macro(reader, name):
     macro = {"CLASS": None, "ORIGIN": None, "SIZE": None, "SYMMETRY": None, "FOREIGN": [], "SITE": [],
-             "pins": [], "obstructions": {}}
+             "pins": [], "obstructions": {}, "obstruction_statements": [], "obstruction_sections": []}
     while True:
         word = reader.next("MACRO %s" % name)
         key = word.upper()
@@ -157,12 +187,16 @@ def read_macro(reader, name):
             end = reader.next("END of MACRO %s" % name)
             if end != name:
                 raise LefError("line %d: MACRO %s ends with END %s" % (line, name, end))
+            macro["end"] = (line, first_on_line(reader, reader.position - 2))
             return macro
         if key == "PIN":
             macro["pins"].append(read_pin(reader, reader.next("PIN")))
             continue
         if key == "OBS":
-            read_obstructions(reader, macro["obstructions"])
+            alone = first_on_line(reader, reader.position - 1)
+            read_obstructions(reader, macro)
+            alone = alone and last_on_line(reader, reader.position - 1)
+            macro["obstruction_sections"].append((line, reader.line, alone))
             continue
         if key not in ("CLASS", "ORIGIN", "SIZE", "SYMMETRY", "FOREIGN", "SITE"):
             raise LefError("line %d: %s in MACRO %s is not compared" % (line, word, name))
@@ -318,6 +352,23 @@ def compare_macros(reference, candidate):
     return items + compare_pins(reference, candidate)
 
 
+def compare_obstructions(reference, candidate):
+    # Every candidate shape must be one of the reference's on the same layer
+    failures = []
+    summary = []
+    for layer, shapes in candidate["obstruction_shapes"].items():
+        known = set(reference["obstruction_shapes"].get(layer, ()))
+        missing = [item for item in shapes if item not in known]
+        failures += [("%s shapes" % layer, "obstruction %s %s not in the reference" % (layer, item)) for item in missing]
+        summary.append((layer, len(shapes), len(known), len(missing)))
+    for layer, shapes in reference["obstruction_shapes"].items():
+        if layer not in candidate["obstruction_shapes"]:
+            summary.append((layer, 0, len(shapes), 0))
+    count = sum(row[1] for row in summary)
+    detail = "%d candidate shapes on %d layers, every one among the reference's" % (count, len(candidate["obstruction_shapes"]))
+    return ("obstructions within", detail, failures), summary
+
+
 def report(items):
     failed = 0
     for item, detail, failures in items:
@@ -346,6 +397,8 @@ def describe_obstructions(macro):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cell", required=True)
+    parser.add_argument("--obstructions-within", action="store_true",
+                        help="also require every OBS shape of the candidate among the reference's on its layer")
     parser.add_argument("reference")
     parser.add_argument("candidate")
     arguments = parser.parse_args()
@@ -355,6 +408,8 @@ def main():
     for role, path in (("reference", arguments.reference), ("candidate", arguments.candidate)):
         try:
             macro = read_abstract(path, arguments.cell)
+            if arguments.obstructions_within:
+                macro["obstruction_shapes"] = obstruction_shapes(macro)
         except (OSError, UnicodeDecodeError, LefError) as error:
             print("FAIL  read  %s %s: %s" % (role, path, error))
             continue
@@ -368,10 +423,17 @@ def main():
     # Compare and report, values reading reference vs candidate
     print("abstract_compare: values read reference vs candidate")
     items = compare_macros(macros["reference"], macros["candidate"])
+    if arguments.obstructions_within:
+        item, summary = compare_obstructions(macros["reference"], macros["candidate"])
+        items.append(item)
     failed = report(items)
     reference_layers, candidate_layers = macros["reference"]["obstructions"], macros["candidate"]["obstructions"]
-    print("INFO  obstructions  not compared: reference %s, candidate %s" % (
-        describe_obstructions(macros["reference"]), describe_obstructions(macros["candidate"])))
+    if arguments.obstructions_within:
+        for layer, count, known, missing in summary:
+            print("INFO  obstructions  %-6s candidate %4d, reference %4d, %d not in the reference" % (layer, count, known, missing))
+    else:
+        print("INFO  obstructions  not compared: reference %s, candidate %s" % (
+            describe_obstructions(macros["reference"]), describe_obstructions(macros["candidate"])))
     for role, first, second in (("reference", reference_layers, candidate_layers), ("candidate", candidate_layers, reference_layers)):
         only = [layer for layer in first if layer not in second]
         if only:
