@@ -1291,6 +1291,12 @@ trees 6.9 ps and 3.5 ps later at the slow corner (run 04), and on the layout
 of run 07 it read 2.9 ps less hold slack at the fast corner than the
 router's last report.
 
+The 1.1 GHz grade repairs to 7 ps on the tree and on the extracted routes.
+On the release 1.2 layout (run 11) the repair met 5.2 ps on the router's
+extraction and sign-off read +0.7 ps, 4.5 ps less, so 2 ps more margin
+keeps the grade's sign-off figure at about +2 ps or more if the difference
+stays as large.
+
 The input ports need the most delay, about 35 ps a bit at the fast corner in
 shift. Their budget counts from the mean register arrival with a minimum
 delay of 0, and the capture register sits on the same tree, so the nominal
@@ -1610,11 +1616,17 @@ the difference with cell sizes and thresholds, within the SLVT share below.
 
 The bank read path keeps about 490 ps of estimated margin, against 580 ps at
 1.0 GHz, so the bank clock lead of Clock trees still serves the bank inputs'
-hold alone. Hold does not depend on the period, so the sections Skew window
-and bank hold and Hold repair apply unchanged. A patch through a spare cell
-costs the same wire as at 1.0 GHz, about 25 ps from a grid cluster and up to
+hold alone. Hold does not depend on the period, so the section Skew window
+and bank hold applies unchanged, and Hold repair gives the grade's margin. A
+patch through a spare cell costs the same wire as at 1.0 GHz, about 25 ps
+from a grid cluster and up to
 about 65 ps in a pin channel (see Spare cells), which is a larger share of the
 761 ps.
+
+The grade's clock trees take leaf clusters of up to 64 sinks, the tree
+builder's default, where the base takes 56 (Clock trees). On the grade's
+placement 56 gave the deframer tree four levels and 374.5 ps of ``clk_line``
+insertion, and 64 gave it two levels (run 13).
 
 Targets and outline
 -------------------

@@ -14,8 +14,8 @@ GRADE_CLIENT_NS = 1.136
 export CTS_CLUSTER_SIZE = 64
 
 # Repair
-# Hold repair aims 2 ps past the base's 5 ps margin. On release 1.2 the repair met 5 ps on the router's
-# extraction and sign-off read +0.7 ps, 4.3 ps less, so 7 ps here is to leave about 2.7 ps at sign-off.
+# Hold repair aims 2 ps past the base's 5 ps margin. On release 1.2 the repair met 5.2 ps on the router's
+# extraction and sign-off read +0.7 ps, 4.5 ps less, so 7 ps here is to leave about 2.5 ps at sign-off.
 export HOLD_MARGIN = 7
 
 # Hand-off views
