@@ -400,3 +400,123 @@ patched gates against the RTL patch agreed with sign-off's equivalence check.
 It did not check the scan shift and trace, DRC or LVS of revision 1, which
 the release run does.
 
+
+
+The 1.1 GHz speed grade
+-----------------------
+
+The 1.1 GHz speed grade changes the timing plan and the cell mix, so it was
+reviewed on its own by one reviewer who had no part in it. The review read
+the requirements, the specification, the interface and integration notes,
+both constraint files, the three sign-off configurations and both limits
+files, the grade's settings, the make files and the scripts that build,
+compare and sign off the grade. It read the first grade build (run 13) and
+timed its final layout in one-mode sessions at the fast corner. It did not
+see the outcome of that build's trial sign-off.
+
+.. list-table:: Findings on the 1.1 GHz speed grade
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - G1
+     - The hand-off constraints kept the period variables of the committed
+       text, so a top level reading them without the variable would time
+       the grade at 1,000 and 1,250 ps.
+     - major
+     - The views write the periods as numbers. The view check fails on a
+       period left to a variable, with a failing copy in ``views-bad``, and
+       ``views-timing`` runs without the period variables in its
+       environment.
+     - Fixed, run 14
+   * - G2
+     - Pins and outline match, but each layout's abstract keeps its own
+       wiring in the 2.16 um edge band, so a top-level route made against
+       revision 1's abstract could meet the grade's metal.
+     - major
+     - ``make GRADE=1100 abstract-common`` writes one abstract whose
+       obstructions are the union of both layouts' and checks that each
+       layout's lie within it. The grade's own abstract against revision
+       1's fails that check (``abstract-common-bad``).
+     - Fixed, run 14
+   * - G3
+     - Sign-off passes the first clock's period to every bench run, and the
+       bench scaled ``pclk`` by it to 9,090 ps and rounded ``clk_line`` to
+       910 ps.
+     - major
+     - Revision 1's bench patch keeps ``pclk`` at 10 ns and puts an odd
+       line period's extra ps in the high phase. All twelve runs pass at
+       909, 1,136 and 10,000 ps on revision 1's RTL. The hunt bench of the
+       power check takes the period the same way.
+     - Fixed, run 14
+   * - G4
+     - The grade's scan shift, trace and other verification checks wrote
+       into the base's folder, where a stale copy of the base's netlist could
+       pass for the grade's.
+     - major
+     - A grade's verification checks write under its own build folder.
+     - Fixed, run 14
+   * - G5
+     - The constraints fall back to the environment, so a grade's periods
+       left in a shell could reach a base build or sign-off.
+     - minor
+     - Make sets the base's periods, the base and revision 1 sign-off modes
+       set them too, and ``make signoff`` refuses ``GRADE`` and ``ECO``.
+     - Fixed
+   * - G6
+     - The specification said that hold repair applies unchanged, while the
+       grade repairs to 7 ps, and the router's multi-mode session read some
+       shift-mode port paths differently from a one-mode session.
+     - minor
+     - The specification's Hold repair section gives the grade's margin and
+       its reason. Sign-off's hold items decide, in both modes at both
+       corners.
+     - Fixed, run 14
+   * - G7
+     - The release schedule had not been run, shares one set of cores
+       between its jobs, and could sign off the grade against a base that
+       failed to build.
+     - minor
+     - The grade is signed off only after the base built. The release run
+       records its time and peak memory. The jobs still share the cores that
+       ``CPUS`` names.
+     - Fixed, run 15
+   * - G8
+     - CI grows by the grade's build to placement and its early sign-off,
+       and still proves equivalence on the base's placed netlist only.
+     - minor
+     - CI took 16 min 1 s on four cores with the grade's step (run 14).
+       The grade's netlist is proved in its sign-off only.
+     - Accepted
+   * - G9
+     - The grade's scan chains and spare places differ from revision 1's,
+       so the top level needs test data and constraints for each grade.
+     - minor
+     - The integration notes give the grade's chain table and say which
+       views belong to each grade.
+     - Fixed, run 15
+   * - G10
+     - The integration notes and the interface described only the 1.0 GHz
+       block, and nothing in the views told the grades apart.
+     - minor
+     - Both documents describe the grade. Each views folder's notes name
+       its layout and periods.
+     - Fixed
+   * - G11
+     - The requirements give the line and client clocks at 1.0 GHz and
+       800 MHz. The grade assumes neighbours that run at 1.1 GHz and
+       880 MHz with the same port delays in ps.
+     - note
+     - The specification's section Speed grade 1.1 GHz states the
+       assumption. It stands until the top level's owner confirms it.
+     - Open
+   * - G12
+     - The grade's settings cited a run record that did not exist, and the
+       grade had no sign-off record.
+     - note
+     - Run records 12 to 15, and rows for the grade in the sign-off record.
+     - Fixed, run 15

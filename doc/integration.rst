@@ -90,14 +90,25 @@ integration-figures`` writes from the grade's build, sign-off run and views.
        workload at 909 ps
    * - Abstract
      - Unchanged outline, pins, pin order, pin shapes and supply straps.
-       Only the obstructions inside the block can differ.
+       The obstructions differ in the 2.16 um band along the edge, where
+       each abstract keeps its own layout's wiring.
+   * - Scan chains
+     - The same 16 chains and ports, with other flops in each chain, as the
+       chain table below gives. Test patterns are made for each grade.
    * - Function, registers, ID
      - Unchanged. ID reads 0x5B7A0101 in both.
 
-The abstract check (``make GRADE=1100 abstract-compare``) compares the
-grade's LEF with revision 1's: outline, pin names and order, each pin's
-direction, use and shapes, and the supply pins. It fails on any difference,
-and a failing copy with one pin moved by a track shows that it does.
+Place either grade with the common abstract ``snowbell_rfa_common.lef``,
+which ``make GRADE=1100 abstract-common`` writes into the grade's views
+folder. Its pins and outline are those of both layouts, and its
+obstructions are the union of both layouts' obstructions, so a route that
+clears it clears the metal of either grade. The abstract check (``make
+GRADE=1100 abstract-compare``) compares the grade's LEF with revision 1's:
+outline, pin names and order, each pin's direction, use and shapes, and the
+supply pins. It fails on any difference, and a failing copy with one pin
+moved by a track shows that it does. The common abstract's check shows that
+each layout's obstructions lie within it, and that revision 1's own
+abstract does not cover the grade's.
 
 The ID register does not tell the grades apart. Software reads the same ID
 and the same registers, and the block behaves the same at either grade's
@@ -122,6 +133,10 @@ the abstract and the models are named ``snowbell_rfa`` in both.
 .. include:: integration_figures_1100.rst
    :start-after: .. modes start
    :end-before: .. modes end
+
+.. include:: integration_figures_1100.rst
+   :start-after: .. chains start
+   :end-before: .. chains end
 
 
 Outline and pins
