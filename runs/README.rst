@@ -204,7 +204,38 @@ the sign-off deck's result is in the record.
      - 0
      - 68,120
      - 11,255 um2
+   * - `12 <12_grade_placement.rst>`_, 1.1 GHz grade, first placement
+     - 9b24ceb
+     - detailed placement
+     - +5.2 ps
+     - 0
+     - not run
+     - 0
+     - not routed
+     - 61,286
+     - 10,632 um2
+   * - `13 <13_grade_closure.rst>`_, grade with the base's tree setting
+     - 9b24ceb with 56 sinks a cluster
+     - routed, region report failed
+     - +21.6 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - `13 <13_grade_closure.rst>`_, grade at 64 sinks and 7 ps hold margin
+     - 9b24ceb
+     - routed, trial sign-off stopped at power
+     - +29.8 ps (sign-off +42.7 ps)
+     - 0
+     - +7.1 ps (sign-off +5.8 ps)
+     - 0
+     - 0
+     - 67,842
+     - 11,239 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the
-base and ``snowbell_rfa_eco1`` for revision 1.
+base, ``snowbell_rfa_eco1`` for revision 1 and ``snowbell_rfa_1100`` for the
+1.1 GHz grade.
