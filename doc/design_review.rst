@@ -489,8 +489,9 @@ see the outcome of that build's trial sign-off.
      - CI grows by the grade's build to placement and its early sign-off,
        and still proves equivalence on the base's placed netlist only.
      - minor
-     - CI took 16 min 1 s on four cores with the grade's step (run 14).
-       The grade's netlist is proved in its sign-off only.
+     - CI on a clean clone took 14 min 37 s on four cores with the
+       grade's step, 18 steps passed (run 14). The grade's netlist is
+       proved in its sign-off only.
      - Accepted
    * - G9
      - The grade's scan chains and spare places differ from revision 1's,
