@@ -23,10 +23,11 @@ endif
 include tools/tools.mk
 include tools/sim.mk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(DESIGN_FILES)
 ifneq ($(GRADE),)
 GRADE_SOURCES = $(BUILD)/eco1/src/design.json
-RTL_FILES := $(addprefix $(BUILD)/eco1/src/,$(RTL_FILES))
+RTL_FILES := $(addprefix $(BUILD)/eco1/src/,$(DESIGN_FILES))
 endif
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -47,7 +48,7 @@ FINAL_DIR = $(if $(ECO),$(BUILD)/$(ECO)/final,$(BASE_FINAL_DIR))
 
 # The change's checks read the patched sources and write beside its layout; a grade's read revision 1's
 CHECK_SOURCE_ROOT = $(if $(ECO),$(BUILD)/$(ECO)/src/,$(if $(GRADE),$(BUILD)/eco1/src/))
-CHECK_RTL_FILES = $(addprefix $(CHECK_SOURCE_ROOT),$(RTL_FILES))
+CHECK_RTL_FILES = $(addprefix $(CHECK_SOURCE_ROOT),$(DESIGN_FILES))
 CHECK_BENCH_FILES = $(addprefix $(CHECK_SOURCE_ROOT),model/rfa_model_pkg.sv tb/rfa_tb.sv)
 ifneq ($(GRADE),)
 VERIFY_DIR = $(BUILD)/verify
