@@ -12,10 +12,14 @@ The tables marked as generated are written by
 routed build, the sign-off run and the hand-off views of the same layout,
 which the generated file names in its first lines. Write them again after
 every new layout. The tables in this version come from the revision 1 layout
-of the release run of version 1.2 (run 11).
+of the release run of version 1.3 (run 15), and those of the grade's section
+from the grade of the same run.
 
-You receive revision 1 of the layout. It is the base layout (revision 0) with
-a metal-only change, and the hand-off views are built from it.
+You receive revision 1 of the layout and its 1.1 GHz speed grade. Revision 1
+is the base layout (revision 0) with a metal-only change, and its hand-off
+views are built from it. The grade is a layout of its own with revision 1's
+function, described in the section Speed grade 1.1 GHz. The rest of this
+note gives revision 1's figures.
 
 
 Revision 1
@@ -64,6 +68,9 @@ abstract. ``make GRADE=1100 views`` writes its hand-off views into
 The generated tables in this section come from the grade's file
 ``integration_figures_1100.rst``, which ``make GRADE=1100
 integration-figures`` writes from the grade's build, sign-off run and views.
+The grade's standard cells take 11,239 um2 against revision 1's 11,255 um2,
+so the fixed outline holds it at 55.8% utilization, the same as revision 1
+and within the 56% that the outline was sized for (run 15).
 
 .. list-table:: What the grade changes for the top level
    :header-rows: 1
@@ -82,6 +89,14 @@ integration-figures`` writes from the grade's build, sign-off run and views.
      - Written from the grade's layout. The functional models carry the
        grade's clock tree latency and arcs, and the stand-alone
        constraints give 909 and 1,136 ps
+   * - Bounds that follow the periods
+     - Scan outputs in functional mode 363.6 ps on ``clk_line`` chains and
+       454.4 ps on the ``clk_cli`` chain, reset bounds 909 ps for
+       ``rst_line_n`` and 1,136 ps for ``rst_cli_n``, crossings 909 or
+       1,136 ps by the faster clock of the pair
+   * - Static IR drop
+     - Analysed with 3.3 mW for each bank, the 3 mW estimate scaled to
+       1.1 GHz
    * - Netlist, GDS, SPEF
      - The grade's own cells and routes. Cell names inside the block, the
        scan chains' contents and the spare cells' places differ.
@@ -551,13 +566,14 @@ Open limits
      - Figure
      - Consequence for you
    * - ``clk_line`` insertion delay, 350 ps or less at the slow corner
-     - Met at 324.8 ps (run 11), inside this release's aim of 330 ps
+     - Met at 324.8 ps on revision 1 and 325.4 ps on the grade (run 15)
      - None. Balance your tree to the latencies in the clock table.
    * - Hold slack, 0 or more with 8 ps of uncertainty
-     - Met at +0.7 ps in both modes at the fast corner (run 11), on one path
-       into the bank write data
-     - The block keeps less than 1 ps of hold above the uncertainty, so time
-       it from its own views, or flat with its own SPEF for its nets.
+     - Met at +0.7 ps in both modes at the fast corner on revision 1, on
+       one path into the bank write data, and at +5.8 ps on the grade
+       (run 15)
+     - Revision 1 keeps less than 1 ps of hold above the uncertainty, so
+       time it from its own views, or flat with its own SPEF for its nets.
    * - Bank timing and power
      - Typical-only view, 10% derate, 3 mW per bank assumed
      - Bank figures are estimates, see SRAM view
@@ -568,8 +584,18 @@ Open limits
      - Covered by the shift simulation and the netlist trace of every chain
      - None for functional use
    * - Placed instances, about 50,000 planned
-     - 68,120, of which 918 spare cells (run 11)
+     - 68,120 on revision 1 and 67,842 on the grade, each with 918 spare
+       cells (run 15)
      - None, because the outline is fixed
    * - Spare cells in the bank row
      - None in the pin channels, where a fix takes spares up to 86 um away
      - A later change there costs about 65 ps of wire
+   * - Clocks of the 1.1 GHz grade's neighbours
+     - The grade assumes 1.1 GHz and 880 MHz with the 1.0 GHz port delays in
+       ps, which the requirements do not give
+     - Confirm that your DSP and host clocks and port delays match before
+       you take the grade
+   * - Telling the grades apart
+     - Same ID, cell names and abstract
+     - Keep the grade's name with its views; the views' notes and
+       constraints give the periods

@@ -234,6 +234,26 @@ the sign-off deck's result is in the record.
      - 0
      - 67,842
      - 11,239 um2
+   * - `14 <14_grade_review_fixes.rst>`_, grade after the review's fixes
+     - b8cdb2c
+     - views again, trial sign-off, own checks
+     - +29.8 ps (sign-off +42.7 ps)
+     - 0
+     - +7.1 ps (sign-off +5.8 ps)
+     - 0
+     - 0
+     - 67,842
+     - 11,239 um2
+   * - `15 <15_release.rst>`_, release 1.3, base, revision 1 and grade
+     - b8cdb2c
+     - clean rebuild, change, grade, GDS, views, three sign-offs, own checks
+     - base +61.0 ps (sign-off +72.2 ps), grade +29.8 ps (sign-off +42.7 ps)
+     - 0
+     - base +5.2 ps (sign-off +0.7 ps), grade +7.1 ps (sign-off +5.8 ps)
+     - 0
+     - 0
+     - 68,120 and 67,842
+     - 11,255 and 11,239 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the

@@ -16,6 +16,23 @@ snowbell_rfa,setup_slack_ns,0.072197
 snowbell_rfa,synth_cells,55696
 snowbell_rfa,timed_endpoints,69038
 snowbell_rfa,wire_length_um,597227
+snowbell_rfa_1100,bench_cycles,6593
+snowbell_rfa_1100,bench_hunt_lock_cycles,4127
+snowbell_rfa_1100,bench_line_rate_pct,100
+snowbell_rfa_1100,bench_return_rate_pct,100
+snowbell_rfa_1100,cell_area_um2,11239.4
+snowbell_rfa_1100,core_area_um2,40602.4
+snowbell_rfa_1100,die_area_um2,42834.4
+snowbell_rfa_1100,excepted_endpoints,1286
+snowbell_rfa_1100,exceptions,31
+snowbell_rfa_1100,hold_slack_ns,0.005818
+snowbell_rfa_1100,max_delays_ns,12.045
+snowbell_rfa_1100,period_ns,0.909
+snowbell_rfa_1100,power_mw,105.023
+snowbell_rfa_1100,setup_slack_ns,0.042679
+snowbell_rfa_1100,synth_cells,55553
+snowbell_rfa_1100,timed_endpoints,69038
+snowbell_rfa_1100,wire_length_um,586597
 snowbell_rfa_eco1,bench_cycles,6513
 snowbell_rfa_eco1,bench_hunt_lock_cycles,4106
 snowbell_rfa_eco1,bench_line_rate_pct,100

@@ -7,7 +7,8 @@ convolutional interleaver in eight single-port 256x128 SRAM banks and sends
 the rows to the staircase decoder. Corrected rows come back on a return port,
 and the block rebuilds 257b-transcoded 400GbE blocks, adapts the rate with
 idle blocks and hands two blocks per client cycle to the host-side PCS. It is
-one flat level, `snowbell_rfa`, in ASAP7 at 1.0 GHz at the slow corner.
+one flat level, `snowbell_rfa`, in ASAP7 at 1.0 GHz at the slow corner, with
+a 1.1 GHz speed grade in the same outline and pins.
 
 ![Snowbell-RFA layout, cells coloured by clock region](runs/images/readme_layout.png)
 
@@ -18,99 +19,113 @@ top level needs in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from the release run of 1.2, run 11 in
+Every figure comes from the release run of 1.3, run 15 in
 [runs/](runs/README.rst): one `make signoff` on a clean checkout of commit
-6ecc36f, which built the base layout, made revision 1 from it as a
-metal-only change and signed off both. The table gives revision 1, which is
-the delivered layout. The base gave the same figures, apart from those of
-the change itself. Bank timing rests on the SRAM's typical-only view with a
-10% derate, so every figure that involves a bank path is an estimate.
+b8cdb2c, which built the base layout, made revision 1 from it as a
+metal-only change, built the 1.1 GHz speed grade of revision 1 beside them
+and signed off all three. The table gives revision 1, which is the delivered
+1.0 GHz layout, and the grade. The base gave revision 1's figures, apart
+from those of the change itself. Bank timing rests on the SRAM's
+typical-only view with a 10% derate, so every figure that involves a bank
+path is an estimate. The grade is specified in the specification's section
+Speed grade 1.1 GHz.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed (base: 28) | `signoff run` |
-| Setup slack, slow corner | 0 or more at 1.0 GHz | +72.2 ps func, +844.0 ps shift | sign-off `slack` |
-| Hold slack, fast corner | 0 or more | +0.7 ps func, +0.7 ps shift | sign-off `slack` |
-| Hold slack, slow corner | 0 or more | +14.5 ps func, +14.5 ps shift | sign-off `slack` |
-| Sustained throughput, line and return | 100% | 100%, 100% | bench run `workload` |
-| Insertion delay, clk_line | 350 ps or less | 324.8 ps | region report |
-| Insertion delay, clk_cli | 350 ps or less | 247.1 ps | region report |
-| Skew, clk_line across all four regions with banks | 80 ps or less | 39.8 ps | region report |
-| Skew, clk_cli | 80 ps or less | 11.1 ps | region report |
-| Gate trunk arrival spread | 25 ps or less | 0.2 ps | region report |
-| clk_line flops behind a regional gate | 90% or more | 98.6% | region report |
-| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.4 mW against 73.7 mW on the workload, from the Liberty views; the three closed regions fall from 20.1 to 0.3 mW | `make power-modes` |
-| SLVT share | 35% or less | 3.0% | `make vt-share` |
-| Utilization | 56% at 1.6:1 | 55.8%, 1.600:1 | sign-off `placement` |
-| Die | 261.792 x 163.620 um, fixed at RTL freeze | 42,834.4 um2 | sign-off `goals` |
-| Static IR drop, 3 mW per bank | 3% per rail | 1.28% (9.0 mV) | sign-off `ir` |
-| Power on the workload | none given | 96.3 mW, of which 44.6 mW in the banks (24 mW of it the 3 mW estimate per bank) | sign-off `power` |
-| Placed instances | about 50,000 | 68,120, of which 918 spare cells (60,671 before scan, spares, tree and hold cells) | sign-off `placement`, run 01 |
-| Spare cells | 1% to 2% of placed instances, at most 30 um apart | 918 in 51 clusters (1.35%), 23.1 um apart at most, 3 used by revision 1 | `make check-floorplan` |
-| Revision 1, metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0, with 11 nets rerouted on M1 to M7 | sign-off `frozen` |
-| Hold delay cells | none given | 3,615 (release 1.1: 3,724) | `make hold-breakdown` |
-| Scan | 16 chains, 1,110 flops at most | 16 chains, 1,110 at most, shifted and traced against the netlist | `make scan-shift`, `make scan-trace` |
-| Gate enables after reset, four-state | defined | defined | `make fourstate` |
-| Line and branch coverage | none given | 100%, 99.0% | sign-off `coverage` |
-| Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control logic | sign-off `mutants` |
-| Hand-off views timed alone | equal to sign-off | every endpoint within 1 ps | `make views-timing` |
+| Target | Specification | Revision 1, 1.0 GHz | Grade, 1.1 GHz | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed (base: 28) | SIGNOFF PASS, 29 checks passed | `signoff run` |
+| Line and client periods | 1,000 and 1,250 ps; grade 909 and 1,136 ps | 1,000 and 1,250 ps | 909 and 1,136 ps | sign-off `sdc` |
+| Setup slack, slow corner | 0 or more | +72.2 ps func, +844.0 ps shift | +42.7 ps func, +814.9 ps shift | sign-off `slack` |
+| Hold slack, fast corner | 0 or more | +0.7 ps func, +0.7 ps shift | +5.8 ps func, +5.8 ps shift | sign-off `slack` |
+| Hold slack, slow corner | 0 or more | +14.5 ps func, +14.5 ps shift | +13.2 ps func, +13.2 ps shift | sign-off `slack` |
+| Sustained throughput, line and return | 100% | 100%, 100% | 100%, 100% | bench run `workload` |
+| Insertion delay, clk_line | 350 ps or less | 324.8 ps | 325.4 ps | region report |
+| Insertion delay, clk_cli | 350 ps or less | 247.1 ps | 250.5 ps | region report |
+| Skew, clk_line across all four regions with banks | 80 ps or less | 39.8 ps | 50.0 ps | region report |
+| Skew, clk_cli | 80 ps or less | 11.1 ps | 9.8 ps | region report |
+| Gate trunk arrival spread | 25 ps or less | 0.2 ps | 0.2 ps | region report |
+| clk_line flops behind a regional gate | 90% or more | 98.6% | 98.6% | region report |
+| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.4 mW against 73.7 mW on the workload; closed regions 20.1 to 0.3 mW | 29.7 mW against 80.3 mW on the workload; closed regions 21.9 to 0.3 mW | `make power-modes` |
+| SLVT share | 35% or less | 3.0% | 3.5% | `make vt-share` |
+| Leakage, SS and TT | none given | 1.643 and 1.099 mW | 1.668 and 1.103 mW | `make leakage-report` |
+| Utilization | 56% at 1.6:1; the grade is reported against 56% | 55.8%, 1.600:1 | 55.8% (cell area 11,239 um2 against 11,255), 1.600:1 | sign-off `placement` |
+| Die | 261.792 x 163.620 um, fixed at RTL freeze | 42,834.4 um2 | 42,834.4 um2, same outline, pins and pin order | sign-off `goals`, `frozen` |
+| Static IR drop | 3% per rail, 3 mW a bank (grade 3.3 mW) | 1.28% (9.0 mV) | 1.57% (11.0 mV) | sign-off `ir` |
+| Power on the workload | none given | 96.3 mW, of which 44.6 mW in the banks | 105.0 mW, of which 48.8 mW in the banks | sign-off `power` |
+| Placed instances | about 50,000 | 68,120, of which 918 spare cells | 67,842, of which 918 spare cells | sign-off `placement` |
+| Spare cells | 1% to 2% of placed instances, at most 30 um apart | 918 in 51 clusters, 23.1 um apart at most, 3 used by revision 1 | 918 in 51 clusters, 23.2 um apart at most | `make check-floorplan` |
+| Revision 1, metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0, with 11 nets rerouted on M1 to M7 | a layout of its own | sign-off `frozen` |
+| One abstract for both | same outline, pins and pin order | the common abstract | the common abstract | `make GRADE=1100 abstract-compare`, `abstract-common` |
+| Hold delay cells | none given | 3,615 | 3,816 | `make hold-breakdown` |
+| Scan | 16 chains, 1,110 flops at most | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | `make scan-shift`, `make scan-trace` |
+| Gate enables after reset, four-state | defined | defined | defined | `make fourstate` |
+| Line and branch coverage | none given | 100%, 99.0% | 100%, 99.0% | sign-off `coverage` |
+| Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic | sign-off `mutants` |
+| Hand-off views timed alone | equal to sign-off | every endpoint within 1 ps | every endpoint within 1 ps | `make views-timing` |
 
 ## Status
 
-Release 1.2 is signed off. Its release run gave SIGNOFF PASS for the base
-layout and for revision 1, and every check of the project's own passed on
-each: the region report, SLVT share, utilization, four-state check, scan
-shift through every chain and its failing copy, the netlist trace of every
-chain and its failing copy, the floorplan and scan targets with the spare
-cells, the gap count proof, the counter and gated-clock benches, the
-hand-off views timed alone, the power while the line hunts and the
-hold-cell breakdown, each with its failing copy where it has one. Nothing
-stands in [signoff/pending](signoff/pending).
+Release 1.3 is signed off. Its release run gave SIGNOFF PASS for the base
+layout, for revision 1 and for the 1.1 GHz grade, and every check of the
+project's own passed on each: the region report, SLVT share, utilization,
+leakage, four-state check, scan shift through every chain and the netlist
+trace of every chain, the floorplan and scan targets with the spare cells,
+the gap count proof, the counter and gated-clock benches, the hand-off views
+timed alone, the power while the line hunts and the hold-cell breakdown,
+each with its failing copy where it has one, and on the grade the abstract
+compare and the common abstract. Nothing stands in
+[signoff/pending](signoff/pending).
 
-New in release 1.2:
+New in release 1.3:
 
-- The base layout holds 918 spare cells in 51 clusters, with a scan flop in
-  each on its region's chain (run 09). The chain bound rose from 1,100 to
-  1,110 flops to take them. With the spares, the clock trees came out up to
-  55 ps later until their leaf clusters were held to 56 sinks.
-- Revision 1 is the first change, made on metal masks alone from the spare
-  cells (run 10): CONTROL.miss_limit = 0 keeps lock through failed FAW
-  checks, and ID reads 0x5B7A0101. The change is a script on the base's
-  final database, with the RTL, testbench and model change as patches in
-  `eco/` that make applies to copies, and revision 1 has its own sign-off
-  configuration with a frozen table. The hand-off views come from revision 1.
+- The 1.1 GHz speed grade of revision 1 (runs 12 to 14): `clk_line` at
+  909 ps and `clk_cli` at 1,136 ps, laid out afresh from revision 1's RTL in
+  release 1.2's outline, ports, pins and pin order, with its own spare set.
+  It met timing with the 1.0 GHz settings. Its trees take leaf clusters of
+  64 sinks, since the base's 56 gave the deframer tree four levels on its
+  placement, and its hold repair aims at 7 ps. Its sign-off configuration
+  freezes ports, pins, pin order and outline against the base of the same
+  run.
+- The constraints take the two periods from variables, whose defaults are
+  the 1.0 GHz periods, and the hand-off constraints carry them as numbers.
+- One abstract serves both grades: `make GRADE=1100 abstract-common` writes
+  it with the union of both layouts' obstructions.
+- Revision 1's testbench keeps `pclk` at 10 ns at any line period.
+- `make signoff` builds and signs off the three layouts, at most two
+  sign-offs at once, and records the run's peak memory.
+- Release 1.2's base and revision 1 come out of this commit unchanged: the
+  same final DEFs, byte for byte, and the same region report and slack.
 
 Still open, none of them a limit of the specification:
 
-- Hold slack at the fast corner is +0.7 ps in both modes, on one path into
-  the bank write data, where release 1.1 kept +3.1 and +2.3 ps. The repair
-  aims at its 5 ps margin on the router's extraction.
-- The input ports keep about two delay cells a bit (2,167 of the 3,615
-  cells). Their hold check binds in shift at the fast corner, where the
-  budget's reference register and the capture register share the scan clock
-  path without credit for it (run 07).
+- Hold slack at the fast corner is +0.7 ps in both modes on revision 1, on
+  one path into the bank write data. The grade keeps +5.8 ps with its 7 ps
+  repair margin.
+- The input ports keep about two delay cells a bit on both layouts. Their
+  hold check binds in shift at the fast corner, where the budget's reference
+  register and the capture register share the scan clock path without
+  credit for it (run 07).
 - The bank row's channels hold no spares, so a fix there takes spares up to
   86 um away, at about 65 ps of wire.
-- The tree builder's topology moves with small changes of the placement:
-  the spares took clk_line insertion from 326 to 379 ps before the cluster
-  limit brought it to 324.8 ps, 5 ps inside the 330 ps aim of this release.
-- Three mutants survive the sign-off's bench, within its bars. No port
-  shows two of them: the decoder port gate held open, and the gap count's
-  reset, proved to change no output. The third, in counter saturation, is
-  caught by the counter bench only, since the sign-off's bench may not reach
-  inside the block to preload a counter.
+- The tree builder's topology moves with small changes of the placement. The
+  base and the grade needed different leaf cluster limits, each found by
+  trying a few at the tree stage (runs 09 and 13).
+- The grade assumes neighbours that run at 1.1 GHz and 880 MHz with the same
+  port delays in ps, which the requirements do not give. The ID does not tell
+  the grades apart; the views' notes and constraints do.
+- Three mutants survive the sign-off's bench on each layout, within its bars.
+  No port shows two of them: the decoder port gate held open, and the gap
+  count's reset, proved to change no output. The third, in counter
+  saturation, is caught by the counter bench only.
 - The placed count is over the planned 50,000 at every allowed number of FAW
-  offsets (run 01). The kit's flops have an inverted output only, so
-  synthesis keeps an inverter for each stored bit, and it has no enable flop,
-  so every enabled register takes a multiplexer. `FAW_OFFSETS` is 16, the
-  allowed value that comes nearest.
+  offsets (run 01). The kit's flops have an inverted output only, and it has
+  no enable flop.
 - The timing models leave out the crossing exceptions, and equivalence in CI
-  covers the placed netlist with the scan enable held low; the sign-off run
-  proves the routed netlist, and the scan path rests on the shift
-  simulation and the netlist trace.
-- Revision 1's frozen check starts from the base that the same run
-  rebuilds, so a later change of a base script makes a new revision 0 on
-  which revision 1 must be made and signed off again.
+  covers the base's placed netlist with the scan enable held low; the
+  sign-off runs prove each routed netlist, and the scan path rests on the
+  shift simulation and the netlist trace.
+- Revision 1's and the grade's frozen checks start from the base that the
+  same run rebuilds, so a later change of a base script makes a new
+  revision 0 on which both must be made and signed off again.
 
 ## Releases
 
@@ -122,21 +137,25 @@ kept in the repository that holds main.
 | 1.0 | 3ba0b27 | run 05, 58 minutes | SIGNOFF PASS; a second clean rebuild on another machine timed out in the constraint audit (run 06) |
 | 1.1 | b0b13e5 | run 08, 73 minutes | SIGNOFF PASS, every project check passed |
 | 1.2 | 6ecc36f, base and revision 1 | run 11, 78 minutes | SIGNOFF PASS for both, every project check passed on both |
+| 1.3 | b8cdb2c, base, revision 1 and the 1.1 GHz grade | run 15, 136 minutes | SIGNOFF PASS for all three, every project check passed on each |
 
-Release 1.2 is commit 6ecc36f, for both the base layout and revision 1. Its
-release run rebuilt everything from a clean checkout with one
-`make signoff SIGNOFF_FLAGS=--record CPUS=0-14` at the default four threads,
-and every figure above comes from it. The later commits add only the run
-records, this README, the integration notes' generated figures and their
-references to that run, its sign-off record and the pictures.
+Release 1.3 is commit b8cdb2c, for the base layout, revision 1 and the
+1.1 GHz grade. Its release run rebuilt everything from a clean checkout with
+one `make signoff SIGNOFF_FLAGS=--record CPUS=0-14` at the default four
+threads, and every figure above comes from it. The later commits add only
+the run records, this README, the integration notes' generated figures and
+their references to that run, its sign-off record and the pictures.
 
-The hand-off is the folder that `make ECO=eco1 views` writes from revision
-1, listed with its sizes in the integration notes' generated figures: GDS
-(the banks stay black boxes, since the kit gives them no layout), LEF
-abstract, Liberty models for both modes at the slow and fast corners, SPEF,
-netlist, stand-alone constraints for each mode and corner, and the region
-report. How to use them, and what revision 1 changes for the top level, is
-in [doc/integration.rst](doc/integration.rst).
+The hand-off of each grade is the folder that its views step writes:
+`make ECO=eco1 views` for revision 1 and `make GRADE=1100 views` for the
+grade, each listed with its sizes in the integration notes' generated
+figures: GDS (the banks stay black boxes, since the kit gives them no
+layout), LEF abstract, Liberty models for both modes at the slow and fast
+corners, SPEF, netlist, stand-alone constraints for each mode and corner,
+and the region report. The common abstract `snowbell_rfa_common.lef` in the
+grade's folder serves both. How to use them, and what revision 1 and the
+grade change for the top level, is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -157,7 +176,11 @@ project's own checks.
 | `make eco-bench` | The patched testbench on the patched RTL copies, with `eco-bench-bad` on revision 0 |
 | `make ECO=eco1 eco-layers` | The signal wiring that revision 1 changed, by layer |
 | `make check-floorplan` | Floorplan, scan and spare-cell targets on the placed design |
-| `make signoff` | The base and revision 1 with their views, both sign-offs side by side with the project's own checks on each, the pictures and the integration figures |
+| `make GRADE=1100 gds` | The 1.1 GHz grade from revision 1's patched sources, synthesis to GDS, in `build/grade1100/` |
+| `make GRADE=1100 views` | The grade's hand-off views in `build/grade1100/views/` |
+| `make GRADE=1100 abstract-compare` | The grade's abstract against revision 1's: outline, pins, pin order and shapes |
+| `make GRADE=1100 abstract-common` | One abstract for both grades, with the union of their obstructions |
+| `make signoff` | The base, revision 1 and the 1.1 GHz grade with their views, at most two sign-offs at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
 | `make views-timing` | The hand-off netlist, SPEF and constraints timed alone, against the sign-off run |
@@ -165,6 +188,7 @@ project's own checks.
 | `make scan-trace` | Trace of every scan chain of the final netlist against the chain table |
 | `make hold-breakdown` | Hold delay cells by class, binding check and requirement |
 | `make power-modes` | Power while the line hunts beside the workload, by group and region |
+| `make leakage-report` | Leakage at the slow and typical corners by threshold flavour |
 | `make fourstate` | Four-state check that no gate enable or control output is unknown after reset |
 | `make gate-activity` | Monitor of gated-clock edges while an enable is low, in six bench runs |
 | `make los-reset-proof` | Proof that the framer's outputs do not depend on the gap count's reset |
@@ -185,9 +209,9 @@ want results kept between clones.
 | `model/`, `tb/` | Reference model and self-checking testbench, locked beside the limits since release 1.0, as the RTL is since release 1.2 |
 | `tests/` | Bank, four-state, scan shift, counter, gate and hunt benches, the proof's miter, and damaged inputs for the checks |
 | `constraints/` | Functional and scan shift constraints, in ps and fF |
-| `flow/` | Layout, view and picture scripts and settings, one file per stage |
+| `flow/` | Layout, view and picture scripts and settings, one file per stage, and the 1.1 GHz grade's own settings |
 | `tools/` | Everything that names a tool |
 | `mk/`, `scripts/` | The project's own checks and generators |
-| `signoff/` | Sign-off configurations of the base and of revision 1, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations of the base, revision 1 and the 1.1 GHz grade, the locked limits and the pending list |
 | `runs/` | Run table, records and pictures |
 | `doc/` | Specification, interface, design review and integration notes |
