@@ -3,18 +3,24 @@
 # The layout repeats exactly only at a fixed thread count, and release 1.1 is built at four
 THREADS ?= 4
 CPUS ?= 0-7
-# A speed grade (GRADE=1100) is a layout of its own, built from revision 1's patched sources with its own
-# settings and periods in its own folder
+# A speed grade (GRADE=1100) or a derivative layout (GRADE=compact) is a layout of its own, built from
+# revision 1's patched sources with its own settings, in flow/grade_NAME.mk or flow/derivative_NAME.mk, and
+# its own periods, in its own folder
 GRADE ?=
 ifneq ($(GRADE),)
-BUILD ?= build/grade$(GRADE)
+GRADE_SETTINGS := $(firstword $(wildcard flow/grade_$(GRADE).mk flow/derivative_$(GRADE).mk))
+ifeq ($(GRADE_SETTINGS),)
+$(error GRADE=$(GRADE): no flow/grade_$(GRADE).mk or flow/derivative_$(GRADE).mk)
+endif
+GRADE_KIND = $(if $(findstring derivative_,$(GRADE_SETTINGS)),derivative,grade)
+BUILD ?= build/$(if $(findstring derivative_,$(GRADE_SETTINGS)),$(GRADE),grade$(GRADE))
 endif
 BUILD ?= build/flow
 export THREADS
 
 include flow/config.mk
 ifneq ($(GRADE),)
-include flow/grade_$(GRADE).mk
+include $(GRADE_SETTINGS)
 else
 # The base's periods are set here, so that a grade's left in the environment cannot reach the base
 export LINE_PERIOD_PS = 1000
@@ -413,7 +419,7 @@ ci-place: scan
 ci-steps:
 	@echo signoff-function bank-test fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
-	  check-floorplan-bad eco-bench eco-bench-bad grade-early
+	  check-floorplan-bad eco-bench eco-bench-bad grade-early compact-early
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE)).toml
@@ -438,15 +444,16 @@ SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-sh
   los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad \
   hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad leakage-report leakage-report-bad
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
-GRADE_CHECKS = abstract-compare abstract-compare-bad abstract-common abstract-common-bad $(SIGNOFF_OUTPUTS)
+GRADE_CHECKS = $(LAYOUT_CHECKS) $(SIGNOFF_OUTPUTS)
 SIGNOFF_FLAGS ?=
 
-# The base, revision 1 and the speed grade, with at most two sign-offs at once
+# The base, revision 1, the speed grade and the compact derivative, with at most two sign-offs at once
 GRADE_NAME = 1100
+DERIVATIVE_NAME = compact
 
 signoff:
-	@test -z "$(GRADE)$(ECO)" || { echo "signoff: run it without GRADE and ECO, since it builds and signs off all three layouts"; exit 1; }
-	@MAKE="$(MAKE)" sh scripts/signoff_schedule.sh $(SIGNOFF_OUT) $(ECO_NAME) $(GRADE_NAME)
+	@test -z "$(GRADE)$(ECO)" || { echo "signoff: run it without GRADE and ECO, since it builds and signs off all four layouts"; exit 1; }
+	@MAKE="$(MAKE)" sh scripts/signoff_schedule.sh $(SIGNOFF_OUT) $(ECO_NAME) $(GRADE_NAME) $(DERIVATIVE_NAME)
 
 # One layout's sign-off, then the project's own checks on it
 signoff-layout: gds layout-picture report views
@@ -455,29 +462,35 @@ signoff-layout: gds layout-picture report views
 	    $(MAKE) --no-print-directory $$check REGION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef || { status=1; \
 	      echo "signoff-layout: $$check FAILED"; }; \
 	  done; \
-	  echo "signoff-layout: $(if $(ECO),$(ECO),$(if $(GRADE),grade $(GRADE),base)) exit $$status"; \
+	  echo "signoff-layout: $(if $(ECO),$(ECO),$(if $(GRADE),$(GRADE_KIND) $(GRADE),base)) exit $$status"; \
 	  exit $$status
 
 # Constraints and taps on the placed design
 signoff-early: $(SCAN_DB)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(SCAN_DEF) --out $(SIGNOFF_OUT)/early
 
-# The same on the speed grade's own placement
-.PHONY: grade-early
+# The same on the speed grade's and the compact derivative's own placements
+.PHONY: grade-early compact-early
 grade-early:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) signoff-early
 
-# Floorplan and scan targets on the placed design, with the chains as restitched on the clock trees
+compact-early:
+	$(MAKE) --no-print-directory GRADE=$(DERIVATIVE_NAME) signoff-early
+
+# Floorplan and scan targets on the placed design, with the chains as restitched on the clock trees, against the
+# settings and limits of the layout
+FLOORPLAN_CONFIG = flow/config.mk $(GRADE_SETTINGS) --limits signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE)).limits.toml
+
 check-floorplan: $(SCAN_DB) $(CTS_DB)
-	python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(CTS_DIR)/chains.tsv --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
-# Show that the check fails on a stitched design with one bank turned, on a chain one flop too long, and on a
-# spare moved into the bank row
+# Show that the check fails on a stitched design with one bank turned, on a chain one flop too long, on a
+# spare moved into the bank row, and on a die one site wider than planned
 check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@mkdir -p $(BUILD)/check
 	@sed -E '/u_bank3[^ ]* fakeram_256x128/ s/\) N( |;)/) S\1/' $(SCAN_DEF) > $(BUILD)/check/turned_bank.def
-	@python3 scripts/check_floorplan.py --def $(BUILD)/check/turned_bank.def --chains $(CTS_DIR)/chains.tsv --config flow/config.mk \
+	@python3 scripts/check_floorplan.py --def $(BUILD)/check/turned_bank.def --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/turned_bank.log; echo "exit $$?" >> $(BUILD)/check/turned_bank.log
 	@cat $(BUILD)/check/turned_bank.log
 	@grep -q "MISS     bank_orient      u_bank3 is S, not N" $(BUILD)/check/turned_bank.log && grep -q "^exit 1$$" $(BUILD)/check/turned_bank.log \
@@ -486,7 +499,7 @@ check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@awk -F '\t' 'NR == 1 { print; next } $$1 == 0 { last = $$0 } { print } END { split(last, f, "\t"); \
 	  for (i = 1; i <= $(SCAN_CHAIN_MAX) + 1 - f[2] - 1; i++) print "0\t" f[2] + i "\textra_" i "\t" f[4] "\tyes" }' \
 	  $(CTS_DIR)/chains.tsv > $(BUILD)/check/long_chain.tsv
-	@python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(BUILD)/check/long_chain.tsv --config flow/config.mk \
+	@python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(BUILD)/check/long_chain.tsv --config $(FLOORPLAN_CONFIG) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/long_chain.log; echo "exit $$?" >> $(BUILD)/check/long_chain.log
 	@grep "chain_length" $(BUILD)/check/long_chain.log
 	@grep -q "MISS     chain_length     longest chain $(shell echo $$(($(SCAN_CHAIN_MAX) + 1))) flops" $(BUILD)/check/long_chain.log && grep -q "^exit 1$$" $(BUILD)/check/long_chain.log \
@@ -495,13 +508,22 @@ check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@sed -E 's/^( +- spare_0_1_\S+ \S+ \+ PLACED \( )[0-9]+ [0-9]+( \).*)/\1100000 20000\2/' $(SCAN_DEF) > $(BUILD)/check/spare_in_bank_row.def
 	@test "$$(grep -c 'spare_0_1_.*( 100000 20000 )' $(BUILD)/check/spare_in_bank_row.def)" = 1 \
 	  || { echo "check-floorplan-bad: the spare spare_0_1 was not found in $(SCAN_DEF)"; exit 1; }
-	@python3 scripts/check_floorplan.py --def $(BUILD)/check/spare_in_bank_row.def --chains $(CTS_DIR)/chains.tsv --config flow/config.mk \
+	@python3 scripts/check_floorplan.py --def $(BUILD)/check/spare_in_bank_row.def --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/spare_in_bank_row.log; echo "exit $$?" >> $(BUILD)/check/spare_in_bank_row.log
 	@grep "spare_keepout" $(BUILD)/check/spare_in_bank_row.log
 	@grep -q "MISS     spare_keepout    1 spares in the bank row or spine band" $(BUILD)/check/spare_in_bank_row.log \
 	  && grep -q "^exit 1$$" $(BUILD)/check/spare_in_bank_row.log \
 	  && echo "check-floorplan-bad: the spare in the bank row was found, as it must be" \
 	  || { echo "check-floorplan-bad: the spare in the bank row was not found"; exit 1; }
+	@awk '$$1 == "DIEAREA" && !done { $$7 += 54; done = 1 } { print }' $(SCAN_DEF) > $(BUILD)/check/wide_die.def
+	@test "$$(diff $(SCAN_DEF) $(BUILD)/check/wide_die.def | grep -c '^<')" = 1 \
+	  || { echo "check-floorplan-bad: the die could not be widened in a copy of $(SCAN_DEF)"; exit 1; }
+	@python3 scripts/check_floorplan.py --def $(BUILD)/check/wide_die.def --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/wide_die.log; echo "exit $$?" >> $(BUILD)/check/wide_die.log
+	@grep "outline" $(BUILD)/check/wide_die.log
+	@grep -q "MISS     outline " $(BUILD)/check/wide_die.log && grep -q "^exit 1$$" $(BUILD)/check/wide_die.log \
+	  && echo "check-floorplan-bad: the wider die was found, as it must be" \
+	  || { echo "check-floorplan-bad: the wider die was not found"; exit 1; }
 
 # Placement density picture
 picture: $(PLACE_DIR)/density.png
@@ -527,6 +549,7 @@ include mk/power.mk
 include mk/hold.mk
 include mk/eco_sources.mk
 include mk/abstract.mk
+include mk/port_order.mk
 ifneq ($(ECO),)
 include mk/eco.mk
 endif

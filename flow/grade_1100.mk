@@ -20,3 +20,6 @@ export HOLD_MARGIN = 7
 
 # Hand-off views
 GRADE_DESCRIPTION = the 1.1 GHz speed grade of revision 1, clk_line at 909 ps and clk_cli at 1,136 ps
+
+# Checks of this grade beside every layout's: its abstract against revision 1's, and the abstract common to both
+LAYOUT_CHECKS = abstract-compare abstract-compare-bad abstract-common abstract-common-bad

@@ -97,3 +97,18 @@ integration-figures-bad:
 	  && echo "integration-figures-bad: the missing model latency was found, as it must be" \
 	  || { echo "integration-figures-bad: the missing model latency was not found"; exit 1; }
 	@rm -f $(INTEGRATION_BAD_VIEWS)/$(DESIGN_NAME)_fast.lib
+
+# Congestion map and overflow by layer of a placement, from a global route in OpenROAD
+.PHONY: congestion
+CONGESTION_STAGE ?= place
+
+congestion:
+	@mkdir -p -m 700 $(BUILD)/runtime $(PICTURE_DIR)
+	@test -f $(BUILD)/$(CONGESTION_STAGE)/$(DESIGN_NAME).def || { echo "$@: no DEF in $(BUILD)/$(CONGESTION_STAGE)"; exit 1; }
+	@PICTURE_DEF=$(BUILD)/$(CONGESTION_STAGE)/$(DESIGN_NAME).def PICTURE_FILE=$(abspath $(PICTURE_DIR))/$(CONGESTION_STAGE)_congestion.png \
+	  CONGESTION_REPORT=$(abspath $(PICTURE_DIR))/$(CONGESTION_STAGE)_congestion.rpt QT_QPA_PLATFORM=offscreen \
+	  XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime $(PIN) openroad -no_splash -exit flow/congestion.tcl \
+	  > $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.log 2>&1 || { tail -5 $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.log; exit 1; }
+	@grep -q "^Congestion routed" $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.log || { echo "$@: the global route did not end"; exit 1; }
+	@sed -n '/^Layer  *Resource/,/^Total/p' $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.log
+	@test -s $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.png && echo "$@: $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.png"

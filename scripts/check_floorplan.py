@@ -167,7 +167,7 @@ def bit_of(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="settings files, each later one over the earlier")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/snowbell_rfa.limits.toml")
     parser.add_argument("--pending", default="signoff/pending")
@@ -175,7 +175,9 @@ def main():
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
-    config = read_config(args.config)
+    config = {}
+    for path in args.config:
+        config.update(read_config(path))
     sizes, classes, layers = read_lefs(args.lef)
     design = read_def(args.def_file)
     report = Report(read_pending(args.pending))
@@ -211,6 +213,20 @@ def main():
     cells = sum(1 for c in components.values() if classes.get(c["master"], "") == "CORE")
     report.result("utilization", abs(utilization - target) <= tolerance,
                   f"{utilization:.1f}% of the core, target {target:.0f} +- {tolerance:.0f} ({cells} cells)")
+
+    # Outline: the core of the settings in whole rows and sites, with the die margins around it
+    margin_y = float(config["DIE_MARGIN_Y"])
+    margin_x = margin_y / float(config["CORE_ASPECT_RATIO"])
+    want_core = (float(config["CORE_WIDTH"]), float(config["CORE_HEIGHT"]))
+    want_die = (want_core[0] + 2 * margin_x, want_core[1] + 2 * margin_y)
+    have_die = (die[2] - die[0], die[3] - die[1])
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    outline_ok = all(abs(h - w) < 0.001 for h, w in zip((core_width, core_height) + have_die, want_core + want_die)) \
+        and all(abs(m - w) < 0.001 for m, w in zip(margins, (margin_x, margin_y, margin_x, margin_y)))
+    report.result("outline", outline_ok,
+                  f"die {have_die[0]:.3f} x {have_die[1]:.3f} um ({have_die[0] * have_die[1]:.1f} um2), core "
+                  f"{core_width:.3f} x {core_height:.3f} um, margins {margins[0]:.3f} and {margins[1]:.3f} um; "
+                  f"planned die {want_die[0]:.3f} x {want_die[1]:.3f} um")
 
     # Aspect of core and die
     aspect = 1.0 / float(config["CORE_ASPECT_RATIO"])
