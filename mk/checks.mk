@@ -77,7 +77,7 @@ vt-share:
 
 utilization:
 	$(final_layout)
-	@python3 scripts/utilization.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS)
+	@python3 scripts/utilization.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS) --target $(CORE_UTILIZATION)
 
 # Check four-state reset on the RTL with the cell and bank models
 ifndef RUN_SIM

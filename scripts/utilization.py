@@ -83,8 +83,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--target", type=float, default=TARGET_PCT, help="planned utilization in percent")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT,
-                        help="allowed distance from 56%% in points, at most 4")
+                        help="allowed distance from the target in points, at most 4")
     args = parser.parse_args()
 
     if args.tolerance > TOLERANCE_PCT:
@@ -160,8 +161,8 @@ def main():
 
     # Check the targets
     results = [
-        ("utilization", f"{utilization:.1f}%", f"{TARGET_PCT:g} +- {args.tolerance:g}%",
-         abs(utilization - TARGET_PCT) <= args.tolerance),
+        ("utilization", f"{utilization:.1f}%", f"{args.target:g} +- {args.tolerance:g}%",
+         abs(utilization - args.target) <= args.tolerance),
     ]
     for label in ("core", "die"):
         aspect = outline[label][0] / outline[label][1]
