@@ -15,11 +15,12 @@ every new layout. The tables in this version come from the revision 1 layout
 of the release run of version 1.3 (run 15), and those of the grade's section
 from the grade of the same run.
 
-You receive revision 1 of the layout and its 1.1 GHz speed grade. Revision 1
-is the base layout (revision 0) with a metal-only change, and its hand-off
-views are built from it. The grade is a layout of its own with revision 1's
-function, described in the section Speed grade 1.1 GHz. The rest of this
-note gives revision 1's figures.
+You receive revision 1 of the layout, its 1.1 GHz speed grade and its compact
+derivative. Revision 1 is the base layout (revision 0) with a metal-only
+change, and its hand-off views are built from it. The grade and the
+derivative are layouts of their own with revision 1's function, described in
+the sections Speed grade 1.1 GHz and Compact derivative. The rest of this note
+gives revision 1's figures.
 
 
 Revision 1
@@ -150,6 +151,115 @@ the abstract and the models are named ``snowbell_rfa`` in both.
    :end-before: .. modes end
 
 .. include:: integration_figures_1100.rst
+   :start-after: .. chains start
+   :end-before: .. chains end
+
+
+Compact derivative
+==================
+
+The compact derivative, ``snowbell_rfa_compact``, is a third layout of
+revision 1 for a slot an eighth smaller. It runs at the 1.0 GHz block's
+clocks and is synthesized and laid out afresh from revision 1's RTL in a
+244.944 x 153.090 um die at 64% utilization. ``make GRADE=compact views``
+writes its hand-off views into ``build/compact/views``, with the same file
+names as the 1.0 GHz views. The generated tables in this section come from
+the derivative's file ``integration_figures_compact.rst``, which ``make
+GRADE=compact integration-figures`` writes from the derivative's build,
+sign-off run and views.
+
+.. list-table:: What the derivative changes for the top level
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivative against revision 1
+   * - Outline
+     - Die 244.944 x 153.090 um (37,498.5 um2) against 261.792 x 163.620 um
+       (42,834.4 um2), core 238.032 x 148.770 um, the same 1.6:1 aspect and
+       the same margins of 2.16 um north and south and 3.456 um east and
+       west
+   * - Pin positions
+     - Every pin moves with the shorter edges. The line and client pins are
+       spread over the shorter west and east edges, the south pins end west
+       of the bank row, which starts 12.5 um further west, and the decoder
+       output lanes stand above their bank pairs as before
+   * - Pin order on the north edge
+     - Each port keeps its own bit order. The return port's pins span
+       109.8 um of M7 against 114.1 um, so they interleave with the decoder
+       output pins on M5 otherwise than in revision 1
+   * - Abstract
+     - Its own LEF, with the derivative's size, pins and obstructions. It is
+       not interchangeable with revision 1's or the grade's abstract, so the
+       slot is floorplanned for this layout
+   * - Supply straps
+     - The same M8 and M9 widths and pitch, on the derivative's outline
+   * - Scan chains
+     - The same 16 chains and ports, with other flops in each chain, as the
+       chain table below gives. Test patterns are made for each layout.
+   * - Timing models, netlist, GDS, SPEF
+     - Written from the derivative's layout. Cell names inside the block and
+       the spare cells' places differ.
+   * - Power
+     - Given in the table below for the derivative's workload at 1.0 GHz
+
+.. list-table:: What the derivative keeps
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As in revision 1
+   * - Ports
+     - The same names, directions and widths, each on the same edge and
+       layer, with its bits in the same order along the edge
+   * - Function, registers, ID
+     - Unchanged. ID reads 0x5B7A0101.
+   * - Periods and port budgets
+     - ``clk_line`` 1,000 ps, ``clk_cli`` 1,250 ps, ``pclk`` and
+       ``scan_clk`` 10 ns, with the same port budgets and uncertainties
+   * - Static IR drop
+     - Analysed with 3 mW for each bank
+
+The port order check (``make GRADE=compact port-order``) compares each port's
+edge, layer and bit order in the derivative's DEF with the base's, and a
+failing copy with two client bits swapped and one with ``clk_cli`` moved to
+M5 show that it fails. The sign-off command's own pin order item compares
+the order of all pins along an edge, across ports, and would read the
+decoder ports' new interleaving as a change, so the derivative's sign-off
+keeps only the ports against the base.
+
+The ID register does not tell the layouts apart. The top level knows which
+layout it holds from what it was given: the abstract's size is the
+derivative's own, the first lines of the views folder's ``README.txt`` name
+the layout, and the GDS, the abstract and the models are named
+``snowbell_rfa`` in every layout. Keep the layout's name with the views in
+your own release records.
+
+.. include:: integration_figures_compact.rst
+   :start-after: .. outline start
+   :end-before: .. outline end
+
+.. include:: integration_figures_compact.rst
+   :start-after: .. pins start
+   :end-before: .. pins end
+
+.. include:: integration_figures_compact.rst
+   :start-after: .. clocks start
+   :end-before: .. clocks end
+
+.. include:: integration_figures_compact.rst
+   :start-after: .. latency start
+   :end-before: .. latency end
+
+.. include:: integration_figures_compact.rst
+   :start-after: .. power start
+   :end-before: .. power end
+
+.. include:: integration_figures_compact.rst
+   :start-after: .. modes start
+   :end-before: .. modes end
+
+.. include:: integration_figures_compact.rst
    :start-after: .. chains start
    :end-before: .. chains end
 

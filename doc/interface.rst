@@ -15,7 +15,10 @@ with the ID and CONTROL registers below, and in the *Snowbell-RFA
 specification*, section Revisions. The 1.1 GHz speed grade of revision 1 has
 the same ports, registers and port budgets, with ``clk_line`` at 909 ps
 (1.1 GHz) and ``clk_cli`` at 1,136 ps (880 MHz), as the specification's
-section Speed grade 1.1 GHz gives.
+section Speed grade 1.1 GHz gives. The compact derivative of revision 1 has
+the same ports, registers, clocks and port budgets, each port on the same
+edge and layer with its bits in the same order, in a smaller outline, as the
+specification's section Compact derivative gives.
 
 
 Ports

@@ -957,7 +957,8 @@ logic sit in the south-west corner beside their pins.
    * - North
      - ``dec_out_*``, ``dec_in_*``
      - ``dec_out_data`` lanes 0 and 3 above group A, lanes 1 and 2 above
-       group B, ``dec_in_*`` east of them
+       group B, ``dec_in_*`` on M7 from the west end of group B to the
+       east end of the edge
    * - East
      - ``clk_cli``, ``rst_cli_n``, ``cli_*``
      - Bit order, south to north
@@ -1677,3 +1678,235 @@ and shorten in time with the line period.
 The outline is the one in the table Outline at RTL freeze and does not move,
 so utilization is reported against 56% rather than chosen from it. The grade's
 cell area and utilization are given in the integration notes.
+
+
+Compact derivative
+==================
+
+The compact derivative, ``snowbell_rfa_compact``, is a third layout of
+revision 1 for a slot an eighth smaller than the base's. It has revision 1's
+function and registers (see Revisions) and the 1.0 GHz block's clocks, with
+``clk_line`` at 1,000 ps and ``clk_cli`` at 1,250 ps, in an outline filled to
+64%. Its ports stand on the same edges as the base's, each port's bits in the
+same order and on the same layer. It is a complete layout with its own base
+layers and spare cells, synthesized and laid out from revision 1's patched RTL
+with its own settings, and you build it with ``make GRADE=compact``. Whatever
+this section does not name is as for the 1.0 GHz block, including the targets
+other than utilization (see Targets). The measured figures come from one
+layout, placed in run 16 and taken through a trial sign-off in run 17.
+
+Outline and rows
+----------------
+
+Utilization is measured as for the base, as standard cells, taps and banks
+against the core area. The base reads 55.8% on its release layout (run 15),
+which is about 22,660 um2, and at 64% that area needs 35,406 um2 of core. At
+1.6:1 the core is sqrt(35,406 / 1.6) = 148.76 um high. The height is rounded
+up to 551 rows of 0.270 um, and the width of 148.770 x 1.6 = 238.032 um is
+exactly 4,408 sites of 0.054 um. The die adds the base's margins of 2.16 um
+north and south and 3.456 um east and west, which keeps it at 1.6:1 too. The
+die area must not exceed 37,500 um2, and a 552nd row would give 37,631 um2.
+The die below is 12.5% smaller than the base's.
+
+.. list-table:: Outline of the base and the derivative
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Area
+     - Base
+     - Derivative
+   * - Core
+     - 254.880 x 159.300 um, 40,602 um2
+     - 238.032 x 148.770 um, 35,412.0 um2
+   * - Die
+     - 261.792 x 163.620 um, 42,834.4 um2
+     - 244.944 x 153.090 um, 37,498.5 um2
+
+On the layout of run 17 the router reports 22,652 um2, 64.0% of the core, and
+the floorplan check reads 62.2% before the clock tree and hold repair.
+
+Bank row position
+-----------------
+
+The bank row keeps the base's order, orientations and 10 um pin channels (see
+Bank row), with a halo of 1 um east and west and 2 um north. The pairs stand
+back to back on a 0.432 um grid, common to the site and the M5 pitch, so the
+row is 174.4 um long in both layouts. It runs from x = 43.2 to 217.6 um on the
+die (base 55.7 to 230.1 um), between a west strip of 39.74 um (base 52.27 um)
+and an east strip of 23.89 um (base 28.21 um).
+
+The channel keeps its width because its tracks are needed. It serves two
+banks, 2 x 267 = 534 pins on M4, and about 400 nets leave it northward: about
+256 write-data bits, the 128 captured read-data bits of its lane, about 20
+address and enable nets, and the clock. Over 10 um the vertical layers give
+about 620 tracks: 277 on M3 at 0.036 um, about 200 on M5 at 0.048 um after the
+two M5 straps, and about 147 on M7 at 0.064 um where an M7 strap (0.544 um at
+21.6 um pitch) crosses. The channel's nets take about 65% of them, and M3 also
+wires the channel's own cells. An 8 um channel would leave about 500 tracks at
+80% use, too tight beside that local wiring, so the saving comes from the
+strips and from the band above the row.
+
+The east strip is sized for the client FIFO (1,332 um2) and the client output
+buffers (about 79 um2). With 15% for their share of repair, hold and tree
+cells and 3% for taps they need 1,671 um2, which at the placement density of
+0.62 over the core height is 1,671 / 0.62 / 148.77 = 18.1 um. The east margin
+(``BANK_EAST_MARGIN``) is 23 um to leave room for the client tree and the
+spares, and the row's grid steps put its east end 23.89 um from the core edge.
+The west strip takes the rest. The compactor (980 um2) and the line input
+(210 um2) need about 13 um of it at the placement density, and the hunter
+(675 um2) and the framer take the band above group A, as in the base.
+
+The base's position does not carry over. At 52 um from the west core edge the
+row would end 11.4 um short of the east edge, inside the base's 14 um margin,
+so the floorplan script would move it west to keep that margin. The east strip
+would then be about 14.8 um wide and hold about 1,370 um2 of cells at the
+placement density, little more than the FIFO's own 1,332 um2, so the FIFO
+would spill toward the return pins.
+
+Spine band
+----------
+
+The bank row's top edge is at y = 86.16 um. As in the base, the spines of the
+banks, decport and deframer trees run east on M6 about 2 um above the row, in
+a 6 um band of 94 M6 tracks that takes no spares (see Clock trees). From the
+row's halo to the north core edge the band above the row is about 62.8 um
+high, against 73.3 um in the base.
+
+Pin pitch
+---------
+
+The base's floorplan script places the pins from the outline and the bank
+positions that it reads back. The pitch is the span over the number of gaps
+between pins, and the track pitch is 0.048 um on M4 and M5 and 0.064 um on M7.
+The derivative's figures are measured on the layout of run 17.
+
+.. list-table:: Pin pitch by edge, base and derivative
+   :header-rows: 1
+   :widths: 28 10 26 12 24
+
+   * - Edge, layer and ports
+     - Pins
+     - Span
+     - Derivative pitch
+     - Tracks a pin
+   * - West, M4, ``line_*``
+     - 579
+     - 157.06 and 146.54 um
+     - 0.254 um
+     - 5.66 and 5.28
+   * - East, M4, ``cli_*``
+     - 517
+     - about 157 and 146.50 um
+     - 0.284 um
+     - 6.34 and 5.91
+   * - North, M5, ``dec_out_*``
+     - 514
+     - 176.16 um in both
+     - 0.343 um
+     - 7.15 in both
+   * - North, M7, ``dec_in_*``
+     - 514
+     - 114.11 and 109.82 um
+     - 0.214 um
+     - 3.48 and 3.35
+   * - South, M5, ``apb_*``, ``scan_*``
+     - 118
+     - 48.86 and 36.43 um
+     - 0.311 um
+     - 8.70 and 6.49
+
+The return port on M7 is the binding case, with the fewest tracks a pin. Its
+pins run from the start of group B to 1 um short of the east core edge, so its
+span shrinks with the east strip, as the south pins' span does with the west
+strip. The decoder output pins stand above the bank pairs that feed each lane
+and keep their pitch with the row's length. Over group B both decoder ports
+share the north edge, the output port on M5 and the return port on M7. The
+return port's shorter span makes their bits interleave along the edge
+differently from the base, while each port keeps its own bit order.
+
+Placement regions
+-----------------
+
+The regions follow the data flow from west to east with no region guides (see
+Regions and edges). Ingress stands toward the west, in the west strip and the
+band above group A. The decoder port logic stands under the north edge above
+the bank pairs, the deframer toward the east in the band above group B, and
+the client FIFO in the east strip. APB, test and reset logic stay in the
+south-west corner beside their pins. In run 16 the line input has all its
+cell area in the west strip, the compactor 62.8% there and 36.9% above
+group A, the hunter 95.5% above group A, the deframer 98.5% above group B, the
+decoder port logic 61.4% above group B, and the FIFO 76.7% in the east strip
+and 21.0% above group B.
+
+The ``clk_line`` root mux and the four regional gates, each with its enable
+register, stand together beside the ``clk_line`` pin at mid-height on the west
+edge, within 3.9 um of it in run 16 against a limit of 15 um. The ``clk_cli``
+and ``pclk`` muxes stand beside their pins on the east and south edges.
+
+Taps, grid and spares
+---------------------
+
+Taps stand every 25 um, 5,505 tap cells in run 16 against 6,215. The power
+grid keeps the base's rails on M1 and M2, the M5 and M6 mesh at 5.4 um, M7
+straps of 0.544 um, and the 1.6 um M8 and M9 supply straps at 21.6 um.
+
+The spare clusters follow the rule of Spare cells, with grid steps of at most
+24 um. On this outline it gives 42 grid clusters at steps of 23.8 um across and
+21.3 um up and 6 at the control units, 48 clusters and 864 cells against the
+base's 51 and 918. In run 16 every cluster lies within 21.8 um of its nearest
+neighbour, against the limit of 30 um. None stands in the bank row or the
+spine band. The channels keep the base's width and hold the bank input
+registers, so they get no spares. Their cells' nearest clusters stand 25.8
+to 46.9 um away at the median by channel and 82.1 um at most (run 17),
+against 88.8 um in the base, so a patch in a channel costs up to about
+60 ps of wire.
+
+Clock tree sizes
+----------------
+
+The trees keep the base's leaf clusters of at most 56 sinks and its slew aim
+of 37.5 ps at the leaves. In ingress the cluster limit binds, and 82 of the
+107 leaves drive exactly 56 sinks. Elsewhere the slew aim closes a leaf first,
+at about 23 sinks in banks, 27 in decport and 26 in deframer. The ingress tree
+is built from its gate on the west edge over the west strip and the band above
+group A in five levels, and the banks tree spans the row in four. The decport
+and deframer trees start from spine buffers at their registers' mean place.
+
+.. list-table:: Clock trees (run 17)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Sinks
+     - Leaf buffers, levels
+   * - ingress
+     - 5,687
+     - 107, 5
+   * - banks
+     - 3,265 and 8 bank clocks
+     - 140, 4
+   * - decport
+     - 1,029
+     - 38, 3
+   * - deframer
+     - 5,231
+     - 203, 3
+   * - ungated root
+     - 220
+     - 22, 3
+
+On the hand-off parasitics of run 17 the region report reads 339.5 ps of
+``clk_line`` insertion with 56.6 ps of skew over all sinks, against 324.8 ps
+and 39.8 ps for revision 1 (run 15). ``clk_cli`` reads 229.6 ps and 9.7 ps
+(revision 1: 247.1 ps and 11.1 ps), the trunk spread is 0.1 ps, and 98.6% of
+the ``clk_line`` flops are gated.
+
+Hold margin
+-----------
+
+Hold repair aims at 7 ps on the router's extraction, as in the 1.1 GHz grade,
+where the 1.0 GHz block aims at 5 ps (see Hold repair). The base lost 4.5 ps
+between the router's extraction and sign-off (runs 11 and 15), so the extra
+2 ps should leave about +2 ps or more at sign-off if the loss stays as large.
+The derivative lost 3.2 ps and kept +3.9 ps at the fast corner in both modes
+(run 17).
