@@ -254,8 +254,28 @@ the sign-off deck's result is in the record.
      - 0
      - 68,120 and 67,842
      - 11,255 and 11,239 um2
+   * - `16 <16_compact_placement.rst>`_, compact derivative at 64%
+     - 08406f1
+     - detailed placement, global route
+     - +20.3 ps
+     - 0
+     - not run
+     - 0
+     - not routed
+     - 61,504
+     - 10,632 um2
+   * - `17 <17_compact_trial.rst>`_, compact derivative, first full pass
+     - 08406f1
+     - routed, views, trial sign-off, own checks
+     - +105.1 ps (sign-off +114.8 ps)
+     - 0
+     - +7.1 ps (sign-off +3.9 ps)
+     - 0
+     - 0
+     - 68,233
+     - 11,256 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the
-base, ``snowbell_rfa_eco1`` for revision 1 and ``snowbell_rfa_1100`` for the
-1.1 GHz grade.
+base, ``snowbell_rfa_eco1`` for revision 1, ``snowbell_rfa_1100`` for the
+1.1 GHz grade and ``snowbell_rfa_compact`` for the compact derivative.
