@@ -129,7 +129,7 @@ def read_def(path):
         raise Unreadable("%s: the PINS section holds no signal pins" % path)
     print("port_order: %s has %s pins, %d supply pins set aside, die %d %d %d %d"
           % (path, format(len(pins), ","), supplies, *die), flush=True)
-    return pins
+    return pins, die
 
 
 def ports_of(pins):
@@ -193,30 +193,47 @@ def compare_port(base, layout, base_names, layout_names):
     return reasons
 
 
-def merged_order(base, layout):
-    # Count the pins that follow another pin along their edge than in the base
+def merged_order(base, layout, by_layer):
+    # Count the pins that follow another pin along their edge than in the base, on each edge or each edge and layer
     changes = {}
     for edge in EDGES:
-        orders = []
-        for pins in (base, layout):
-            names = along(pins, pins, edge)
-            orders.append(dict(zip(names, ["corner"] + names)))
-        was, now = orders
-        moved = [name for name in now if was.get(name) != now[name]]
-        changes[edge] = (len(moved), len(now), sorted({port_of(name) for name in moved}))
+        groups = sorted({base[name]["layer"] for name in base if base[name]["edge"] == edge}) if by_layer else [None]
+        for layer in groups:
+            orders = []
+            for pins in (base, layout):
+                names = along(pins, [name for name in pins if layer is None or pins[name]["layer"] == layer], edge)
+                orders.append(dict(zip(names, ["corner"] + names)))
+            was, now = orders
+            moved = [name for name in now.keys() | was.keys() if was.get(name) != now.get(name)]
+            changes[(edge, layer)] = (len(moved), len(now), sorted({port_of(name) for name in moved}))
     return changes
+
+
+def middle(pins, die, name):
+    # Offset of a pin from the middle of its edge, in um
+    pin = pins[name]
+    low, high = (die[0], die[2]) if pin["edge"] in ("north", "south") else (die[1], die[3])
+    return (pin["along"] - (low + high) / 2) / 1000.0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Port edge, layer and bit order against a base layout")
     parser.add_argument("--base", required=True, help="the base layout's DEF")
     parser.add_argument("--layout", required=True, help="the DEF to check")
+    parser.add_argument("--middle", action="append", default=[], metavar="PIN=UM",
+                        help="a pin that must stand within UM of the middle of its edge")
     arguments = parser.parse_args()
 
     try:
-        base = read_def(arguments.base)
-        layout = read_def(arguments.layout)
-    except Unreadable as error:
+        base, base_die = read_def(arguments.base)
+        layout, layout_die = read_def(arguments.layout)
+        middles = []
+        for text in arguments.middle:
+            name, _, limit = text.partition("=")
+            if name not in layout or name not in base:
+                raise Unreadable("--middle %s: no pin %s in both layouts" % (text, name))
+            middles.append((name, float(limit)))
+    except (Unreadable, ValueError) as error:
         print("port_order: CANNOT RUN %s" % error)
         return 2
 
@@ -234,17 +251,36 @@ def main():
             failed.append(port)
             print("MISS  %-14s %s" % (port, " and ".join(reasons)))
 
-    # Information only: the interleaving of all ports along each edge
-    for edge, (moved, count, ports) in merged_order(base, layout).items():
-        print("INFO  merged order on the %s edge: %s of %s pins follow another pin than in the base%s"
+    # Ports on one layer of an edge keep their interleaving; ports on different layers of one edge may change theirs
+    for (edge, layer), (moved, count, ports) in merged_order(base, layout, True).items():
+        text = "merged order on the %s edge, %s: %s of %s pins follow another pin than in the base%s" % (
+            edge, layer, format(moved, ","), format(count, ","), " (%s)" % ", ".join(ports) if ports else "")
+        if moved:
+            failed.append("%s edge %s" % (edge, layer))
+            print("MISS  " + text)
+        else:
+            print("pass  " + text)
+    for (edge, _), (moved, count, ports) in merged_order(base, layout, False).items():
+        print("INFO  merged order on the %s edge over all layers: %s of %s pins follow another pin than in the base%s"
               % (edge, format(moved, ","), format(count, ","), " (%s)" % ", ".join(ports) if ports else ""))
 
+    # Pins held at the middle of their edge
+    for name, limit in middles:
+        offset, base_offset = middle(layout, layout_die, name), middle(base, base_die, name)
+        text = "%s %.3f um from the middle of the %s edge (base %.3f um, limit %.3f um)" % (
+            name, offset, layout[name]["edge"], base_offset, limit)
+        if abs(offset) > limit:
+            failed.append(name + " position")
+            print("MISS  " + text)
+        else:
+            print("pass  " + text)
+
     if failed:
-        print("port_order: FAIL %d of %d ports differ from the base in edge, layer or bit order: %s"
-              % (len(failed), len(base_ports), ", ".join(failed)))
+        print("port_order: FAIL %d differences from the base in edge, layer, bit order, interleaving or position: %s"
+              % (len(failed), ", ".join(failed)))
         return 1
-    print("port_order: PASS %d ports, %s pins, each on its base edge and layer in its base order"
-          % (len(layout_ports), format(len(layout), ",")))
+    print("port_order: PASS %d ports, %s pins, each on its base edge and layer in its base order, "
+          "with the base's interleaving on each layer of each edge" % (len(layout_ports), format(len(layout), ",")))
     return 0
 
 
