@@ -486,7 +486,8 @@ check-floorplan: $(SCAN_DB) $(CTS_DB)
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
 # Show that the check fails on a stitched design with one bank turned, on a chain one flop too long, on a
-# spare moved into the bank row, and on a die one site wider than planned
+# spare moved into the bank row, on a die one site wider than planned, and on limits whose die area goal
+# is 30,000 um2
 check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@mkdir -p $(BUILD)/check
 	@sed -E '/u_bank3[^ ]* fakeram_256x128/ s/\) N( |;)/) S\1/' $(SCAN_DEF) > $(BUILD)/check/turned_bank.def
@@ -524,6 +525,17 @@ check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@grep -q "MISS     outline " $(BUILD)/check/wide_die.log && grep -q "^exit 1$$" $(BUILD)/check/wide_die.log \
 	  && echo "check-floorplan-bad: the wider die was found, as it must be" \
 	  || { echo "check-floorplan-bad: the wider die was not found"; exit 1; }
+	@awk '/^\[/ { goal = 0 } /^figure *= *"die_area_um2"/ { goal = 1 } goal && /^(min|max) *=/ { $$0 = $$1 " = 30000.0" } { print }' \
+	  $(lastword $(FLOORPLAN_CONFIG)) > $(BUILD)/check/small_goal.limits.toml
+	@test "$$(diff $(lastword $(FLOORPLAN_CONFIG)) $(BUILD)/check/small_goal.limits.toml | grep -c '^<')" -ge 1 \
+	  || { echo "check-floorplan-bad: no die area goal to change in $(lastword $(FLOORPLAN_CONFIG))"; exit 1; }
+	@python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(CTS_DIR)/chains.tsv \
+	  --config $(filter-out --limits $(lastword $(FLOORPLAN_CONFIG)),$(FLOORPLAN_CONFIG)) --limits $(BUILD)/check/small_goal.limits.toml \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/small_goal.log; echo "exit $$?" >> $(BUILD)/check/small_goal.log
+	@grep "outline" $(BUILD)/check/small_goal.log
+	@grep -q "MISS     outline          die area outside the goal" $(BUILD)/check/small_goal.log && grep -q "^exit 1$$" $(BUILD)/check/small_goal.log \
+	  && echo "check-floorplan-bad: the die above a 30,000 um2 goal was found, as it must be" \
+	  || { echo "check-floorplan-bad: the die above a 30,000 um2 goal was not found"; exit 1; }
 
 # Placement density picture
 picture: $(PLACE_DIR)/density.png

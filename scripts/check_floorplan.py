@@ -20,6 +20,24 @@ def read_config(path):
     return settings
 
 
+def die_area_goal(path):
+    # Read the bounds of the die_area_um2 goal, or None where the limits hold none
+    if not os.path.exists(path):
+        raise SystemExit(f"check_floorplan: no limits file {path}")
+    text = open(path).read()
+    for block in re.split(r"^\[\[goal\]\]\s*$", text, flags=re.M)[1:]:
+        block = re.split(r"^\[", block, flags=re.M)[0]
+        if re.search(r'^figure\s*=\s*"die_area_um2"', block, re.M):
+            bounds = []
+            for key in ("min", "max"):
+                match = re.search(rf"^{key}\s*=\s*([0-9.eE+-]+)", block, re.M)
+                bounds.append(float(match.group(1)) if match else None)
+            if bounds == [None, None]:
+                raise SystemExit(f"check_floorplan: the die_area_um2 goal in {path} has no bound")
+            return tuple(bounds)
+    return None
+
+
 def read_lefs(paths):
     sizes = {}
     classes = {}
@@ -223,10 +241,29 @@ def main():
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
     outline_ok = all(abs(h - w) < 0.001 for h, w in zip((core_width, core_height) + have_die, want_core + want_die)) \
         and all(abs(m - w) < 0.001 for m, w in zip(margins, (margin_x, margin_y, margin_x, margin_y)))
-    report.result("outline", outline_ok,
-                  f"die {have_die[0]:.3f} x {have_die[1]:.3f} um ({have_die[0] * have_die[1]:.1f} um2), core "
+
+    # The planned core in whole sites and rows, and the die within the limits' area goal
+    site_width, site_height = sizes["SITE:" + design["rows"][0][4]]
+    sites, rows = want_core[0] / site_width, want_core[1] / site_height
+    whole = abs(sites - round(sites)) < 1e-6 and abs(rows - round(rows)) < 1e-6
+    area_goal = die_area_goal(args.limits)
+    die_area = have_die[0] * have_die[1]
+    within = area_goal is None or (
+        (area_goal[0] is None or die_area >= area_goal[0] - 1e-6) and (area_goal[1] is None or die_area <= area_goal[1] + 1e-6))
+    if area_goal is None:
+        goal_text = "no die area goal in the limits"
+    elif area_goal[0] is None:
+        goal_text = f"goal at most {area_goal[1]:,.1f} um2"
+    elif area_goal[1] is None:
+        goal_text = f"goal at least {area_goal[0]:,.1f} um2"
+    else:
+        goal_text = f"goal {area_goal[0]:,.1f} to {area_goal[1]:,.1f} um2"
+    faults = [text for ok, text in ((outline_ok, "not as planned"), (whole, "planned core not in whole sites and rows"),
+                                    (within, "die area outside the goal")) if not ok]
+    report.result("outline", outline_ok and whole and within,
+                  ("; ".join(faults) + ": " if faults else "") + f"die {have_die[0]:.3f} x {have_die[1]:.3f} um ({die_area:,.1f} um2, {goal_text}), core "
                   f"{core_width:.3f} x {core_height:.3f} um, margins {margins[0]:.3f} and {margins[1]:.3f} um; "
-                  f"planned die {want_die[0]:.3f} x {want_die[1]:.3f} um")
+                  f"planned die {want_die[0]:.3f} x {want_die[1]:.3f} um, planned core {sites:g} sites by {rows:g} rows")
 
     # Aspect of core and die
     aspect = 1.0 / float(config["CORE_ASPECT_RATIO"])
