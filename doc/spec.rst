@@ -1742,9 +1742,19 @@ address and enable nets, and the clock. Over 10 um the vertical layers give
 about 620 tracks: 277 on M3 at 0.036 um, about 200 on M5 at 0.048 um after the
 two M5 straps, and about 147 on M7 at 0.064 um where an M7 strap (0.544 um at
 21.6 um pitch) crosses. The channel's nets take about 65% of them, and M3 also
-wires the channel's own cells. An 8 um channel would leave about 500 tracks at
-80% use, too tight beside that local wiring, so the saving comes from the
-strips and from the band above the row.
+wires the channel's own cells. The read crossbar leaves the channel sideways.
+Each lane selects among the banks of its group (see Bank schedule), so the
+other pair's read data crosses to its capture register, 512 nets between the
+two channels of group B and 384 in group A, where lane 3 never reads bank 0.
+These nets cross the two banks between the channels on M6, because M4 is
+blocked over the banks and M5 and M7 are vertical. They take at most 512 of
+the about 1,310 M6 tracks at 0.064 um over a bank's 84 um height, before the
+mesh straps. The compactor's gearbox stands in the west strip and the band
+above group A, the ``clk_line`` trunk ends at the gates beside its pin, and
+the tree spines run on M6 in the band above the row (see Spine band), so none
+of them takes a track in the channels. An 8 um channel would leave about 500
+tracks at 80% use, too tight beside that local wiring, so the saving comes
+from the strips and from the band above the row.
 
 The east strip is sized for the client FIFO (1,332 um2) and the client output
 buffers (about 79 um2). With 15% for their share of repair, hold and tree
@@ -1858,8 +1868,11 @@ neighbour, against the limit of 30 um. None stands in the bank row or the
 spine band. The channels keep the base's width and hold the bank input
 registers, so they get no spares. Their cells' nearest clusters stand 25.8
 to 46.9 um away at the median by channel and 82.1 um at most (run 17),
-against 88.8 um in the base, so a patch in a channel costs up to about
-60 ps of wire.
+measured from each channel cell's origin to the nearest cluster centre. The
+same measure reads 88.8 um on the base layout of run 15. Spare cells gives
+about 86 um at most for the base by another measure, so the derivative's
+82.1 um is below both, and a patch in a channel costs up to about 60 ps of
+wire.
 
 Clock tree sizes
 ----------------

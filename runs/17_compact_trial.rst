@@ -86,10 +86,13 @@ decoder output register fed from the deinterleaver's capture register, in
 both modes.
 
 The flow's own fast-corner report in shift mode read −2.2 ps on the client
-output ports, where sign-off reads +42.2 ps. The flow's shift constraints
-time those ports against another reference register than sign-off's, so
-the report's figure on them is not sign-off's, and sign-off's hold items
-decide.
+output ports, where sign-off reads +42.2 ps. The two take the mean-arrival
+reference of the client output budget at different registers. The flow's
+report reads the constraints before the SPEF, so its reference was taken on
+placement parasitics and fell on ``u_dec_port.dec_out_data[143]``. Sign-off
+takes it on the extracted routes, at
+``u_deinterleaver.g_lane[3].prefetch[1][97]``. The flow's report is not used
+for sign-off figures and does not change the layout.
 
 .. image:: images/compact_layout_run17.png
    :width: 640
@@ -105,6 +108,11 @@ Sign-off
    PASS  power        5 of 5 items passed, 1269 s
    PASS  bench        18 of 18 items passed, 1276 s
    PASS  ir           2 of 2 items passed, 1783 s
+
+Of the sign-off's 30 checks 29 passed. Only ``record`` failed, because the
+run was made without ``--record`` and the sign-off record (``signoff.csv``)
+has no row for the derivative, so the command printed SIGNOFF FAIL, as
+expected for a trial.
 
 .. list-table:: Worst slack at sign-off by mode and corner
    :header-rows: 1
@@ -131,25 +139,56 @@ Sign-off
      - +94.5 ps
      - +42.2 ps
 
+Pin order item
+--------------
+
+The sign-off's frozen ``pin_order`` item was tried on this layout with a
+temporary copy of the configuration. It failed with 595 changes on the north
+edge, each a pin that now follows another pin along the edge than in the
+base. The return port (``dec_in_*`` on M7) and the decoder output lanes
+(``dec_out_*`` on M5) interleave differently along the shorter edge, while
+the lanes stay over their bank pairs. The item could hold only if every pin
+kept its neighbours, which the shorter north edge does not allow at the same
+pin pitch per lane. The configuration therefore keeps the ports only, and
+the project's port order check stands in for the item.
+
 The project's checks
 --------------------
 
-Every project check passed on the derivative, each with its failing copy
-where it has one: the region report, SLVT share (3.9%), utilization against
-64% (64.0%), the four-state check, scan shift and the netlist trace of all
-16 chains, the floorplan and scan targets with the new outline item, the gap
-count proof, the counter and gated-clock benches, the hold-cell breakdown
-(3,996 hold cells), leakage (1.673 mW at SS and 1.104 mW at TT), the port
-order check and the hand-off view read-back. The utilization check first
-failed on the derivative, because it held the base's 56% as its target. It
-now takes the planned utilization from the settings, and the compact layout
-read against 56% is the failing case.
+Every project check passed on the derivative, and every failing copy was
+found as it must be:
+
+- the region report, whose figures on the hand-off SPEF stand under Clock
+  trees
+- SLVT share (3.9%) and utilization against 64% (64.0%), with the compact
+  layout read against 56% as the utilization check's failing case
+- the four-state check
+- scan shift through all 16 chains, and the netlist trace of every chain
+  with its failing copies
+- the floorplan and scan targets with the new outline item
+- the gap count proof
+- the counter and gated-clock benches
+- power while the line hunts, 27.47 mW against 74.21 mW on the workload,
+  with the closed regions at 0.31 mW against 20.25 mW, and its failing copy
+- the hand-off views timed alone, every mode and corner within 1 ps of
+  sign-off, and the views' read-back with its failing copies
+- the hold-cell breakdown (3,996 hold cells) with its failing copy
+- leakage (1.673 mW at SS and 1.104 mW at TT) with its failing copy
+- the port order check with its failing copies
+
+The utilization check first failed on the derivative, because it held the
+base's 56% as its target. It now takes the planned utilization from the
+settings.
 
 Spare reach into the channels
 -----------------------------
 
 The channels keep the base's width and hold the bank input registers, so
 they hold no spares, as in the base. Their cells' nearest clusters stand in
-the strips and in the band above the row: 25.8 to 46.9 um away at the median
-by channel, and 82.1 um at most (the base: 38.4 to 55.7 um, and 88.8 um).
-A patch in a channel costs up to about 60 ps of wire.
+the strips and in the band above the row. Measured from each channel cell's
+origin to the nearest cluster centre, they lie 25.8 to 46.9 um away at the
+median by channel and 82.1 um at most. The same measure reads 38.4 to
+55.7 um and 88.8 um on the base. The specification gives about 86 um at most
+for the base (section Spare cells), taken by another measure, so the
+derivative's 82.1 um is below both. A patch in a channel costs up to about
+60 ps of wire.
