@@ -279,7 +279,8 @@ $(VIEWS_REPORT): $(VIEWS_DIR)/inputs.sha256
 	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(FINAL_DEF) $(PIN) openroad -no_splash -threads $(THREADS) -exit flow/views_extract.tcl \
 	  > $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
 	@cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS_DIR)/
-	@{ sed -n 1,2p flow/views_readme.txt; echo "Layout: $(VIEWS_LAYOUT)."; echo; sed '1,2d' flow/views_readme.txt; } > $(VIEWS_DIR)/README.txt
+	@{ sed -n 1,2p flow/views_readme.txt; echo "Layout: $(VIEWS_LAYOUT)."; \
+	  awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { printf "Die: %.3f x %.3f um.\n", ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $(FINAL_DEF); echo; sed '1,2d' flow/views_readme.txt; } > $(VIEWS_DIR)/README.txt
 	@for mode in $(VIEWS_MODES); do \
 	  grep -v '^set_driving_cell' $(call views_sdc,$$mode) > $(VIEWS_DIR)/model_$$mode.sdc; \
 	  for corner in $(VIEWS_CORNERS); do \
@@ -359,7 +360,8 @@ views-timing-bad: $(VIEWS_REPORT)
 	  || { echo "views-timing-bad: the tighter budget was not found"; exit 1; }
 
 # Show that the view check fails on a pin moved to another edge or layer, a missing obstruction layer or
-# supply pin, a model with the cell area, an empty model and constraints that source the sign-off helper
+# supply pin, a model with the cell area, an empty model, constraints that source the sign-off helper, and
+# notes that give another die
 VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
 
 # Damage one copy and expect the check to fail on it: case, expected message
@@ -380,6 +382,7 @@ views-bad: $(VIEWS_REPORT)
 	$(call views_bad_case,empty,$(DESIGN_NAME)_fast.lib is empty)
 	$(call views_bad_case,helper,func_slow.sdc does not stand alone)
 	$(call views_bad_case,period,func_slow.sdc leaves a period to a variable)
+	$(call views_bad_case,die,README.txt gives a die of)
 
 # Layout picture of the final design
 layout-picture: $(FINAL_DIR)/layout.png

@@ -358,10 +358,25 @@ def main():
             passed("%s is the region report of %s" % (os.path.basename(args.regions), name))
     if args.notes in present:
         with open(args.notes) as text:
-            if "black box" not in text.read():
-                fault("%s does not say that the banks are black boxes" % os.path.basename(args.notes))
-            else:
-                passed("%s says how the banks stand in the GDS" % os.path.basename(args.notes))
+            notes = text.read()
+        if "black box" not in notes:
+            fault("%s does not say that the banks are black boxes" % os.path.basename(args.notes))
+        else:
+            passed("%s says how the banks stand in the GDS" % os.path.basename(args.notes))
+
+        # The notes name the layout and give its die, since every layout's views are named alike
+        layout = re.search(r"^Layout: (.+)$", notes, re.M)
+        stated = re.search(r"^Die: ([\d.]+) x ([\d.]+) um", notes, re.M)
+        sizes = [(float(width), float(height)) for width, height in re.findall(r"([\d]+\.\d+) x ([\d]+\.\d+) um", notes)]
+        wrong = [size for size in sizes if abs(size[0] - die_width) > 0.001 or abs(size[1] - die_height) > 0.001]
+        if not layout or not stated:
+            fault("%s does not name its layout and die" % os.path.basename(args.notes))
+        elif wrong:
+            fault("%s gives a die of %.3f x %.3f um where the layout's is %.3f x %.3f um" % (
+                os.path.basename(args.notes), wrong[0][0], wrong[0][1], die_width, die_height))
+        else:
+            passed("%s names the layout (%s) and its die, %.3f x %.3f um" % (
+                os.path.basename(args.notes), layout.group(1).rstrip("."), die_width, die_height))
 
     # Report the clock latency that the models give
     if latency_rows:

@@ -33,7 +33,7 @@ def rewrite(bad, name, change):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["edge", "layer", "obstruction", "supply", "area", "empty", "helper", "period", "budget"])
+    parser.add_argument("case", choices=["edge", "layer", "obstruction", "supply", "area", "empty", "helper", "period", "budget", "die"])
     parser.add_argument("good")
     parser.add_argument("bad")
     parser.add_argument("--name", required=True)
@@ -92,6 +92,12 @@ def main():
             return re.sub(r"^(set_output_delay -clock \S+ -max )([-\d.]+)",
                           lambda delay: "%s%.3f" % (delay.group(1), float(delay.group(2)) + 5.0), text, count=1, flags=re.M)
         rewrite(args.bad, "func_slow.sdc", tighten)
+    elif args.case == "die":
+        # Give the notes another layout's die, 0.864 um wider
+        def widen(text):
+            return re.sub(r"^(Die: )([\d.]+)", lambda die: "%s%.3f" % (die.group(1), float(die.group(2)) + 0.864),
+                          text, count=1, flags=re.M)
+        rewrite(args.bad, "README.txt", widen)
     print("views_damage: %s in %s" % (args.case, args.bad))
 
 
