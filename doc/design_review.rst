@@ -521,3 +521,135 @@ see the outcome of that build's trial sign-off.
      - note
      - Run records 12 to 15, and rows for the grade in the sign-off record.
      - Fixed, run 15
+
+The compact derivative
+----------------------
+
+The compact derivative changes the outline, the bank row's place and the
+strips beside it, so it was reviewed on its own by one reviewer who had no
+part in it. The review read the requirements, the specification's section
+Compact derivative, the derivative's settings and sign-off configuration,
+the make files, the floorplan, port order and schedule scripts, and run
+records 16 and 17, and it measured the spare cells' reach on the base's and
+the derivative's layouts. The plan of the derivative was reviewed before
+design work, and its four cases come first in the table (P1 to P4).
+
+.. list-table:: Findings on the compact derivative
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - P1
+     - The outline at 64% must come out in whole rows and sites and within
+       the slot of 37,500 um2.
+     - major
+     - The outline is 551 rows of 4,408 sites (238.032 x 148.770 um core,
+       37,498.5 um2 die). The derivative's sign-off judges the die area
+       goal, and the floorplan check's outline item checks whole rows and
+       sites and the limits' die area goal, with a failing copy whose goal
+       is 30,000 um2.
+     - Passed, run 18
+   * - P2
+     - At the base's bank row position the east strip narrows to about
+       14.7 um, and the client FIFO spills toward the return pins.
+     - major
+     - The specification's section Compact derivative sizes the east strip
+       from the FIFO's and output registers' area, and the first placement
+       record gives where the FIFO and the ingress cells landed.
+     - Passed, run 16
+   * - P3
+     - The two decoder ports share the north edge on different layers, so
+       their interleaving changes on the shorter edge, and a whole-edge order
+       check fails on it.
+     - major
+     - The port order check compares each port's order and the order of the
+       pins on each layer of each edge with the base's, with failing copies.
+       The sign-off's pin order item is left out, as the README says.
+     - Passed, run 18
+   * - P4
+     - The base lost 4.5 ps of hold between the router's extraction and
+       sign-off, so the base's 5 ps repair margin would leave the
+       derivative near zero at the fast corner.
+     - major
+     - The derivative repairs hold to 7 ps. Sign-off judges hold at the fast
+       corner in both modes.
+     - Passed, run 18
+   * - C1
+     - The port order check compared only each port's own bits. It passed
+       ``clk_line`` moved along the west edge and any drift of one port
+       against another on the same layer.
+     - major
+     - The check also compares the order of all pins on each layer of each
+       edge and holds ``clk_line`` within 2 um of the west edge's middle.
+       Failing copies swap ``clk_line`` with ``rst_line_n``, move every
+       west pin 2.5 um north and swap two return bits.
+     - Fixed, run 18
+   * - C2
+     - Every layout's views are named ``snowbell_rfa``, and the views'
+       notes gave the base's die for every layout.
+     - major
+     - The notes name the layout and give the die of its DEF. The view
+       check fails on notes that give another die, with a failing copy in
+       ``views-bad``. The integration notes say how the top level tells the
+       layouts apart.
+     - Fixed, run 18
+   * - C3
+     - The integration notes included a generated file of the derivative
+       that was not committed.
+     - minor
+     - The derivative's integration figures are generated and committed
+       with their generator's name.
+     - Fixed, run 18
+   * - C4
+     - The floorplan check's outline item compared the layout only with
+       its own settings, so a wrong setting would pass.
+     - minor
+     - The item also checks the planned core in whole sites and rows and
+       the die against the limits' die area goal, with a failing copy.
+       Utilization is checked against each layout's planned figure.
+     - Fixed, run 18
+   * - C5
+     - The specification quoted figures of the derivative that no run
+       record gave, and the trees' leaf limits were not derived before the
+       first build.
+     - minor
+     - The specification's figures name the run that made them. The leaf
+       limits stayed at the base's, and run 17 gives what closes each
+       region's leaves.
+     - Fixed, run 17
+   * - C6
+     - The channel derivation left out the bank crossbar's tracks.
+     - minor
+     - The specification counts them by layer.
+     - Fixed
+   * - C7
+     - The trial record lacked its verdict, some project checks and a
+       consistent base figure for the spare reach.
+     - minor
+     - Run 17 gives the verdict (29 of 30 checks, ``record`` not run),
+       every project check, and says which measure gave each reach figure.
+     - Fixed, run 17
+   * - C8
+     - CI grows by the derivative's placement and early sign-off, and its
+       time had not been measured.
+     - minor
+     - CI is timed on a clean clone of the release commit.
+     - See the README
+   * - C9
+     - The flow's shift-mode report read −2.2 ps of hold on client outputs
+       that sign-off read at +42.2 ps.
+     - note
+     - The flow's report reads the constraints before the SPEF and takes
+       another reference register. Run 17 names both. Sign-off's hold
+       items decide.
+     - Accepted
+   * - C10
+     - The sign-off's pin order item could hold only where every pin keeps
+       its neighbours, which the shorter north edge does not allow.
+     - note
+     - Run 17 records the item's trial, 595 changes on the north edge.
+     - Accepted

@@ -221,19 +221,25 @@ sign-off run and views.
      - Analysed with 3 mW for each bank
 
 The port order check (``make GRADE=compact port-order``) compares each port's
-edge, layer and bit order in the derivative's DEF with the base's, and a
-failing copy with two client bits swapped and one with ``clk_cli`` moved to
-M5 show that it fails. The sign-off command's own pin order item compares
-the order of all pins along an edge, across ports, and would read the
-decoder ports' new interleaving as a change, so the derivative's sign-off
-keeps only the ports against the base.
+edge, layer and bit order in the derivative's DEF with the base's. It also
+compares the order of all pins on each layer of each edge, across ports, so
+that only the interleaving of the decoder output pins on M5 with the return
+pins on M7 may change, and it holds ``clk_line`` within 2 um of the west
+edge's middle. Failing copies show that it finds two client bits swapped, two
+return bits swapped, ``clk_cli`` moved to M5, ``clk_line`` swapped with
+``rst_line_n``, and every west pin moved 2.5 um north. The sign-off command's
+own pin order item compares the order of all pins along an edge, across
+layers, and reads the decoder ports' new interleaving as a change, so the
+derivative's sign-off keeps only the ports against the base.
 
-The ID register does not tell the layouts apart. The top level knows which
-layout it holds from what it was given: the abstract's size is the
-derivative's own, the first lines of the views folder's ``README.txt`` name
-the layout, and the GDS, the abstract and the models are named
-``snowbell_rfa`` in every layout. Keep the layout's name with the views in
-your own release records.
+The ID register does not tell the layouts apart, and the GDS, the abstract
+and the models are named ``snowbell_rfa`` in every layout. The top level
+knows which layout it holds from the views themselves. The first lines of the
+views folder's ``README.txt`` name the layout and give its die, the
+abstract's size is the layout's own, and the view check (``make views``)
+fails when the notes give another die than the layout's. Keep the layout's
+name with the views in your own release records, and check the abstract's
+size against the table above when you take the views in.
 
 .. include:: integration_figures_compact.rst
    :start-after: .. outline start

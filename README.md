@@ -180,7 +180,11 @@ project's own checks.
 | `make GRADE=1100 views` | The grade's hand-off views in `build/grade1100/views/` |
 | `make GRADE=1100 abstract-compare` | The grade's abstract against revision 1's: outline, pins, pin order and shapes |
 | `make GRADE=1100 abstract-common` | One abstract for both grades, with the union of their obstructions |
-| `make signoff` | The base, revision 1 and the 1.1 GHz grade with their views, at most two sign-offs at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
+| `make GRADE=compact gds` | The compact derivative from revision 1's patched sources, synthesis to GDS, in `build/compact/` |
+| `make GRADE=compact views` | The derivative's hand-off views in `build/compact/views/` |
+| `make GRADE=compact port-order` | Each port's edge, layer and bit order and each layer's pin interleaving on each edge against the base, with `port-order-bad` |
+| `make compact-early` | The sign-off's early check on the derivative's global placement, in CI |
+| `make signoff` | The base, revision 1, the 1.1 GHz grade and the compact derivative with their views, at most two sign-offs at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
 | `make views-timing` | The hand-off netlist, SPEF and constraints timed alone, against the sign-off run |
@@ -209,9 +213,9 @@ want results kept between clones.
 | `model/`, `tb/` | Reference model and self-checking testbench, locked beside the limits since release 1.0, as the RTL is since release 1.2 |
 | `tests/` | Bank, four-state, scan shift, counter, gate and hunt benches, the proof's miter, and damaged inputs for the checks |
 | `constraints/` | Functional and scan shift constraints, in ps and fF |
-| `flow/` | Layout, view and picture scripts and settings, one file per stage, and the 1.1 GHz grade's own settings |
+| `flow/` | Layout, view and picture scripts and settings, one file per stage, and the own settings of the 1.1 GHz grade and the compact derivative |
 | `tools/` | Everything that names a tool |
 | `mk/`, `scripts/` | The project's own checks and generators |
-| `signoff/` | Sign-off configurations of the base, revision 1 and the 1.1 GHz grade, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations of the base, revision 1, the 1.1 GHz grade and the compact derivative, the locked limits and the pending list |
 | `runs/` | Run table, records and pictures |
 | `doc/` | Specification, interface, design review and integration notes |
