@@ -422,7 +422,7 @@ ci-place: scan
 ci-steps:
 	@echo signoff-function bank-test fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
-	  check-floorplan-bad eco-bench eco-bench-bad grade-early compact-early
+	  check-floorplan-bad eco-bench eco-bench-bad grade-early
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE)).toml
@@ -472,7 +472,8 @@ signoff-layout: gds layout-picture report views
 signoff-early: $(SCAN_DB)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(SCAN_DEF) --out $(SIGNOFF_OUT)/early
 
-# The same on the speed grade's and the compact derivative's own placements
+# The same on the speed grade's and the compact derivative's own placements. The derivative's is left out of
+# CI, which took 23.6 minutes with it on a clean clone, against the 20 minutes that CI may take.
 .PHONY: grade-early compact-early
 grade-early:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) signoff-early
