@@ -183,7 +183,7 @@ project's own checks.
 | `make GRADE=compact gds` | The compact derivative from revision 1's patched sources, synthesis to GDS, in `build/compact/` |
 | `make GRADE=compact views` | The derivative's hand-off views in `build/compact/views/` |
 | `make GRADE=compact port-order` | Each port's edge, layer and bit order and each layer's pin interleaving on each edge against the base, with `port-order-bad` |
-| `make compact-early` | The sign-off's early check on the derivative's global placement, in CI |
+| `make compact-early` | The sign-off's early check on the derivative's global placement, left out of CI for its time |
 | `make signoff` | The base, revision 1, the 1.1 GHz grade and the compact derivative with their views, at most two sign-offs at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
