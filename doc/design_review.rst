@@ -637,8 +637,11 @@ design work, and its four cases come first in the table (P1 to P4).
      - CI grows by the derivative's placement and early sign-off, and its
        time had not been measured.
      - minor
-     - CI is timed on a clean clone of the release commit.
-     - See the README
+     - CI on a clean clone took 23.6 minutes with the derivative's early
+       sign-off, so that step is left out of CI, which then takes about
+       19.5 minutes. The derivative's sign-off judges the early items on
+       the routed layout.
+     - Left out of CI
    * - C9
      - The flow's shift-mode report read −2.2 ps of hold on client outputs
        that sign-off read at +42.2 ps.

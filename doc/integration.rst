@@ -12,8 +12,9 @@ The tables marked as generated are written by
 routed build, the sign-off run and the hand-off views of the same layout,
 which the generated file names in its first lines. Write them again after
 every new layout. The tables in this version come from the revision 1 layout
-of the release run of version 1.3 (run 15), and those of the grade's section
-from the grade of the same run.
+of the release run of version 1.4 (run 18), those of the grade's section
+from the grade and those of the derivative's section from the derivative of
+the same run.
 
 You receive revision 1 of the layout, its 1.1 GHz speed grade and its compact
 derivative. Revision 1 is the base layout (revision 0) with a metal-only
@@ -71,7 +72,7 @@ The generated tables in this section come from the grade's file
 integration-figures`` writes from the grade's build, sign-off run and views.
 The grade's standard cells take 11,239 um2 against revision 1's 11,255 um2,
 so the fixed outline holds it at 55.8% utilization, the same as revision 1
-and within the 56% that the outline was sized for (run 15).
+and within the 56% that the outline was sized for (run 18).
 
 .. list-table:: What the grade changes for the top level
    :header-rows: 1
@@ -682,12 +683,13 @@ Open limits
      - Figure
      - Consequence for you
    * - ``clk_line`` insertion delay, 350 ps or less at the slow corner
-     - Met at 324.8 ps on revision 1 and 325.4 ps on the grade (run 15)
+     - Met at 324.8 ps on revision 1, 325.4 ps on the grade and 339.5 ps on
+       the derivative (run 18)
      - None. Balance your tree to the latencies in the clock table.
    * - Hold slack, 0 or more with 8 ps of uncertainty
      - Met at +0.7 ps in both modes at the fast corner on revision 1, on
-       one path into the bank write data, and at +5.8 ps on the grade
-       (run 15)
+       one path into the bank write data, at +5.8 ps on the grade and at
+       +3.9 ps on the derivative (run 18)
      - Revision 1 keeps less than 1 ps of hold above the uncertainty, so
        time it from its own views, or flat with its own SPEF for its nets.
    * - Bank timing and power
@@ -701,10 +703,11 @@ Open limits
      - None for functional use
    * - Placed instances, about 50,000 planned
      - 68,120 on revision 1 and 67,842 on the grade, each with 918 spare
-       cells (run 15)
+       cells, and 68,233 on the derivative with 864 (run 18)
      - None, because the outline is fixed
    * - Spare cells in the bank row
-     - None in the pin channels, where a fix takes spares up to 86 um away
+     - None in the pin channels, where a fix takes spares up to 86 um away,
+       82.1 um on the derivative (run 17)
      - A later change there costs about 65 ps of wire
    * - Clocks of the 1.1 GHz grade's neighbours
      - The grade assumes 1.1 GHz and 880 MHz with the 1.0 GHz port delays in
@@ -715,3 +718,7 @@ Open limits
      - Same ID, cell names and abstract
      - Keep the grade's name with its views; the views' notes and
        constraints give the periods
+   * - Telling the derivative from revision 1
+     - Same ID, cell and file names, same periods
+     - The views' notes name the layout and give its die, and the
+       abstract's size is the derivative's own

@@ -274,6 +274,16 @@ the sign-off deck's result is in the record.
      - 0
      - 68,233
      - 11,256 um2
+   * - `18 <18_release.rst>`_, release 1.4, base, revision 1, grade and compact derivative
+     - 7fe5822
+     - clean rebuild, change, grade, derivative, GDS, views, four sign-offs, own checks
+     - base +61.0 ps (sign-off +72.2 ps), grade +29.8 ps (sign-off +42.7 ps), derivative +105.1 ps (sign-off +114.8 ps)
+     - 0
+     - base +5.2 ps (sign-off +0.7 ps), grade +7.1 ps (sign-off +5.8 ps), derivative +7.1 ps (sign-off +3.9 ps)
+     - 0
+     - 0
+     - 68,120, 67,842 and 68,233
+     - 11,255, 11,239 and 11,256 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the

@@ -33,6 +33,23 @@ snowbell_rfa_1100,setup_slack_ns,0.042679
 snowbell_rfa_1100,synth_cells,55553
 snowbell_rfa_1100,timed_endpoints,69038
 snowbell_rfa_1100,wire_length_um,586597
+snowbell_rfa_compact,bench_cycles,6513
+snowbell_rfa_compact,bench_hunt_lock_cycles,4106
+snowbell_rfa_compact,bench_line_rate_pct,100
+snowbell_rfa_compact,bench_return_rate_pct,100
+snowbell_rfa_compact,cell_area_um2,11256.1
+snowbell_rfa_compact,core_area_um2,35412
+snowbell_rfa_compact,die_area_um2,37498.5
+snowbell_rfa_compact,excepted_endpoints,1286
+snowbell_rfa_compact,exceptions,31
+snowbell_rfa_compact,hold_slack_ns,0.003943
+snowbell_rfa_compact,max_delays_ns,12.25
+snowbell_rfa_compact,period_ns,1
+snowbell_rfa_compact,power_mw,96.7874
+snowbell_rfa_compact,setup_slack_ns,0.114776
+snowbell_rfa_compact,synth_cells,55748
+snowbell_rfa_compact,timed_endpoints,69032
+snowbell_rfa_compact,wire_length_um,589484
 snowbell_rfa_eco1,bench_cycles,6513
 snowbell_rfa_eco1,bench_hunt_lock_cycles,4106
 snowbell_rfa_eco1,bench_line_rate_pct,100
