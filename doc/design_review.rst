@@ -638,9 +638,10 @@ design work, and its four cases come first in the table (P1 to P4).
        time had not been measured.
      - minor
      - CI on a clean clone took 23.6 minutes with the derivative's early
-       sign-off, so that step is left out of CI, which then takes about
-       19.5 minutes. The derivative's sign-off judges the early items on
-       the routed layout.
+       sign-off, so that step is left out of CI. Without it CI took
+       16.8 minutes on a clean clone of the release commit, 18 steps
+       passed. The derivative's sign-off judges the early items on the
+       routed layout.
      - Left out of CI
    * - C9
      - The flow's shift-mode report read −2.2 ps of hold on client outputs

@@ -199,5 +199,7 @@ The sign-off's ``pin_order`` item is not in the derivative's configuration,
 since the decoder ports' interleaving on the north edge changes (run 17).
 The project's port order check stands in. The derivative's early sign-off
 on its placement is no longer a CI step, since CI took 23.6 minutes with it.
+CI without it took 16.8 minutes on a clean clone of commit 7fe5822, and all
+18 steps passed.
 The base, revision 1 and the grade were compared with run 15 by their
 sign-off records, not by their DEFs, since run 15's DEFs were not kept.

@@ -140,6 +140,7 @@ Still open, none of them a limit of the specification:
   the abstract's size do.
 - CI runs the early sign-off on the placements of the base and the grade but
   not on the derivative's, which took CI to 23.6 minutes against its 20.
+  Without it CI took 16.8 minutes on a clean clone of commit 7fe5822.
 - Revision 1's, the grade's and the derivative's frozen checks start from
   the base that the same run rebuilds, so a later change of a base script
   makes a new revision 0 on which all three must be made and signed off
