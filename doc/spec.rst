@@ -1923,3 +1923,473 @@ between the router's extraction and sign-off (runs 11 and 15), so the extra
 2 ps should leave about +2 ps or more at sign-off if the loss stays as large.
 The derivative lost 3.2 ps and kept +3.9 ps at the fast corner in both modes
 (run 17).
+
+
+Memory derivative
+=================
+
+The memory derivative, ``snowbell_rfa_sram64``, is a fourth layout of
+revision 1. It has revision 1's function and registers (see Revisions), the
+1.0 GHz block's clocks, and the base's outline, ports, pins and pin order
+(die 261.792 x 163.620 um, core 254.880 x 159.300 um from (3.456, 2.16) um).
+Only the banks change. Each of the eight bank wrappers ``rfa_sram_256x128``
+keeps its ports and holds two kit SRAMs ``fakeram_256x64`` of
+16.72 x 42.0 um in place of one ``fakeram_256x128`` of 16.72 x 84.0 um.
+``u_low`` holds bits 63:0 and ``u_high`` bits 127:64, and the two share
+``clk``, ``ce``, ``we`` and ``addr``. Nothing else in the RTL changes. You
+build it with ``make GRADE=sram64``, and its settings stand in
+``flow/derivative_sram64.mk``.
+
+The block therefore places sixteen SRAMs where the requirements plan eight,
+while it still has eight logical banks with the schedule of Bank schedule.
+The derivative is built because a second memory source is being qualified.
+With one outline and one pin map for both layouts, the top level can take
+either memory without a change to its floorplan.
+
+The clocks, modes, uncertainties, 5% OCV and port budgets are those of the
+1.0 GHz block, and so are its targets (see Targets), layers, scan chains and
+spare cells. Two targets count the SRAMs. The skew window of 80 ps takes all
+sixteen SRAM clock pins with the four regions, and the static IR drop limit
+of 3% per rail is analysed with 3 mW for each of the sixteen SRAMs. The
+figures below are derived before the derivative's first placement, and the
+estimates among them are marked. Measured figures will come from the
+derivative's runs.
+
+.. list-table:: Banks of the base and the derivative
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base
+     - Derivative
+   * - SRAMs in a bank
+     - One ``fakeram_256x128`` (``u_macro``)
+     - Two ``fakeram_256x64`` (``u_low``, ``u_high``)
+   * - SRAM size
+     - 16.72 x 84.0 um
+     - 16.72 x 42.0 um
+   * - SRAMs in the block
+     - 8
+     - 16
+   * - SRAM area
+     - 11,236 um2
+     - 11,236 um2
+   * - Signal pins of a bank
+     - 267
+     - 278
+   * - SRAM clock pins of a bank
+     - 1
+     - 2
+
+The SRAMs take the base's area. The fixed outline holds the same cells, and
+utilization is reported against 56%. The project keeps a simulation
+model of ``fakeram_256x64`` that behaves as the one of ``fakeram_256x128``
+(see SRAM model), and sign-off names it as the macro's model.
+
+Bank columns
+------------
+
+Each bank keeps its column of the base's row. The row still runs from
+x = 55.728 to 230.128 um, with the base's order of pairs and its 10 um pin
+channels. In each column the lower half ``u_low`` stands flush with the
+south core edge in the bank's orientation, ``MY`` west of the channel and
+``R0`` east of it. The upper half ``u_high`` stands on it, flipped in y, as
+``R180`` west of the channel and ``MX`` east of it. Both halves have their
+pins toward the pair's channel.
+
+.. list-table:: Bank column, core edge at y = 2.160 um
+   :header-rows: 1
+   :widths: 28 14 18 18 22
+
+   * - SRAM
+     - Bits
+     - West bank
+     - East bank
+     - Height (um)
+   * - Base, ``fakeram_256x128``
+     - 127:0
+     - ``MY``
+     - ``R0``
+     - 2.160 to 86.160
+   * - ``u_low``
+     - 63:0
+     - ``MY``
+     - ``R0``
+     - 2.160 to 44.160
+   * - ``u_high``
+     - 127:64
+     - ``R180``
+     - ``MX``
+     - 44.184 to 86.184
+
+The column is 84.024 um high against 84.000 um. With the 2 um halo the first
+whole row above it starts at y = 88.290 um in both layouts, so the band above
+the row keeps its height and its rows, and the spines still run on M6 about
+2 um above the row (see Clock trees). The 0.024 um gap between the halves
+holds no row and no usable track.
+
+Orientation
+-----------
+
+The SRAM's signal pins lie on M4 along its west edge, 0.288 um apart within
+each bus. They run from ``rd_out[0]``, 0.060 um above the SRAM's lower
+edge, to ``clk`` at the north end (x = 0 to 0.024 um, y = 41.664 to
+41.688 um in the SRAM's frame). The table gives each group's height in a
+column.
+
+.. list-table:: Pin heights in a bank column, y in um
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - Base bank
+     - ``u_low``
+     - ``u_high``
+   * - ``rd_out``
+     - 2.220 to 38.796
+     - 2.220 to 20.364
+     - 67.980 to 86.124
+   * - ``wd_in``
+     - 41.388 to 77.964
+     - 21.276 to 39.420
+     - 48.924 to 67.068
+   * - ``addr_in``
+     - 80.556 to 82.572
+     - 40.332 to 42.348
+     - 45.996 to 48.012
+   * - ``we_in``, ``ce_in``
+     - 85.164, 85.452
+     - 43.260, 43.548
+     - 45.084, 44.796
+   * - ``clk``
+     - 85.740
+     - 43.836
+     - 44.508
+
+With both halves in the bank's orientation, the upper clock pin would stand
+at 85.836 um, about 2 um below the banks' spine, and the lower one at
+43.836 um, 42 um further down. One buffer a pair would then drive 42 um of
+channel wire to the two lower pins. With the kit's M5 wire (19.3 ohm and
+0.172 fF per um) and 25 fF a clock pin, that wire's Elmore delay is about
+45 ps, or about 31 ps at the 50% point. This is an estimate, but it is as
+much as the whole 30 ps lead of the bank clocks (see Clock trees) or more,
+and the lower halves would need a buffer of their own at mid-column.
+
+Flipped, the upper half has its clock pin at its lower edge. The four clock
+pins of a pair then lie at 43.836 and 44.508 um, 0.672 um apart, and one
+buffer at mid-channel serves them. The flip also brings the address, write
+and enable pins of the two halves together around mid-column. From the
+channel each address, ``we``, ``ce`` and clock net now reaches two pins per
+bank instead of one, and its two pins lie 0.7 to 7.7 um apart.
+
+Upper half height
+-----------------
+
+M4 tracks run at y = 0.012 + 0.048n um in this floorplan, and every pin
+centre of the SRAM lies at ``c`` = 0.060 + 0.048k um above its lower edge in
+its own frame. Because the core edge at 2.160 um is a whole number of
+pitches, a half in the bank's orientation there has all its pins on track.
+A half flipped in y at height y has its pins at y + 42.0 - ``c``, which
+moves them off the track grid by their offset. The upper half therefore
+stands at the first y at or above the core edge plus 42.0 um where
+y + 42.0 - ``c`` - 0.012 is a whole number of 0.048 um pitches. All pins
+share that remainder, and the floorplan script tests the clock pin alone.
+
+.. list-table:: Height of the upper half
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - y of ``u_high``
+     - y + 42.0 - 0.060 - 0.012
+     - Pins
+   * - 44.160 um, core edge + 42.000 um
+     - 1,793.5 pitches
+     - All 139 are 0.024 um off track
+   * - 44.184 um, core edge + 42.024 um
+     - 1,794 pitches
+     - All 139 are on track
+
+At 44.160 um each pin of a flipped half would sit half a track off. Since M4
+is blocked over the SRAM, the router could reach such a pin only with an
+off-grid jog in the channel.
+
+Pin channels
+------------
+
+.. list-table:: Pins in a channel
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins of a bank
+     - Base
+     - Derivative
+   * - ``rd_out``
+     - 128
+     - 2 x 64
+   * - ``wd_in``
+     - 128
+     - 2 x 64
+   * - ``addr_in``
+     - 8
+     - 2 x 8
+   * - ``we_in``, ``ce_in``, ``clk``
+     - 3
+     - 2 x 3
+   * - A bank
+     - 267
+     - 278
+   * - A channel of two banks
+     - 534
+     - 556
+
+The channel keeps its 10 um. Each bank adds 11 pins, the second pins of its
+address, write, enable and clock nets. The nets that leave the channel
+northward are those of the base, about 400 (see Bank row position), against
+about 620 vertical tracks over 10 um (277 on M3, about 200 on M5 and about
+147 on M7). They still take about 65% of them where they leave the channel.
+The address and enable nets now end at mid-column rather than at the top, so
+they run about 40 um further down the channel, and reaching their second pins
+adds about 100 um of short vertical wire in a channel, all within the 8 um
+around mid-column.
+
+Along the column, M4 tracks cross the channel at 0.048 um, 1,751 of them
+from y = 2.172 to 86.172 um against 1,750 in the base. The two banks of a
+pair have their pins at the same heights, and the pins take 278 of these
+tracks against 267, 16% against 15%. Each half spreads its 139 pins over
+41.6 um at the base's bus pitch of 0.288 um, as two half-height columns of
+the base's pattern.
+
+The read crossbar keeps its 512 nets in group B and 384 in group A on M6
+over the banks, and the column's 84.024 um holds the base's 1,312 M6 tracks
+before the mesh straps. Its read pins now lie at both ends of the column,
+bits 63:0 from 2.2 to 20.4 um and bits 127:64 from 68.0 to 86.1 um, where
+the base had all 128 between 2.2 and 38.8 um. A read bit can therefore
+start up to about 65 um further from its capture register, about 40 ps of
+wire at most, against about 580 ps of margin in the bank read path (see
+Timing budgets). The half-width model gives the same 218 ps from clock to
+``rd_out``.
+
+Bank clocks
+-----------
+
+As in the base, the clock step hangs each pair's SRAM clock pins on one
+``BUFx16f`` in the pair's channel. It feeds the buffer from the banks tree
+where its arrival puts the pins 30 ps (``CTS_BANK_LEAD``) ahead of the bank
+registers. The buffer stands at mid-channel beside the four clock pins,
+about 5 um from each. The banks tree therefore ends on sixteen SRAM clock
+pins, four on each of the four pair buffers, against eight. They count in the
+80 ps skew window like any other sink. The tree's leaves and levels follow
+from the bank registers alone, because the SRAM pins are hung on the pair
+buffers after the tree is built. The buffer's delay and transition below are
+read from the kit's Liberty with 20 ps of transition at its input.
+
+.. list-table:: Load of a pair buffer at the slow corner (estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Derivative
+   * - SRAM clock pins
+     - 2
+     - 4
+   * - Capacitance of a clock pin
+     - 0.025 pF (``fakeram_256x128``)
+     - 0.025 pF (``fakeram_256x64``)
+   * - Wire
+     - about 10 um, 2 fF
+     - about 11.4 um, 2 fF
+   * - Load
+     - about 52 fF
+     - about 102 fF
+   * - ``BUFx16f`` delay
+     - about 40 ps
+     - about 58 ps
+   * - ``BUFx16f`` output transition
+     - about 50 ps
+     - about 92 ps
+   * - Spread of the pair's pin arrivals
+     - below 1 ps
+     - below 1 ps
+
+The buffer's stage is about 18 ps longer at the slow corner and about 9 ps
+longer at the fast one. The clock step starts from a guess of 25 ps for the
+stage (``CTS_BANK_STAGE_DELAY``), measures it, and then feeds the buffer from
+an earlier net of the tree, so the lead stays 30 ps. One ``BUFx16f`` can
+serve the four pins, because the transition stays far below the SRAM's limit
+of 227 ps and the model's clock tables do not depend on it.
+
+Power grid and IR drop
+----------------------
+
+The grid is the base's (see Layers and power). The SRAM's supply pins are
+M4 stripes across its whole width, 55 of VDD and 55 of VSS in a half, each
+net at 0.768 um (109 and 110 in the base's bank). The M5 straps at 5.4 um run
+over the banks and reach the stripes through the macro grid ``banks`` of the
+power grid script, which takes the cells named by ``MACRO_NAME``. In this
+derivative that name is ``fakeram_256x64``, and the grid takes all sixteen
+halves. Three or four straps of each net cross each half, which gives the
+base's number of vias per unit area. The flip moves the upper half's
+stripes, but the straps cross all of them. The grid check at the floorplan
+fails if any half's stripes are left unjoined.
+
+Sign-off charges each SRAM its Liberty power and 3 mW on top. The derivative
+thus carries 16 x 3 = 48 mW against 8 x 3 = 24 mW, and its SRAMs' Liberty
+power nearly doubles (see Power). The estimate below scales the base's
+measured drop with the sign-off power on the same grid. The drop at any point
+of the grid is a sum over the current sources, so if the worst point's drop
+came from the banks alone, it would scale with the banks' power, which bounds
+the rise.
+
+.. list-table:: Static IR drop, base measured and derivative estimated
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Base (run 18)
+     - Derivative (estimate)
+   * - SRAM power added for the analysis
+     - 8 x 3 = 24 mW
+     - 16 x 3 = 48 mW
+   * - Banks on the sign-off workload, Liberty and added power
+     - 44.6 mW
+     - about 84 to 90 mW
+   * - Total on the sign-off workload
+     - 96.3 mW
+     - about 136 to 141 mW
+   * - Mean supply current at 0.70 V
+     - 138 mA
+     - about 194 to 202 mA
+   * - Worst static drop per rail, scaled with the total
+     - 8.96 mV (1.28%)
+     - about 12.7 to 13.1 mV (1.8 to 1.9%)
+   * - Worst static drop if it came from the banks alone
+     -
+     - at most about 18 mV (2.6%)
+   * - Limit per rail
+     - 3% (21 mV)
+     - 3% (21 mV)
+
+Both figures lie within 3%. The share left to the top level, 1.72% in the
+base, falls to about 1.1% on the scaled estimate.
+
+Hold repair
+-----------
+
+The base counts 1,104 bank inputs that need the SRAM's 50 ps of hold, the
+data, address, write and enable pins of eight banks (see Skew window and bank
+hold). The derivative has 1,184. The 80 more are the second pins of the
+address, write and enable nets. The half-width model gives each input the
+same 50 ps of setup and hold as the full-width one, and the derivation of
+Skew window and bank hold applies to each pin unchanged.
+
+.. list-table:: Bank inputs under hold repair
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Inputs
+     - Base
+     - Derivative
+   * - ``wd_in``
+     - 8 x 128 = 1,024
+     - 8 x 2 x 64 = 1,024
+   * - ``addr_in``
+     - 8 x 8 = 64
+     - 8 x 2 x 8 = 128
+   * - ``we_in``, ``ce_in``
+     - 8 x 2 = 16
+     - 8 x 2 x 2 = 32
+   * - Total
+     - 1,104
+     - 1,184
+
+A net's two pins lie 0.7 to 7.7 um apart, and their SRAMs' clock pins within
+0.7 um. Both pins therefore need the same delay, and a delay cell ahead of
+the fork serves them both. At the same margin the compact derivative carried
+3,996 hold delay cells against revision 1's 3,615 (run 18). Expect about 4,000
+here, and up to about 180 more if the repair mends the 80 new pins one by
+one at the base's estimate of about 2.3 cells an input (2,500 for 1,104, see
+Size and FAW_OFFSETS).
+
+Hold repair aims at 7 ps (``HOLD_MARGIN``) on the placement estimate and on
+the extracted routes, and at none on the global routes. That is 2 ps above
+the base's 5 ps, as in the 1.1 GHz grade and the compact derivative. The
+base lost 4.5 ps between the router's extraction and sign-off in release
+runs 11 and 15, so the aim is +2 ps or more at the fast corner at sign-off.
+
+The constraints derate the SRAM's typical-only timing by 0.90 early and 1.10
+late, and they find the SRAM by its cell name. The name comes from the
+constraint variable ``DERATED_SRAM``, which defaults to ``fakeram_256x128``.
+This derivative's settings and its sign-off configuration set it to
+``fakeram_256x64``. A name that matches no cell would leave the SRAMs at the
+5% OCV alone.
+
+Power
+-----
+
+The kit's two Liberty files differ only in word width and area. Each gives
+its SRAM the same clock pin energy, input pin energy and leakage.
+
+.. list-table:: SRAM figures in the kit's Liberty, typical only
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``fakeram_256x128``
+     - ``fakeram_256x64``
+   * - ``clk`` energy, rising and falling edge each
+     - 1.345 pJ
+     - 1.345 pJ
+   * - Energy of an ``addr_in``, ``we_in``, ``ce_in`` or ``wd_in``
+       transition
+     - 0.013 pJ
+     - 0.013 pJ
+   * - Leakage
+     - 128.9 uW
+     - 128.9 uW
+   * - ``clk`` energy in a cycle, and its power at 1 GHz
+     - 2.69 pJ, 2.69 mW
+     - 2.69 pJ, 2.69 mW
+   * - All SRAMs with the banks' clock running, clock pins and leakage
+     - 21.5 and 1.03 mW (eight)
+     - 43.0 and 2.06 mW (sixteen)
+
+The clock energy carries no condition on ``ce_in``, so an SRAM draws it in
+every cycle that its clock runs, whether its bank is accessed or not. Both
+halves are enabled on each bank access, which keeps the access rate per bank
+of the base. The write data costs the same, because an access writes 64 + 64
+bits. The clock pins and the address, write and enable pins cost twice as
+much.
+
+On the workload of revision 1 (run 18) the banks take 19.8 mW from the
+Liberty views, leakage apart. That is less than the 21.5 mW of the clock
+pins with the banks' clock running throughout, so the banks' gate is open in
+at most 92% of the recorded workload, and the total does not split into the
+clock pins and the rest on its own. Two cases give the range.
+
+.. list-table:: Banks on the workload, Liberty at the typical corner (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Eight SRAMs
+     - Sixteen SRAMs
+   * - All of the 19.8 mW on the clock pins
+     - 19.8 mW
+     - 39.6 mW
+   * - Each input toggling in half the cycles, 0.9 pJ a bank and cycle, and
+       14.8 mW on the clock pins
+     - 19.8 mW
+     - 35.0 mW
+   * - Leakage
+     - 1.03 mW
+     - 2.06 mW
+
+The sixteen SRAMs therefore draw about 35 to 40 mW on the workload against
+19.8 mW, nearly twice, because the clock pins dominate and the model gives a
+64-bit SRAM the clock energy of a 128-bit one. The block's Liberty total on
+the workload rises from 73.7 mW to about 90 to 95 mW. While the line hunts,
+the banks' clock stops, and only their leakage rises, by 1.03 mW. These
+figures rest on the kit's typical-only abstract model of the SRAM, in which
+the energy does not depend on the word width. The views of a qualified
+memory will replace them.
