@@ -35,9 +35,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Derate the banks by 10%, because the kit gives them a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# Derate the SRAMs by 10%, because the kit gives them a typical view only. A derivative with another SRAM
+# names it in DERATED_SRAM, since a name that matches no cell would leave its SRAMs at the 5% OCV alone.
+set derated_sram [period_setting DERATED_SRAM fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$derated_sram]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$derated_sram]
 
 # Budgets count from the mean clock arrival at the registers once the tree is built
 source /opt/signoff/sdc.tcl

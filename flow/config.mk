@@ -16,6 +16,8 @@ SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 export MACRO_NAME = fakeram_256x128
+# SRAM whose typical-only timing the constraints derate
+export DERATED_SRAM = fakeram_256x128
 export LIB_FILES = $(strip $(SLOW_CELL_LIBS)) $(LIB_DIR)/$(MACRO_NAME).lib
 
 # Fast corner for hold, from the clock tree on; the bank has one view for both

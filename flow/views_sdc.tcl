@@ -184,10 +184,20 @@ set periods [list {$line_period} $::line_period {$client_period} $::client_perio
 set head [concat [lrange $lines 1 $period_start-1] \
   [list "# Periods of this layout in ps: line $::line_period, client $::client_period"] \
   [lrange $lines $period_end+1 $first-1]]
+
+# Resolve the derated SRAM's name the same way
+set sram_line [lsearch -regexp $head {^set derated_sram }]
+if {$sram_line < 0} {
+  puts "Error: $source_sdc names no derated SRAM ahead of its port budgets"
+  exit 1
+}
+uplevel #0 [lindex $head $sram_line]
+set head [lreplace $head $sram_line $sram_line]
+lappend periods {$derated_sram} $::derated_sram
 set head [lmap line $head {string map $periods $line}]
 set tail [lmap line [lrange $lines $last end] {string map $periods $line}]
 foreach line [concat $head $tail] {
-  if {[regexp {period_setting|\$line_period|\$client_period|::env} $line]} {
+  if {[regexp {period_setting|\$line_period|\$client_period|\$derated_sram|::env} $line]} {
     puts "Error: a period setting is left in the hand-off text: $line"
     exit 1
   }
