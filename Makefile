@@ -77,21 +77,21 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-SYNTH_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DESIGN_TOP LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS SYNTH_PARAMETERS
-FLOORPLAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT \
+SYNTH_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM DESIGN_TOP LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS SYNTH_PARAMETERS
+FLOORPLAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT \
   GROWTH_BANK_HOLD_CELLS GROWTH_SCAN_HOLD_PER_FLOP GROWTH_TREE_CELLS GROWTH_CELL_AREA GROWTH_REPAIR_PCT \
   DIE_MARGIN_Y BANK_ROW_X BANK_CHANNEL BANK_EAST_MARGIN BANK_PAIRS MACRO_PLACE_HALO MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN TAP_CELL_NAME TAP_DISTANCE \
   PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_M7_WIDTH SCAN_FLOP_MAP SCAN_ENABLE_PORT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_NAME PLACE_SITE
-PLACE_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_BANK_CLEARANCE \
+PLACE_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_BANK_CLEARANCE \
   SPARE_SPINE_BAND SPARE_CONTROL_UNITS SPARE_CLOCK_NEIGHBOURS SPARE_TIE_LOW SPARE_FLOP SPARE_GATES SCAN_ENABLE_PORT
-SCAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_BUFFER
-CTS_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
+SCAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_BUFFER
+CTS_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
   CTS_REGIONS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_RESERVE CTS_BANK_BUFFER CTS_BANK_LEAD \
   CTS_BANK_STAGE_DELAY CTS_SPINE_REGIONS CTS_SPINE_BUFFER CTS_SPINE_LAYERS CTS_SPINE_DRIVER CTS_GATE_CELL SCAN_CLOCK_PORT CTS_SCAN_REPEATER CTS_SCAN_REPEATER_PITCH CTS_TOOL_ARGS CTS_CLUSTER_SIZE PORT_BUFFER \
   PORT_BUFFER_HELD SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_REPAIR_ARGS SCAN_CHAINS SCAN_CHAIN_MAX
-ROUTE_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_REGIONS CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BANK_LEAD PORT_BUFFER_HELD MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+ROUTE_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_WIRE_LAYER CTS_REGIONS CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BANK_LEAD PORT_BUFFER_HELD MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS HOLD_REPAIR_ARGS \
   RCX_RULES ROUTED_REPAIR ROUTE_CHECK
 FINAL_VARIABLES = LIB_FILES FILL_CELLS
@@ -235,7 +235,7 @@ VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(m
 VIEWS_REGIONS = $(DESIGN_NAME)_regions.rpt
 VIEWS_FILES = $(DESIGN_NAME).lef $(VIEWS_MODELS) $(VIEWS_SPEFS) $(DESIGN_NAME).v $(DESIGN_NAME).gds $(VIEWS_SDCS) \
   $(VIEWS_REGIONS) README.txt
-VIEWS_VARIABLES = VIEWS_LAYOUT LINE_PERIOD_PS CLIENT_PERIOD_PS LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES SET_RC_TCL ABSTRACT_ARGS \
+VIEWS_VARIABLES = VIEWS_LAYOUT LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS RCX_RULES SET_RC_TCL ABSTRACT_ARGS \
   IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN
 VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
 VIEWS_LAYOUT = $(if $(GRADE),$(GRADE_DESCRIPTION),$(if $(ECO),revision 1$(comma) the base layout with the metal-only change of eco/$(ECO),the base layout$(comma) revision 0$(comma) at 1.0 GHz))
@@ -420,7 +420,7 @@ $(eval $(call figures,$(FINAL_DIR),propagated,extraction))
 ci-place: scan
 
 ci-steps:
-	@echo signoff-function bank-test fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
+	@echo signoff-function bank-test sram64-bank fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
 	  check-floorplan-bad eco-bench eco-bench-bad grade-early
 
@@ -450,17 +450,22 @@ SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
 GRADE_CHECKS = $(LAYOUT_CHECKS) $(SIGNOFF_OUTPUTS)
 SIGNOFF_FLAGS ?=
 
-# The base, revision 1, the speed grade and the compact derivative, with at most two sign-offs at once
+# The base, revision 1, the speed grade, the memory derivative and the compact derivative, with at most two
+# sign-offs at once
 GRADE_NAME = 1100
 DERIVATIVE_NAME = compact
+MEMORY_DERIVATIVE_NAME = sram64
 
 signoff:
-	@test -z "$(GRADE)$(ECO)" || { echo "signoff: run it without GRADE and ECO, since it builds and signs off all four layouts"; exit 1; }
-	@MAKE="$(MAKE)" sh scripts/signoff_schedule.sh $(SIGNOFF_OUT) $(ECO_NAME) $(GRADE_NAME) $(DERIVATIVE_NAME)
+	@test -z "$(GRADE)$(ECO)" || { echo "signoff: run it without GRADE and ECO, since it builds and signs off all five layouts"; exit 1; }
+	@MAKE="$(MAKE)" sh scripts/signoff_schedule.sh $(SIGNOFF_OUT) $(ECO_NAME) $(GRADE_NAME) $(MEMORY_DERIVATIVE_NAME) $(DERIVATIVE_NAME)
 
-# One layout's sign-off, then the project's own checks on it
+# One layout's sign-off, then the project's own checks on it. The mark tells the schedule that the sign-off
+# command has ended.
 signoff-layout: gds layout-picture report views
+	@rm -f $(SIGNOFF_OUT)/signoff.ended
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS); status=$$?; \
+	  touch $(SIGNOFF_OUT)/signoff.ended; \
 	  for check in $(SIGNOFF_CHECKS) $(if $(ECO),eco-layers $(SIGNOFF_OUTPUTS)) $(if $(GRADE),$(GRADE_CHECKS)); do \
 	    $(MAKE) --no-print-directory $$check REGION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef || { status=1; \
 	      echo "signoff-layout: $$check FAILED"; }; \
@@ -481,6 +486,14 @@ grade-early:
 compact-early:
 	$(MAKE) --no-print-directory GRADE=$(DERIVATIVE_NAME) signoff-early
 
+# The memory derivative's early check is left out of CI for the same reason; its bank test runs there
+.PHONY: sram64-early sram64-bank
+sram64-early:
+	$(MAKE) --no-print-directory GRADE=$(MEMORY_DERIVATIVE_NAME) signoff-early
+
+sram64-bank:
+	$(MAKE) --no-print-directory GRADE=$(MEMORY_DERIVATIVE_NAME) bank-halves bank-halves-bad
+
 # Floorplan and scan targets on the placed design, with the chains as restitched on the clock trees, against the
 # settings and limits of the layout
 FLOORPLAN_CONFIG = flow/config.mk $(GRADE_SETTINGS) --limits signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE)).limits.toml
@@ -489,18 +502,49 @@ check-floorplan: $(SCAN_DB) $(CTS_DB)
 	python3 scripts/check_floorplan.py --def $(SCAN_DEF) --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
-# Show that the check fails on a stitched design with one bank turned, on a chain one flop too long, on a
+# Show that the check fails on a stitched design with one bank turned, on one bank's top SRAM half an M4
+# track too high, on an upper half left unflipped where a bank holds two, on a chain one flop too long, on a
 # spare moved into the bank row, on a die one site wider than planned, and on limits whose die area goal
 # is 30,000 um2
+BANK3_SRAMS = $(shell grep -c -- '- u_bank3[^ ]* $(MACRO_NAME) ' $(SCAN_DEF))
+TURNED_SRAM = $(if $(filter 2,$(BANK3_SRAMS)),u_bank3.u_low,u_bank3)
+
 check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	@mkdir -p $(BUILD)/check
-	@sed -E '/u_bank3[^ ]* fakeram_256x128/ s/\) N( |;)/) S\1/' $(SCAN_DEF) > $(BUILD)/check/turned_bank.def
+	@test "$(BANK3_SRAMS)" = 1 -o "$(BANK3_SRAMS)" = 2 \
+	  || { echo "check-floorplan-bad: u_bank3 holds $(BANK3_SRAMS) $(MACRO_NAME) in $(SCAN_DEF), not one or two"; exit 1; }
+	@sed -E '/u_bank3[^ ]* $(MACRO_NAME)/ s/\) N( |;)/) S\1/' $(SCAN_DEF) > $(BUILD)/check/turned_bank.def
 	@python3 scripts/check_floorplan.py --def $(BUILD)/check/turned_bank.def --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/turned_bank.log; echo "exit $$?" >> $(BUILD)/check/turned_bank.log
 	@cat $(BUILD)/check/turned_bank.log
-	@grep -q "MISS     bank_orient      u_bank3 is S, not N" $(BUILD)/check/turned_bank.log && grep -q "^exit 1$$" $(BUILD)/check/turned_bank.log \
+	@grep -q "MISS     bank_orient      $(TURNED_SRAM) is S, not N" $(BUILD)/check/turned_bank.log && grep -q "^exit 1$$" $(BUILD)/check/turned_bank.log \
 	  && echo "check-floorplan-bad: the turned bank was found, as it must be" \
 	  || { echo "check-floorplan-bad: the turned bank was not found"; exit 1; }
+	@awk '/^ *- u_bank3[^ ]* $(MACRO_NAME) / && !/\.u_low / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 2) += 24; break } } { print }' \
+	  $(SCAN_DEF) > $(BUILD)/check/sram_off_track.def
+	@test "$$(diff $(SCAN_DEF) $(BUILD)/check/sram_off_track.def | grep -c '^<')" = 1 \
+	  || { echo "check-floorplan-bad: the top SRAM of u_bank3 could not be moved in a copy of $(SCAN_DEF)"; exit 1; }
+	@python3 scripts/check_floorplan.py --def $(BUILD)/check/sram_off_track.def --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/sram_off_track.log; echo "exit $$?" >> $(BUILD)/check/sram_off_track.log
+	@grep "sram_pin_grid" $(BUILD)/check/sram_off_track.log
+	@grep -q "MISS     sram_pin_grid    [0-9]* of [0-9]* signal pins off the M4 tracks: u_bank3\." $(BUILD)/check/sram_off_track.log \
+	  && grep -q "^exit 1$$" $(BUILD)/check/sram_off_track.log \
+	  && echo "check-floorplan-bad: the SRAM half a track off was found, as it must be" \
+	  || { echo "check-floorplan-bad: the SRAM half a track off was not found"; exit 1; }
+	@if [ "$(BANK3_SRAMS)" = 2 ]; then \
+	  sed -E '/- u_bank3\.u_high $(MACRO_NAME) / s/\) FS( |;)/) N\1/' $(SCAN_DEF) > $(BUILD)/check/unflipped_half.def; \
+	  test "$$(diff $(SCAN_DEF) $(BUILD)/check/unflipped_half.def | grep -c '^<')" = 1 \
+	    || { echo "check-floorplan-bad: u_bank3.u_high could not be unflipped in a copy of $(SCAN_DEF)"; exit 1; }; \
+	  python3 scripts/check_floorplan.py --def $(BUILD)/check/unflipped_half.def --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/unflipped_half.log; echo "exit $$?" >> $(BUILD)/check/unflipped_half.log; \
+	  grep "bank_orient" $(BUILD)/check/unflipped_half.log; \
+	  grep -q "MISS     bank_orient      u_bank3.u_high is N, not FS" $(BUILD)/check/unflipped_half.log \
+	    && grep -q "^exit 1$$" $(BUILD)/check/unflipped_half.log \
+	    && echo "check-floorplan-bad: the unflipped upper half was found, as it must be" \
+	    || { echo "check-floorplan-bad: the unflipped upper half was not found"; exit 1; }; \
+	else \
+	  echo "check-floorplan-bad: one SRAM in each bank, so there is no upper half to leave unflipped"; \
+	fi
 	@awk -F '\t' 'NR == 1 { print; next } $$1 == 0 { last = $$0 } { print } END { split(last, f, "\t"); \
 	  for (i = 1; i <= $(SCAN_CHAIN_MAX) + 1 - f[2] - 1; i++) print "0\t" f[2] + i "\textra_" i "\t" f[4] "\tyes" }' \
 	  $(CTS_DIR)/chains.tsv > $(BUILD)/check/long_chain.tsv
@@ -564,6 +608,7 @@ include mk/pictures.mk
 include mk/power.mk
 include mk/hold.mk
 include mk/eco_sources.mk
+include mk/bank_halves.mk
 include mk/abstract.mk
 include mk/port_order.mk
 ifneq ($(ECO),)

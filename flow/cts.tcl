@@ -137,14 +137,30 @@ while {[llength $queue] > 0} {
   }
 }
 set bank_buffer [$db findMaster $::env(CTS_BANK_BUFFER)]
+
+# Find a bank's SRAM clock pins, one or two by its wrapper
+proc bank_clock_pins {bank} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_NAME) && [string match $bank.* [$inst getName]]} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no $::env(MACRO_NAME) in $bank"
+  }
+  return $pins
+}
 puts [format "Bank clocks, bank registers at %.1f ps, aiming at %.1f ps" $bank_registers $bank_target]
 set pair_index 0
 foreach {west east} $::env(BANK_PAIRS) {
-  set pins [list [[$block findInst $west.u_macro] findITerm clk] [[$block findInst $east.u_macro] findITerm clk]]
-  set west_box [[lindex $pins 0] getBBox]
-  set east_box [[lindex $pins 1] getBBox]
-  set x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
-  set y [expr {[$west_box yMin] - $dbu}]
+  set west_pins [bank_clock_pins $west]
+  set east_pins [bank_clock_pins $east]
+  set pins [concat $west_pins $east_pins]
+  set west_x [tcl::mathfunc::max {*}[lmap pin $west_pins {[$pin getBBox] xMax}]]
+  set east_x [tcl::mathfunc::min {*}[lmap pin $east_pins {[$pin getBBox] xMin}]]
+  set x [expr {($west_x + $east_x) / 2}]
+  set y [expr {[tcl::mathfunc::min {*}[lmap pin $pins {[$pin getBBox] yMin}]] - $dbu}]
   set buffer [odb::dbInst_create $block $bank_buffer clock_bank_buffer_$pair_index]
   set pair_net [odb::dbNet_create $block clock_bank_pair_$pair_index]
   [$buffer findITerm Y] connect $pair_net

@@ -104,22 +104,59 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(MAKE_TRACKS)
 puts [format "  die      %8.3f x %7.3f um, core from (%.3f %.3f)" $die_ux $die_uy $core_lx $core_ly]
 
-# Find the banks by their cell
+# Find the banks by their cell; a bank of two SRAMs lists its lower half first
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(MACRO_NAME) && [regexp {u_bank\d} [$inst getName] bank]} {
-    set bank_inst($bank) $inst
-    lappend banks $bank
+    if {[lsearch $banks $bank] < 0} {
+      lappend banks $bank
+      set bank_inst($bank) {}
+    }
+    lappend bank_inst($bank) $inst
   }
 }
 if {[llength $banks] != 8} {
   error "found [llength $banks] banks of $::env(MACRO_NAME), expected 8"
+}
+foreach bank $banks {
+  set halves [lmap inst $bank_inst($bank) {$inst getName}]
+  if {[llength $halves] == 2 && ![string match *.u_low [lindex $halves 0]]} {
+    set bank_inst($bank) [lreverse $bank_inst($bank)]
+  }
 }
 
 # Place the banks in one row flush with the south core edge, each pair MY, channel, R0
 set macro_master [$db findMaster $::env(MACRO_NAME)]
 set bank_width [um [$macro_master getWidth]]
 set bank_height [um [$macro_master getHeight]]
+
+# Stack an upper half flipped in y on the lower one, so that the clock pins of a pair meet at mid-channel. The
+# flip moves its pins by their offset from the SRAM's edge, so it stands at the first height above the lower
+# half where its clock pin lies on an M4 track again.
+proc upper_half_y {lower_y} {
+  set m4_grid [$::block findTrackGrid [[$::db getTech] findLayer M4]]
+  set tracks [$m4_grid getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set origin [lindex $tracks 0]
+  set clock_shape [lindex [[lindex [[$::macro_master findMTerm clk] getMPins] 0] getGeometry] 0]
+  set pin_from_top [expr {[$::macro_master getHeight] - ([$clock_shape yMin] + [$clock_shape yMax]) / 2}]
+  set y [expr {[dbu $lower_y] + [$::macro_master getHeight]}]
+  set step [[$::db getTech] getManufacturingGrid]
+  while {($y + $pin_from_top - $origin) % $pitch != 0} {
+    incr y $step
+  }
+  return [um $y]
+}
+array set flipped {MY R180 R0 MX}
+
+proc place_column {bank x orient} {
+  set insts $::bank_inst($bank)
+  place_macro -macro_name [[lindex $insts 0] getName] -location [list $x $::core_ly] -orientation $orient
+  if {[llength $insts] == 2} {
+    place_macro -macro_name [[lindex $insts 1] getName] -location [list $x [upper_half_y $::core_ly]] \
+      -orientation $::flipped($orient)
+  }
+}
 
 # Step the banks on 0.432 um, common to the site width and the M5 pitch, so that straps and rows meet them alike
 set grid 0.432
@@ -138,40 +175,47 @@ set halo_x [lindex $halo 0]
 set halo_y [lindex $halo 1]
 set bank_spans {}
 foreach {west east} $::env(BANK_PAIRS) {
-  place_macro -macro_name [$bank_inst($west) getName] -location [list $x $core_ly] -orientation MY
+  place_column $west $x MY
   set pair_start $x
   set x [snap_up [expr {$x + $bank_width + $::env(BANK_CHANNEL)}] $grid]
-  place_macro -macro_name [$bank_inst($east) getName] -location [list $x $core_ly] -orientation R0
+  place_column $east $x R0
   set x [snap_up [expr {$x + $bank_width}] $grid]
   lappend bank_spans [list $pair_start $x]
 }
+set macros {}
 foreach bank $banks {
-  set inst $bank_inst($bank)
+  lappend macros {*}$bank_inst($bank)
+}
+foreach inst $macros {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   odb::dbBox_create $inst [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]
-  puts [format "  %-8s %-2s at (%8.3f %7.3f)" $bank [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+  regexp {u_bank\d} [$inst getName] bank
+  puts [format "  %-8s %-2s at (%8.3f %7.3f)" [expr {[llength $bank_inst($bank)] > 1 ? [$inst getName] : $bank}] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
 }
 # Check that each bank lies inside the core, on the manufacturing grid, clear of the others
 set grid_step [[$db getTech] getManufacturingGrid]
 set core_box [$block getCoreArea]
-foreach bank $banks {
-  set box [$bank_inst($bank) getBBox]
+foreach inst $macros {
+  set bank [$inst getName]
+  set box [$inst getBBox]
   if {[$box xMin] % $grid_step || [$box yMin] % $grid_step} {
     error "$bank is off the manufacturing grid"
   }
   if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
     error "$bank leaves the core"
   }
-  foreach other $banks {
-    set other_box [$bank_inst($other) getBBox]
-    if {$other ne $bank && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]} {
-      error "$bank overlaps $other"
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+      && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "$bank overlaps [$other getName]"
     }
   }
 }
 
-set row_end [um [[$bank_inst([lindex $::env(BANK_PAIRS) end]) getBBox] xMax]]
+set row_end [um [[[lindex $bank_inst([lindex $::env(BANK_PAIRS) end]) 0] getBBox] xMax]]
 puts [format "  bank row from %.3f to %.3f um, %.3f um short of the east core edge" \
   [lindex $bank_spans 0 0] $row_end [expr {$core_ux - $row_end}]]
 

@@ -112,3 +112,17 @@ congestion:
 	@grep -q "^Congestion routed" $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.log || { echo "$@: the global route did not end"; exit 1; }
 	@sed -n '/^Layer  *Resource/,/^Total/p' $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.log
 	@test -s $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.png && echo "$@: $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.png"
+
+# Worst setup path of each family at the slow corner in functional mode, with the bank read paths of each SRAM
+.PHONY: path-families
+PATH_STAGE ?= place
+
+path-families:
+	@test -f $(BUILD)/$(PATH_STAGE)/$(DESIGN_NAME).odb || { echo "$@: no database in $(BUILD)/$(PATH_STAGE)"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)/$(PATH_STAGE)
+	@FLOW_INPUT_DB=$(BUILD)/$(PATH_STAGE)/$(DESIGN_NAME).odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT_DIR=$(PICTURE_DIR)/$(PATH_STAGE) \
+	  FLOW_CLOCKS=$(if $(filter place scan,$(PATH_STAGE)),ideal,propagated) \
+	  $(RUN_PNR) flow/path_families.tcl > $(PICTURE_DIR)/$(PATH_STAGE)/path_families.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/$(PATH_STAGE)/path_families.log; exit 1; }
+	@grep -q "^Path families: " $(PICTURE_DIR)/$(PATH_STAGE)/path_families.log || { echo "$@: no report"; exit 1; }
+	@cat $(PICTURE_DIR)/$(PATH_STAGE)/path_families.rpt

@@ -19,7 +19,7 @@ POWER_LIBS = $(subst _SS_,_TT_,$(filter-out %/$(MACRO_NAME).lib,$(LIB_FILES))) $
 POWER_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 POWER_SPEF = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
 POWER_SDC = $(VIEWS_DIR)/func_slow.sdc
-POWER_SOURCES = macros/fakeram_256x128.sv $(POWER_NETLIST) $(CHECK_SOURCE_ROOT)rtl/rfa_pkg.sv
+POWER_SOURCES = macros/$(MACRO_NAME).sv $(POWER_NETLIST) $(CHECK_SOURCE_ROOT)rtl/rfa_pkg.sv
 POWER_CHECK = python3 scripts/power_modes.py
 
 # Cell models as the scan shift bench takes them, sequential cells from Liberty

@@ -70,7 +70,7 @@ SCAN_SHIFT_SEED ?= 1
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(foreach model,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v),$(if $(findstring _SEQ_,$(model)),,$(model))) \
   $(CELL_MODEL_DIR)/empty.v
-SCAN_SHIFT_SOURCES = macros/fakeram_256x128.sv $(SCAN_SHIFT_DIR)/$(DESIGN_NAME).v tests/scan_shift_tb.sv
+SCAN_SHIFT_SOURCES = macros/$(MACRO_NAME).sv $(SCAN_SHIFT_DIR)/$(DESIGN_NAME).v tests/scan_shift_tb.sv
 
 # Break one link of a chain by swapping the scan inputs of two of its flops
 SCAN_BREAK_CHAIN ?= 5
@@ -104,7 +104,7 @@ $(SCAN_SHIFT_DIR)/cells.f: $(CELL_MODELS) $(SCAN_SHIFT_DIR)/sequential.v
 	@{ echo "$(SCAN_SHIFT_DIR)/sequential.v"; for model in $(CELL_MODELS) $(@D)/models/*.v; do echo "-v $$model"; done; } > $@
 
 SCAN_SHIFT_INPUTS = $(SCAN_SHIFT_DIR)/scan_chains.svh $(SCAN_SHIFT_DIR)/$(DESIGN_NAME).v $(SCAN_SHIFT_DIR)/cells.f \
-  tests/scan_shift_tb.sv macros/fakeram_256x128.sv
+  tests/scan_shift_tb.sv macros/$(MACRO_NAME).sv
 
 scan-shift: $(SCAN_SHIFT_INPUTS)
 	@echo "scan-shift: $(SCAN_NETLIST), chains from $(SCAN_CHAIN_FILE)"
