@@ -57,7 +57,7 @@ endef
 # logic, so every register and bank word starts at a random value, as in sign-off's two-state run.
 define power_sim
 	@$(POWER_CHECK) start --netlist $(POWER_NETLIST) --models $(POWER_DIR)/sequential.v --scope $(2) \
-	  --module power_start --seed $(3) $(POWER_DIR)/$(1)_start.sv
+	  --module power_start --bank $(MACRO_NAME) --seed $(3) $(POWER_DIR)/$(1)_start.sv
 	@echo "power-modes: simulating the $(1) run on $(POWER_NETLIST)"
 	@$(call SIM_GATES,$(word 1,$(subst ., ,$(2))),$(POWER_DIR),$(3)) -f $(POWER_DIR)/cells.f $(POWER_SOURCES) \
 	  $(POWER_DIR)/$(1)_start.sv $(5) > $(4) 2>&1; echo $$? > $(4).exit

@@ -61,6 +61,62 @@ def read_lefs(paths):
     return sizes, classes, layers
 
 
+def read_macro_pins(paths, macro):
+    # Pin shapes of one macro, in microns in its own frame
+    pins = {}
+    for path in paths:
+        inside = False
+        pin = None
+        layer = None
+        for number, line in enumerate(open(path), start=1):
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                inside = words[:2] == ["MACRO", macro]
+                continue
+            if words[0] == "END" and words[1:] == [macro]:
+                break
+            if words[0] == "PIN" and len(words) == 2:
+                pin = pins.setdefault(words[1], {"use": "SIGNAL", "shapes": []})
+            elif words[0] == "OBS":
+                pin = None
+            elif pin is None:
+                continue
+            elif words[0] == "END" and len(words) == 2 and pins.get(words[1]) is pin:
+                pin = None
+            elif words[0] == "USE":
+                pin["use"] = words[1].rstrip(";")
+            elif words[0] == "LAYER":
+                layer = words[1].rstrip(";")
+            elif words[0] == "RECT":
+                values = [w for w in words[1:] if w != ";"]
+                if values[0] == "MASK":
+                    values = values[2:]
+                pin["shapes"].append((layer, *(float(v) for v in values[:4])))
+            elif words[0] == "POLYGON":
+                raise SystemExit(f"check_floorplan: {path} line {number}: a POLYGON in a pin of {macro} is not read")
+    return pins
+
+
+def placed_centre_y2(orient, y, size, rect):
+    # Twice the placed y of a shape's centre, in DEF units, so that half units stay whole
+    width, height = size
+    x1, y1, x2, y2 = rect
+    offsets = {"N": y1 + y2, "FN": y1 + y2, "S": 2 * height - y1 - y2, "FS": 2 * height - y1 - y2,
+               "W": x1 + x2, "FW": x1 + x2, "E": 2 * width - x1 - x2, "FE": 2 * width - x1 - x2}
+    return 2 * y + offsets[orient]
+
+
+def on_grid(y2, grids):
+    # Whether a doubled y lies on one of the track grids (start, count, step)
+    for start, count, step in grids:
+        steps, rest = divmod(y2 - 2 * start, 2 * step)
+        if rest == 0 and 0 <= steps < count:
+            return True
+    return False
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special_pins": {}, "routed_layers": set()}
     section = None
@@ -68,6 +124,13 @@ def read_def(path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = [v / units for v in die]
+    design["units"] = units
+    design["tracks"] = []
+    for track in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+)(?: MASK \d+(?: SAMEMASK)?)? LAYER ([^;]*);",
+                             text, re.M):
+        axis, start, count, step, names = track.groups()
+        for layer in names.split():
+            design["tracks"].append((axis, layer, int(start), int(count), int(step)))
     for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, orient, count_x, count_y, step_x, step_y = row.groups()
         design["rows"].append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units, orient, site))
@@ -272,44 +335,105 @@ def main():
     report.result("aspect", abs(core_aspect / aspect - 1) < 0.01 and abs(die_aspect / aspect - 1) < 0.01,
                   f"core {core_aspect:.3f}:1, die {die_aspect:.3f}:1, target {aspect:.2f}:1")
 
-    # Banks: orientation, south edge, row order and east margin
-    banks = {}
+    # Banks of one SRAM, or of a lower and an upper half
+    srams = {}
     for name, comp in components.items():
         match = re.search(r"(u_bank\d)", name)
         if comp["master"] == macro_name and match:
-            banks[match.group(1)] = dict(comp, name=name)
+            srams.setdefault(match.group(1), []).append(dict(comp, name=name))
+    banks = {}
+    uppers = {}
+    problems = []
+    for bank, members in sorted(srams.items()):
+        lower = [m for m in members if m["name"].endswith(".u_low")]
+        upper = [m for m in members if m["name"].endswith(".u_high")]
+        if len(members) == 1:
+            banks[bank] = members[0]
+        elif len(members) == 2 and len(lower) == 1 and len(upper) == 1:
+            banks[bank] = lower[0]
+            uppers[bank] = upper[0]
+        else:
+            problems.append(f"{bank} holds {', '.join(sorted(m['name'] for m in members))}")
+    if uppers and sorted(uppers) != sorted(banks):
+        problems.append(f"only {' '.join(sorted(uppers))} hold two halves")
     order = config["BANK_PAIRS"].split()
     width, height = sizes[macro_name]
-    problems = []
+    macro_pins = read_macro_pins(args.lef, macro_name)
+    signal_pins = {pin: record for pin, record in macro_pins.items() if record["use"] not in ("POWER", "GROUND")}
+    units = design["units"]
+    m4_grids = [(start, count, step) for axis, layer, start, count, step in design["tracks"] if (axis, layer) == ("Y", "M4")]
+    m4_sums = [round((shape[2] + shape[4]) * units) for record in signal_pins.values()
+               for shape in record["shapes"] if shape[0] == "M4"]
+
+    # Stack height of a flipped upper half, the first above the lower one with its pins on the M4 tracks
+    def upper_height(lower):
+        top = round(lower["y"] * units) + round(height * units)
+        for y in range(top, top + max((step for _, _, step in m4_grids), default=0) + 1):
+            if m4_sums and all(on_grid(2 * y + round(2 * height * units) - total, m4_grids) for total in m4_sums):
+                return y / units
+        return None
+
+    # Banks: orientation, south edge, stacking, row order and east margin
+    flipped = {"FN": "S", "N": "FS"}
+    stack = None
     if sorted(banks) != sorted(order):
         problems.append(f"found {sorted(banks)}")
     else:
         for index, bank in enumerate(order):
             comp = banks[bank]
+            label = comp["name"] if bank in uppers else bank
             want = "FN" if index % 2 == 0 else "N"
             if not comp["placed"] or comp["orient"] != want:
-                problems.append(f"{bank} is {comp['orient']}, not {want}")
+                problems.append(f"{label} is {comp['orient']}, not {want}")
             if comp["placed"] and abs(comp["y"] - core[1]) > 0.001:
-                problems.append(f"{bank} stands {comp['y'] - core[1]:.3f} um above the south edge")
+                problems.append(f"{label} stands {comp['y'] - core[1]:.3f} um above the south edge")
+            upper = uppers.get(bank)
+            if upper is None:
+                continue
+            if not upper["placed"] or upper["orient"] != flipped[want]:
+                problems.append(f"{upper['name']} is {upper['orient']}, not {flipped[want]}")
+            if not comp["placed"] or not upper["placed"]:
+                continue
+            planned_y = upper_height(comp)
+            if planned_y is None:
+                problems.append(f"no height above {comp['name']} puts the pins of {upper['name']} on the M4 tracks")
+                continue
+            stack = planned_y - comp["y"]
+            if abs(upper["x"] - comp["x"]) > 0.0005:
+                problems.append(f"{upper['name']} at x {upper['x']:.3f} um, not over {comp['name']} at {comp['x']:.3f} um")
+            if abs(upper["y"] - planned_y) > 0.0005:
+                problems.append(f"{upper['name']} at y {upper['y']:.3f} um, not {planned_y:.3f} um on the M4 tracks "
+                                f"above {comp['name']}")
         xs = [banks[b]["x"] for b in order if banks[b]["placed"]]
         if xs != sorted(xs):
             problems.append("banks out of the planned west-to-east order")
-    report.result("bank_orient", not problems, "; ".join(problems) or "pairs MY, R0 flush with the south edge in order")
+    placement = "pairs MY, R0 flush with the south edge in order"
+    if uppers and stack is not None:
+        placement += f", upper halves R180, MX {stack:.3f} um above them on the M4 tracks"
+    report.result("bank_orient", not problems, "; ".join(problems) or placement)
 
-    if sorted(banks) == sorted(order) and all(banks[b]["placed"] for b in order):
-        channels = [banks[order[i + 1]]["x"] - banks[order[i]]["x"] - width for i in range(0, 8, 2)]
+    # Channels and row end by column, a column being a bank's one SRAM or its two halves
+    columns = {}
+    for bank, comp in banks.items():
+        members = [comp] + ([uppers[bank]] if bank in uppers else [])
+        if all(m["placed"] for m in members):
+            columns[bank] = (min(m["x"] for m in members), max(m["x"] for m in members) + width)
+    if sorted(banks) == sorted(order) and sorted(columns) == sorted(order):
+        channels = [columns[order[i + 1]][0] - columns[order[i]][1] for i in range(0, 8, 2)]
         planned = float(config["BANK_CHANNEL"])
         report.result("bank_channel", all(abs(c - planned) <= 1.0 for c in channels),
                       "channels " + " ".join(f"{c:.2f}" for c in channels) + f" um, planned {planned:.0f}")
-        row_end = max(banks[b]["x"] + width for b in order)
+        row_end = max(column[1] for column in columns.values())
         margin = core[2] - row_end
         report.result("bank_row_end", margin >= float(config["BANK_EAST_MARGIN"]) - 1e-6,
                       f"row ends {margin:.2f} um short of the east core edge, at least {config['BANK_EAST_MARGIN']}")
 
-    # Keep-outs: each bank has a halo, and no row or cell enters it
+    # Keep-outs: each SRAM has a halo, and no row or cell enters it
     halo_x, halo_y = [float(v) for v in config["MACRO_PLACE_HALO"].split()]
     problems = []
-    for bank, comp in sorted(banks.items()):
+    labelled = {comp["name"] if bank in uppers else bank: comp for bank, comp in banks.items()}
+    labelled.update((upper["name"], upper) for upper in uppers.values())
+    for bank, comp in sorted(labelled.items()):
         if comp["halo"] is None or min(comp["halo"][0], comp["halo"][2]) < halo_x - 1e-6 or \
                 min(comp["halo"][1], comp["halo"][3]) < halo_y - 1e-6:
             problems.append(f"{bank} has halo {comp['halo']}")
@@ -320,7 +444,41 @@ def main():
                     row[1] < box[3] - 1e-6 and row[1] + row_height > box[1] + 1e-6:
                 problems.append(f"a row at y {row[1]:.3f} enters the halo of {bank}")
                 break
-    report.result("keep_outs", not problems, "; ".join(problems[:4]) or f"halos of {halo_x} x {halo_y} um, no rows inside")
+    keep_text = f"halos of {halo_x} x {halo_y} um" + (f" around {len(labelled)} SRAMs" if uppers else "") + ", no rows inside"
+    report.result("keep_outs", not problems, "; ".join(problems[:4]) or keep_text)
+
+    # SRAM signal pins on the M4 tracks, the SRAMs' pin layer
+    every_sram = sorted((name, comp) for name, comp in components.items() if comp["master"] == macro_name)
+    problems = []
+    off_track = []
+    checked = 0
+    if not signal_pins:
+        problems.append(f"no signal pins of {macro_name} in the LEF")
+    if not m4_grids:
+        problems.append("no M4 tracks in Y in the DEF")
+    elsewhere = sorted(pin for pin, record in signal_pins.items() if not any(s[0] == "M4" for s in record["shapes"]))
+    if elsewhere:
+        problems.append(f"{len(elsewhere)} signal pins of {macro_name} not on M4: {elsewhere[:3]}")
+    unplaced = [name for name, comp in every_sram if not comp["placed"]]
+    if unplaced:
+        problems.append(f"{len(unplaced)} SRAMs not placed: {unplaced[:3]}")
+    size = (round(width * units), round(height * units))
+    for name, comp in every_sram if not problems else []:
+        y = round(comp["y"] * units)
+        for pin, record in sorted(signal_pins.items()):
+            checked += 1
+            for layer, *rect in record["shapes"]:
+                centre = placed_centre_y2(comp["orient"], y, size, [round(v * units) for v in rect])
+                if layer == "M4" and not on_grid(centre, m4_grids):
+                    off_track.append(f"{name}/{pin} at y {centre / 2 / units:.4f} um")
+                    break
+    if not every_sram:
+        problems.append(f"no {macro_name} in the DEF")
+    if off_track:
+        problems.insert(0, f"{len(off_track)} of {checked} signal pins off the M4 tracks: {', '.join(off_track[:3])}")
+    report.result("sram_pin_grid", not problems,
+                  "; ".join(problems[:4]) or f"{checked} signal pins of {len(every_sram)} SRAMs "
+                  f"({len(signal_pins)} each) on the M4 tracks, 0 off track")
 
     # Pins on their edges, lanes above their groups
     problems = []

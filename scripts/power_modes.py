@@ -159,7 +159,7 @@ def write_pins(arguments):
         f"{unmatched} pins on bus ports or unrecorded nets")
 
 GROUPS = [("clock", "Clock tree (buffers, gates, delay cells, root muxes)"), ("registers", "Registers"),
-          ("logic", "Logic"), ("banks", "Banks (fakeram_256x128)")]
+          ("logic", "Logic"), ("banks", "Banks ({macro})")]
 REGIONS = ["ingress", "banks", "decport", "deframer", "ungated", "clk_cli", "pclk"]
 GATED = ["ingress", "banks", "decport", "deframer"]
 RUNS = ["hunt", "workload"]
@@ -310,6 +310,7 @@ def write_tables(arguments):
     lines += ["By group", "--------", ""]
     rows = []
     for group, title in GROUPS:
+        title = title.format(macro=arguments.macro)
         hunt_mw = hunt[0][group][0] + hunt[0][group][1]
         work_mw = workload[0][group][0] + workload[0][group][1]
         rows.append([title + ", dynamic", mw(hunt_mw), mw(work_mw), mw(work_mw - hunt_mw)])
@@ -389,7 +390,8 @@ def write_tables(arguments):
     say(f"{arguments.output} written")
 
     # Write the figures that the integration notes take, beside the report
-    summary = {"groups": {title: {run: figures[run][0][group][0] + figures[run][0][group][1] for run in RUNS}
+    summary = {"groups": {title.format(macro=arguments.macro):
+                          {run: figures[run][0][group][0] + figures[run][0][group][1] for run in RUNS}
                           for group, title in GROUPS},
                "leakage": {run: sum(values[2] for values in figures[run][0].values()) for run in RUNS},
                "total": {run: figures[run][2][3] for run in RUNS},
@@ -408,7 +410,7 @@ def main():
     start.add_argument("--models", required=True)
     start.add_argument("--scope", required=True)
     start.add_argument("--module", required=True)
-    start.add_argument("--bank", default="fakeram_256x128")
+    start.add_argument("--bank", required=True)
     start.add_argument("--seed", type=int, default=1)
     start.add_argument("output")
     pins = commands.add_parser("pins")
