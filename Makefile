@@ -80,7 +80,7 @@ FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 SYNTH_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM DESIGN_TOP LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS SYNTH_PARAMETERS
 FLOORPLAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT \
   GROWTH_BANK_HOLD_CELLS GROWTH_SCAN_HOLD_PER_FLOP GROWTH_TREE_CELLS GROWTH_CELL_AREA GROWTH_REPAIR_PCT \
-  DIE_MARGIN_Y BANK_ROW_X BANK_CHANNEL BANK_EAST_MARGIN BANK_PAIRS MACRO_PLACE_HALO MACRO_ROWS_HALO_X \
+  DIE_MARGIN_Y BANK_ROW_X BANK_CHANNEL BANK_EAST_MARGIN BANK_PAIRS BANK_HALF_GAP MACRO_PLACE_HALO MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V IO_PLACER_V_RETURN TAP_CELL_NAME TAP_DISTANCE \
   PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_M7_WIDTH SCAN_FLOP_MAP SCAN_ENABLE_PORT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_NAME PLACE_SITE
@@ -197,16 +197,41 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	  $(RUN_PNR) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E "^(Global route|After global route repair|Detailed route|worst slack|tns)" $(ROUTE_DIR)/route.log
 
+# Hold repair on sign-off's extraction of the routed design, for a layout whose settings give HOLD_ECO_MARGIN.
+# The routes are extracted by OpenROAD from the routed DEF, as for the hand-off views.
+HOLD_ECO_MARGIN ?=
+HOLD_ECO_DIR = $(BUILD)/holdeco
+HOLD_ECO_DB = $(HOLD_ECO_DIR)/$(DESIGN_NAME).odb
+HOLD_ECO_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS \
+  SET_RC_TCL RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER HOLD_ECO_MARGIN HOLD_REPAIR_ARGS
+FINAL_INPUT_DB = $(if $(HOLD_ECO_MARGIN),$(HOLD_ECO_DB),$(ROUTE_DB))
+
+.PHONY: holdeco
+holdeco: $(HOLD_ECO_DB)
+
+$(HOLD_ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call digest,$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/views_extract.tcl \
+	  flow/hold_eco.tcl,$(HOLD_ECO_VARIABLES))
+
+$(HOLD_ECO_DB): $(HOLD_ECO_DIR)/inputs.sha256
+	@echo "holdeco: $(ROUTE_DB)"
+	@VIEWS_DIR=$(HOLD_ECO_DIR) VIEWS_DEF=$(ROUTE_DIR)/$(DESIGN_NAME).def $(PIN) openroad -no_splash -threads $(THREADS) -exit \
+	  flow/views_extract.tcl > $(HOLD_ECO_DIR)/extract.log 2>&1 || { tail -20 $(HOLD_ECO_DIR)/extract.log; exit 1; }
+	@FLOW_FAST_CORNER=1 FLOW_INPUT_DB=$(ROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT_DIR=$(HOLD_ECO_DIR) \
+	  FLOW_SPEF=$(HOLD_ECO_DIR)/$(DESIGN_NAME)_fast.spef \
+	  $(RUN_PNR) flow/hold_eco.tcl > $(HOLD_ECO_DIR)/hold_eco.log 2>&1 || { tail -30 $(HOLD_ECO_DIR)/hold_eco.log; exit 1; }
+	@grep -E "^Before repair|endpoints with hold violations|hold buffers|^Violations left|^Detailed route" $(HOLD_ECO_DIR)/hold_eco.log
+
 # Fill, final database, DEF and netlist
 final: $(FINAL_DB)
 
 ifeq ($(ECO),)
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call digest,$(ROUTE_DB) flow/setup.tcl flow/final.tcl,$(FINAL_VARIABLES))
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUT_DB) FORCE
+	$(call digest,$(FINAL_INPUT_DB) flow/setup.tcl flow/final.tcl,$(FINAL_VARIABLES))
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
-	@echo "final: $(ROUTE_DB)"
-	@FLOW_INPUT_DB=$(ROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT_DIR=$(FINAL_DIR) \
+	@echo "final: $(FINAL_INPUT_DB)"
+	@FLOW_INPUT_DB=$(FINAL_INPUT_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT_DIR=$(FINAL_DIR) \
 	  $(RUN_PNR) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 	@grep -E "^Final" -A3 $(FINAL_DIR)/final.log
 endif
@@ -598,7 +623,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views $(BUILD)/check
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/holdeco $(BUILD)/final $(BUILD)/views $(BUILD)/check
 
 FORCE:
 

@@ -2020,12 +2020,12 @@ pins toward the pair's channel.
      - 127:64
      - ``R180``
      - ``MX``
-     - 44.184 to 86.184
+     - 44.232 to 86.232
 
-The column is 84.024 um high against 84.000 um. With the 2 um halo the first
+The column is 84.072 um high against 84.000 um. With the 2 um halo the first
 whole row above it starts at y = 88.290 um in both layouts, so the band above
 the row keeps its height and its rows, and the spines still run on M6 about
-2 um above the row (see Clock trees). The 0.024 um gap between the halves
+2 um above the row (see Clock trees). The 0.072 um gap between the halves
 holds no row and no usable track.
 
 Orientation
@@ -2048,23 +2048,23 @@ column.
    * - ``rd_out``
      - 2.220 to 38.796
      - 2.220 to 20.364
-     - 67.980 to 86.124
+     - 68.028 to 86.172
    * - ``wd_in``
      - 41.388 to 77.964
      - 21.276 to 39.420
-     - 48.924 to 67.068
+     - 48.972 to 67.116
    * - ``addr_in``
      - 80.556 to 82.572
      - 40.332 to 42.348
-     - 45.996 to 48.012
+     - 46.044 to 48.060
    * - ``we_in``, ``ce_in``
      - 85.164, 85.452
      - 43.260, 43.548
-     - 45.084, 44.796
+     - 45.132, 44.844
    * - ``clk``
      - 85.740
      - 43.836
-     - 44.508
+     - 44.556
 
 With both halves in the bank's orientation, the upper clock pin would stand
 at 85.836 um, about 2 um below the banks' spine, and the lower one at
@@ -2076,7 +2076,7 @@ much as the whole 30 ps lead of the bank clocks (see Clock trees) or more,
 and the lower halves would need a buffer of their own at mid-column.
 
 Flipped, the upper half has its clock pin at its lower edge. The four clock
-pins of a pair then lie at 43.836 and 44.508 um, 0.672 um apart, and one
+pins of a pair then lie at 43.836 and 44.556 um, 0.720 um apart, and one
 buffer at mid-channel serves them. The flip also brings the address, write
 and enable pins of the two halves together around mid-column. From the
 channel each address, ``we``, ``ce`` and clock net now reaches two pins per
@@ -2091,9 +2091,17 @@ its own frame. Because the core edge at 2.160 um is a whole number of
 pitches, a half in the bank's orientation there has all its pins on track.
 A half flipped in y at height y has its pins at y + 42.0 - ``c``, which
 moves them off the track grid by their offset. The upper half therefore
-stands at the first y at or above the core edge plus 42.0 um where
-y + 42.0 - ``c`` - 0.012 is a whole number of 0.048 um pitches. All pins
-share that remainder, and the floorplan script tests the clock pin alone.
+stands at the first y at or above the core edge plus 42.0 um plus the gap
+where y + 42.0 - ``c`` - 0.012 is a whole number of 0.048 um pitches. All
+pins share that remainder, and the floorplan script tests the clock pin
+alone.
+
+The gap is set by the kit's M4 spacing table. Each SRAM's M4 obstruction
+covers its whole outline, and metal wider than 0.024 um needs 0.072 um to
+any other M4 shape. On track, the gap can be 0.024, 0.072 or 0.120 um and so
+on, so it is 0.072 um and the upper half stands at 44.232 um. The first
+routed layout had the upper halves at 44.184 um, and the router marked one
+M4 spacing fault between the halves of each bank, eight in all (run 20).
 
 .. list-table:: Height of the upper half
    :header-rows: 1
@@ -2107,7 +2115,10 @@ share that remainder, and the floorplan script tests the clock pin alone.
      - All 139 are 0.024 um off track
    * - 44.184 um, core edge + 42.024 um
      - 1,794 pitches
-     - All 139 are on track
+     - All 139 on track, but the halves are 0.024 um apart
+   * - 44.232 um, core edge + 42.072 um
+     - 1,795 pitches
+     - All 139 on track, with the halves 0.072 um apart
 
 At 44.160 um each pin of a flipped half would sit half a track off. Since M4
 is blocked over the SRAM, the router could reach such a pin only with an
@@ -2160,9 +2171,9 @@ tracks against 267, 16% against 15%. Each half spreads its 139 pins over
 the base's pattern.
 
 The read crossbar keeps its 512 nets in group B and 384 in group A on M6
-over the banks, and the column's 84.024 um holds the base's 1,312 M6 tracks
+over the banks, and the column's 84.072 um holds the base's 1,312 M6 tracks
 before the mesh straps. Its read pins now lie at both ends of the column,
-bits 63:0 from 2.2 to 20.4 um and bits 127:64 from 68.0 to 86.1 um, where
+bits 63:0 from 2.2 to 20.4 um and bits 127:64 from 68.0 to 86.2 um, where
 the base had all 128 between 2.2 and 38.8 um. A read bit can therefore
 start up to about 65 um further from its capture register, about 40 ps of
 wire at most, against about 580 ps of margin in the bank read path (see

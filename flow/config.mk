@@ -68,6 +68,8 @@ export BANK_CHANNEL = 10
 export BANK_EAST_MARGIN = 14
 export BANK_PAIRS = u_bank0 u_bank3 u_bank4 u_bank7 u_bank1 u_bank2 u_bank5 u_bank6
 export MACRO_PLACE_HALO = 1 2
+# Gap between the halves of a bank of two stacked SRAMs
+export BANK_HALF_GAP = 0
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 2
 

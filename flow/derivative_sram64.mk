@@ -12,9 +12,21 @@ DERIVATIVE_PATCHES = eco/sram64/rtl.patch
 export MACRO_NAME = fakeram_256x64
 export DERATED_SRAM = fakeram_256x64
 
+# Stacked halves: each SRAM's M4 obstruction covers its whole outline, so the kit's M4 spacing for metal wider
+# than 0.024 um, 0.072 um, must stand between them. With the upper half flipped, its pins fall on the M4 tracks
+# at 0.024 um and then every 0.048 um above the lower half, so the gap is 0.072 um and the upper half stands
+# at 44.232 um. At 0.024 um the router marked eight M4 spacing faults, one between the halves of each bank.
+export BANK_HALF_GAP = 0.072
+
 # Hold repair aims 2 ps past the base's 5 ps margin, as the grade's and the compact derivative's do. The base
 # lost 4.5 ps between the router's extraction and sign-off in release runs 11 and 15.
 export HOLD_MARGIN = 7
+
+# The derivative lost 10.9 ps there in its first routed layout (run 20): the decoder port's registers, fed
+# from a spine that the router's extraction puts at a tenth of its capacitance, took their clock 27 ps later
+# against the bank registers than the router saw. Hold is repaired once more on the routed design, with the
+# routes extracted as sign-off extracts them, to 3 ps, so that about +2 ps or more is left at sign-off.
+export HOLD_ECO_MARGIN = 3
 
 # Hand-off views
 GRADE_DESCRIPTION = the memory derivative of revision 1, at 1.0 GHz with two 256x64 SRAMs in each bank

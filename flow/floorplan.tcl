@@ -131,8 +131,9 @@ set bank_width [um [$macro_master getWidth]]
 set bank_height [um [$macro_master getHeight]]
 
 # Stack an upper half flipped in y on the lower one, so that the clock pins of a pair meet at mid-channel. The
-# flip moves its pins by their offset from the SRAM's edge, so it stands at the first height above the lower
-# half where its clock pin lies on an M4 track again.
+# flip moves its pins by their offset from the SRAM's edge, so it stands at the first height where its clock
+# pin lies on an M4 track again, and at least the gap that the two SRAMs' M4 obstructions need above the
+# lower half.
 proc upper_half_y {lower_y} {
   set m4_grid [$::block findTrackGrid [[$::db getTech] findLayer M4]]
   set tracks [$m4_grid getGridY]
@@ -140,7 +141,7 @@ proc upper_half_y {lower_y} {
   set origin [lindex $tracks 0]
   set clock_shape [lindex [[lindex [[$::macro_master findMTerm clk] getMPins] 0] getGeometry] 0]
   set pin_from_top [expr {[$::macro_master getHeight] - ([$clock_shape yMin] + [$clock_shape yMax]) / 2}]
-  set y [expr {[dbu $lower_y] + [$::macro_master getHeight]}]
+  set y [expr {[dbu $lower_y] + [$::macro_master getHeight] + [dbu $::env(BANK_HALF_GAP)]}]
   set step [[$::db getTech] getManufacturingGrid]
   while {($y + $pin_from_top - $origin) % $pitch != 0} {
     incr y $step

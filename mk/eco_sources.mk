@@ -41,7 +41,8 @@ $(ECO_SRC)/design.json: design.json $(ECO_ORIGINALS) $(ECO_PATCHES) mk/eco_sourc
 	  periods = {"clk_line": sys.argv[3], "clk_cli": sys.argv[4]}; \
 	  [clock.update(period_ns=float(periods[clock["port"]]), target_ns=float(periods[clock["port"]])) \
 	    for clock in design["clocks"] if periods.get(clock["port"])]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@.new "$(GRADE_LINE_NS)" "$(GRADE_CLIENT_NS)"
+	  design["macros"] = [sys.argv[5]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@.new "$(GRADE_LINE_NS)" "$(GRADE_CLIENT_NS)" $(MACRO_NAME)
 	@mv $@.new $@
 	@echo "eco: wrote $@"
 

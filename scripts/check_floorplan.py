@@ -365,9 +365,12 @@ def main():
     m4_sums = [round((shape[2] + shape[4]) * units) for record in signal_pins.values()
                for shape in record["shapes"] if shape[0] == "M4"]
 
-    # Stack height of a flipped upper half, the first above the lower one with its pins on the M4 tracks
+    # Stack height of a flipped upper half, the first at the planned gap above the lower one with its pins on
+    # the M4 tracks
+    gap = float(config.get("BANK_HALF_GAP", "0") or "0")
+
     def upper_height(lower):
-        top = round(lower["y"] * units) + round(height * units)
+        top = round(lower["y"] * units) + round(height * units) + round(gap * units)
         for y in range(top, top + max((step for _, _, step in m4_grids), default=0) + 1):
             if m4_sums and all(on_grid(2 * y + round(2 * height * units) - total, m4_grids) for total in m4_sums):
                 return y / units

@@ -49,6 +49,10 @@ output_pct = [0.0, 40.0]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# The base's SRAM, which the base's final DEF holds and the frozen check reads it with
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
