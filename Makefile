@@ -22,9 +22,11 @@ include flow/config.mk
 ifneq ($(GRADE),)
 include $(GRADE_SETTINGS)
 else
-# The base's periods are set here, so that a grade's left in the environment cannot reach the base
+# The base's periods are set here, so that a grade's left in the environment cannot reach the base, and so
+# is its lack of a hold repair on sign-off's extraction
 export LINE_PERIOD_PS = 1000
 export CLIENT_PERIOD_PS = 1250
+HOLD_ECO_MARGIN =
 endif
 include tools/tools.mk
 include tools/sim.mk
@@ -85,7 +87,7 @@ FLOORPLAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES DON
   PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_M7_WIDTH SCAN_FLOP_MAP SCAN_ENABLE_PORT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_NAME PLACE_SITE
 PLACE_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_BANK_CLEARANCE \
-  SPARE_SPINE_BAND SPARE_CONTROL_UNITS SPARE_CLOCK_NEIGHBOURS SPARE_TIE_LOW SPARE_FLOP SPARE_GATES SCAN_ENABLE_PORT
+  SPARE_SPINE_BAND SPARE_SITE_MARGIN SPARE_CONTROL_UNITS SPARE_CLOCK_NEIGHBOURS SPARE_TIE_LOW SPARE_FLOP SPARE_GATES SCAN_ENABLE_PORT
 SCAN_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES DONT_USE_CELLS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_PORT_BUFFER
 CTS_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MACRO_NAME BANK_PAIRS CTS_WIRE_LAYER CTS_LINE_MUX CTS_OTHER_MUXES \
   CTS_REGIONS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_RESERVE CTS_BANK_BUFFER CTS_BANK_LEAD \
@@ -203,7 +205,7 @@ HOLD_ECO_MARGIN ?=
 HOLD_ECO_DIR = $(BUILD)/holdeco
 HOLD_ECO_DB = $(HOLD_ECO_DIR)/$(DESIGN_NAME).odb
 HOLD_ECO_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS \
-  SET_RC_TCL RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER HOLD_ECO_MARGIN HOLD_REPAIR_ARGS
+  SET_RC_TCL RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER HOLD_ECO_MARGIN HOLD_CELLS HOLD_REPAIR_ARGS
 FINAL_INPUT_DB = $(if $(HOLD_ECO_MARGIN),$(HOLD_ECO_DB),$(ROUTE_DB))
 
 .PHONY: holdeco
@@ -276,6 +278,7 @@ views_sdc = $$( [ $(1) = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) )
 
 # Read-back of every view against the interface's edges and the pin layers of the floorplan
 VIEWS_CHECK = $(VIEWS_PYTHON) scripts/views_check.py --name $(DESIGN_NAME) --interface doc/interface.rst --def $(FINAL_DEF) \
+  --sram $(MACRO_NAME) \
   --layer 'dec_in_*=$(IO_PLACER_V_RETURN)' --layer west=$(IO_PLACER_H) --layer east=$(IO_PLACER_H) \
   --layer north=$(IO_PLACER_V) --layer south=$(IO_PLACER_V) --obstruction-layers M1 M2 M3 M4 M5 M6 M7 \
   --supply-layers M8 M9 --models $(VIEWS_MODELS) --spefs $(VIEWS_SPEFS) --sdcs $(VIEWS_SDCS) \
@@ -305,7 +308,9 @@ $(VIEWS_REPORT): $(VIEWS_DIR)/inputs.sha256
 	  > $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
 	@cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS_DIR)/
 	@{ sed -n 1,2p flow/views_readme.txt; echo "Layout: $(VIEWS_LAYOUT)."; \
-	  awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { printf "Die: %.3f x %.3f um.\n", ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $(FINAL_DEF); echo; sed '1,2d' flow/views_readme.txt; } > $(VIEWS_DIR)/README.txt
+	  awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { printf "Die: %.3f x %.3f um.\n", ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $(FINAL_DEF); \
+	  awk '$$1 == "-" && $$3 == "$(MACRO_NAME)" { count++ } END { printf "SRAMs: %d $(MACRO_NAME).\n", count }' $(FINAL_DEF); \
+	  echo; sed '1,2d' flow/views_readme.txt; } > $(VIEWS_DIR)/README.txt
 	@for mode in $(VIEWS_MODES); do \
 	  grep -v '^set_driving_cell' $(call views_sdc,$$mode) > $(VIEWS_DIR)/model_$$mode.sdc; \
 	  for corner in $(VIEWS_CORNERS); do \
@@ -386,7 +391,7 @@ views-timing-bad: $(VIEWS_REPORT)
 
 # Show that the view check fails on a pin moved to another edge or layer, a missing obstruction layer or
 # supply pin, a model with the cell area, an empty model, constraints that source the sign-off helper, and
-# notes that give another die
+# notes that give another die or another count of SRAMs
 VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
 
 # Damage one copy and expect the check to fail on it: case, expected message
@@ -408,6 +413,7 @@ views-bad: $(VIEWS_REPORT)
 	$(call views_bad_case,helper,func_slow.sdc does not stand alone)
 	$(call views_bad_case,period,func_slow.sdc leaves a period to a variable)
 	$(call views_bad_case,die,README.txt gives a die of)
+	$(call views_bad_case,sram,README.txt names)
 
 # Layout picture of the final design
 layout-picture: $(FINAL_DIR)/layout.png
@@ -569,6 +575,21 @@ check-floorplan-bad: $(SCAN_DB) $(CTS_DB)
 	    || { echo "check-floorplan-bad: the unflipped upper half was not found"; exit 1; }; \
 	else \
 	  echo "check-floorplan-bad: one SRAM in each bank, so there is no upper half to leave unflipped"; \
+	fi
+	@if [ "$(BANK3_SRAMS)" = 2 ]; then \
+	  awk '/^ *- u_bank3\.u_high $(MACRO_NAME) / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 2) -= 48; break } } { print }' \
+	    $(SCAN_DEF) > $(BUILD)/check/close_halves.def; \
+	  test "$$(diff $(SCAN_DEF) $(BUILD)/check/close_halves.def | grep -c '^<')" = 1 \
+	    || { echo "check-floorplan-bad: u_bank3.u_high could not be moved down in a copy of $(SCAN_DEF)"; exit 1; }; \
+	  python3 scripts/check_floorplan.py --def $(BUILD)/check/close_halves.def --chains $(CTS_DIR)/chains.tsv --config $(FLOORPLAN_CONFIG) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) > $(BUILD)/check/close_halves.log; echo "exit $$?" >> $(BUILD)/check/close_halves.log; \
+	  grep "bank_orient" $(BUILD)/check/close_halves.log; \
+	  grep -q "MISS     bank_orient .*u_bank3.u_high stands 0.024 um above u_bank3.u_low, less than the M4 spacing of wide metal" \
+	    $(BUILD)/check/close_halves.log && grep -q "^exit 1$$" $(BUILD)/check/close_halves.log \
+	    && echo "check-floorplan-bad: the halves one track too close were found, as they must be" \
+	    || { echo "check-floorplan-bad: the halves one track too close were not found"; exit 1; }; \
+	else \
+	  echo "check-floorplan-bad: one SRAM in each bank, so there are no halves to stand too close"; \
 	fi
 	@awk -F '\t' 'NR == 1 { print; next } $$1 == 0 { last = $$0 } { print } END { split(last, f, "\t"); \
 	  for (i = 1; i <= $(SCAN_CHAIN_MAX) + 1 - f[2] - 1; i++) print "0\t" f[2] + i "\textra_" i "\t" f[4] "\tyes" }' \

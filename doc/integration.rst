@@ -271,6 +271,114 @@ size against the table above when you take the views in.
    :end-before: .. chains end
 
 
+Memory derivative
+=================
+
+The memory derivative, ``snowbell_rfa_sram64``, is a fourth layout of
+revision 1, for a top level that takes its SRAMs from the kit's
+``fakeram_256x64`` in place of ``fakeram_256x128``. Each of the eight
+banks holds two 256x64 SRAMs, ``u_low`` for bits 63:0 and ``u_high`` for
+bits 127:64, so the block places sixteen SRAMs where the requirements plan
+eight. The eight logical banks, their schedule and the function stay as
+they are. The derivative is laid out afresh from revision 1's RTL with the
+bank wrapper of ``eco/sram64``, in the base's outline and with the base's
+pins. ``make GRADE=sram64 views`` writes its hand-off views into
+``build/sram64/views``, with the same file names as the 1.0 GHz views. The
+generated tables in this section come from the derivative's file
+``integration_figures_sram64.rst``, which ``make GRADE=sram64
+integration-figures`` writes from the derivative's build, sign-off run and
+views.
+
+.. list-table:: What the derivative keeps
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As in revision 1
+   * - Outline
+     - Die 261.792 x 163.620 um, core 254.880 x 159.300 um, the same
+       margins
+   * - Ports, pins and pin order
+     - The same names, directions and widths, every pin at the same place,
+       on the same layer and with the same shape. Sign-off compares the
+       ports, pins, pin order and outline with the base's final layout of
+       the same run.
+   * - Function, registers, ID
+     - Unchanged. ID reads 0x5B7A0101.
+   * - Periods and port budgets
+     - ``clk_line`` 1,000 ps, ``clk_cli`` 1,250 ps, ``pclk`` and
+       ``scan_clk`` 10 ns, with the same port budgets and uncertainties
+   * - Supply straps
+     - The same M8 and M9 widths, pitch and pin shapes
+
+.. list-table:: What the derivative changes for the top level
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivative against revision 1
+   * - SRAMs
+     - Sixteen ``fakeram_256x64`` black boxes in place of eight
+       ``fakeram_256x128``. The GDS carries no layout for either, so the top
+       level merges the 256x64 SRAM's own views into the derivative's GDS.
+   * - Bank columns
+     - Each bank's column holds its two halves, the upper one flipped and
+       standing 0.072 um above the lower one, in the base's column places
+   * - Static IR drop
+     - Analysed with 3 mW for each of the sixteen SRAMs, 48 mW in all
+       against 24 mW, as the table below gives
+   * - Power
+     - Given in the table below for the derivative's workload at 1.0 GHz.
+       The kit's Liberty gives each SRAM the same clock energy at either
+       width, so the sixteen SRAMs draw more than the eight.
+   * - Scan chains
+     - The same 16 chains and ports, with other flops in each chain, as the
+       chain table below gives. Test patterns are made for each layout.
+   * - Timing models, netlist, SPEF
+     - Written from the derivative's layout. Cell names inside the block,
+       the hold cells and the spare cells' places differ.
+   * - Abstract
+     - The same outline, pins, pin order, pin shapes and supply pins. The
+       obstructions differ in the 2.16 um band along the edge, where each
+       abstract keeps its own layout's wiring.
+
+The abstract check (``make GRADE=sram64 abstract-compare``) compares the
+derivative's LEF with revision 1's, as for the grade, and fails on any
+difference of outline, pins, pin order or supply pins. One abstract serves
+revision 1, the grade and the derivative: ``make GRADE=sram64
+abstract-common`` merges the three layouts' abstracts into
+``build/sram64/views/snowbell_rfa_common.lef``, whose obstructions are the
+union of the three, and checks that each layout's obstructions lie within
+it. A route that clears it clears the metal of any of the three.
+
+The ID register, the abstract's size and the pins do not tell this layout
+from revision 1. The first lines of the views folder's ``README.txt`` name
+the layout, and the netlist and the GDS instantiate ``fakeram_256x64``.
+Keep the layout's name with the views in your own release records, and
+check the SRAM cell that the netlist names when you take the views in,
+since the top level must supply that SRAM's views.
+
+.. include:: integration_figures_sram64.rst
+   :start-after: .. clocks start
+   :end-before: .. clocks end
+
+.. include:: integration_figures_sram64.rst
+   :start-after: .. latency start
+   :end-before: .. latency end
+
+.. include:: integration_figures_sram64.rst
+   :start-after: .. power start
+   :end-before: .. power end
+
+.. include:: integration_figures_sram64.rst
+   :start-after: .. modes start
+   :end-before: .. modes end
+
+.. include:: integration_figures_sram64.rst
+   :start-after: .. chains start
+   :end-before: .. chains end
+
+
 Outline and pins
 ================
 

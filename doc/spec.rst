@@ -2328,6 +2328,20 @@ the base's 5 ps, as in the 1.1 GHz grade and the compact derivative. The
 base lost 4.5 ps between the router's extraction and sign-off in release
 runs 11 and 15, so the aim is +2 ps or more at the fast corner at sign-off.
 
+The derivative lost 10.9 ps there in its first routed layout (run 20), and
+12.3 ps before repair in its second (run 21). The router's extraction gives
+the clock spines and the trees' upper nets a tenth to a half of the
+capacitance that sign-off's extraction gives them, and the trees are
+balanced on it, so in run 20 the decoder port's registers took their clock
+27 ps later against the bank registers at sign-off than the router saw. No margin on the
+router's extraction can tell which ends sign-off will find short. The
+derivative therefore repairs hold once more after routing, in a stage of its
+own (``make GRADE=sram64 holdeco``): the routed DEF is extracted as sign-off
+extracts it, and the repair pads every end in both modes at the fast corner
+that misses 3 ps (``HOLD_ECO_MARGIN``) on that extraction, with the kit's
+hold cells, and routes the nets it changed. The released layouts leave the
+stage out.
+
 The constraints derate the SRAM's typical-only timing by 0.90 early and 1.10
 late, and they find the SRAM by its cell name. The name comes from the
 constraint variable ``DERATED_SRAM``, which defaults to ``fakeram_256x128``.

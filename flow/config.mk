@@ -122,6 +122,8 @@ export PLACE_DENSITY = 0.62
 export SPARE_PITCH = 24
 export SPARE_BANK_CLEARANCE = 1
 export SPARE_SPINE_BAND = 6
+# Sites of clusters stand this far outside that keep-out, into which the cells of a cluster may legalize
+export SPARE_SITE_MARGIN = 0
 export SPARE_CONTROL_UNITS = u_framer u_clock_control u_apb_regs u_counters_line u_counters_cli u_cli_fifo
 export SPARE_CLOCK_NEIGHBOURS = 25
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R

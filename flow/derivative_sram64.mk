@@ -18,6 +18,11 @@ export DERATED_SRAM = fakeram_256x64
 # at 44.232 um. At 0.024 um the router marked eight M4 spacing faults, one between the halves of each bank.
 export BANK_HALF_GAP = 0.072
 
+# Spare clusters: a cluster's cells legalize over about four rows around its site, 1.08 um, and the framer's
+# cluster, at its unit's cell 0.4 um above the spine band, put two cells into the band in run 21. Sites stand
+# 1 um clear of the keep-out.
+export SPARE_SITE_MARGIN = 1
+
 # Hold repair aims 2 ps past the base's 5 ps margin, as the grade's and the compact derivative's do. The base
 # lost 4.5 ps between the router's extraction and sign-off in release runs 11 and 15.
 export HOLD_MARGIN = 7
@@ -31,5 +36,10 @@ export HOLD_ECO_MARGIN = 3
 # Hand-off views
 GRADE_DESCRIPTION = the memory derivative of revision 1, at 1.0 GHz with two 256x64 SRAMs in each bank
 
+# One abstract for revision 1, the 1.1 GHz grade and this derivative, from the three layouts' own
+ABSTRACT_COMMON_INPUTS = build/flow/eco1/views/$(DESIGN_NAME).lef build/grade1100/views/$(DESIGN_NAME).lef \
+  $(BUILD)/views/$(DESIGN_NAME).lef
+
 # Checks of this derivative beside every layout's
-LAYOUT_CHECKS = abstract-compare abstract-compare-bad check-floorplan-bad bank-halves bank-halves-bad
+LAYOUT_CHECKS = abstract-compare abstract-compare-bad abstract-common abstract-common-bad check-floorplan-bad \
+  bank-halves bank-halves-bad

@@ -17,7 +17,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 read_spef $::env(FLOW_SPEF)
 puts [format "Before repair: hold %.2f ps, setup %.2f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
 
-# Pad the ends that miss the margin, and route the nets that changed
+# Pad the ends that miss the margin with the kit's hold cells, and route the nets that changed
+unset_dont_use [lmap cell $::env(HOLD_CELLS) {string cat $cell _ASAP7_75t_R}]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement

@@ -32,8 +32,9 @@ set core_lx [spare_um [$spare_core xMin]]
 set core_ly [spare_um [$spare_core yMin]]
 set core_ux [spare_um [$spare_core xMax]]
 set core_uy [spare_um [$spare_core yMax]]
-set keep_out [list [expr {$bank_west - $::env(SPARE_BANK_CLEARANCE)}] $core_ly \
-  [expr {$bank_east + $::env(SPARE_BANK_CLEARANCE)}] [expr {$bank_top + $::env(SPARE_SPINE_BAND)}]]
+set margin $::env(SPARE_SITE_MARGIN)
+set keep_out [list [expr {$bank_west - $::env(SPARE_BANK_CLEARANCE) - $margin}] $core_ly \
+  [expr {$bank_east + $::env(SPARE_BANK_CLEARANCE) + $margin}] [expr {$bank_top + $::env(SPARE_SPINE_BAND) + $margin}]]
 
 proc spare_kept_out {x y} {
   lassign $::keep_out lx ly ux uy

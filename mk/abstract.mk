@@ -59,15 +59,25 @@ abstract-compare-bad:
 	$(call abstract_bad_case,wide)
 	$(call abstract_bad_case,swapped)
 
-# Write one abstract for both layouts, OBS being the union of theirs, and check that it covers each.
+# Write one abstract for the layouts, OBS being the union of theirs, and check that it covers each. A layout's
+# settings may name more abstracts than the reference and its own, which are merged in turn.
 # The old common abstract is removed first, so that a failed merge leaves none to be checked or used.
+ABSTRACT_COMMON_INPUTS ?= $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE)
+
 abstract-common:
 	$(abstract_inputs)
-	@rm -f $(ABSTRACT_COMMON)
-	@( echo "abstract-common: $(ABSTRACT_COMMON) from $(ABSTRACT_REFERENCE) and $(ABSTRACT_CANDIDATE)"; \
-	  $(ABSTRACT_MERGE) $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE) $(ABSTRACT_COMMON) || exit 1; \
+	@for lef in $(ABSTRACT_COMMON_INPUTS); do \
+	  test -f $$lef || { echo "$@: no abstract $$lef"; exit 1; }; \
+	done
+	@rm -f $(ABSTRACT_COMMON) $(ABSTRACT_COMMON).part
+	@( echo "abstract-common: $(ABSTRACT_COMMON) from $(ABSTRACT_COMMON_INPUTS)"; \
+	  set -- $(ABSTRACT_COMMON_INPUTS); merged=$$1; shift; \
+	  for lef in "$$@"; do \
+	    $(ABSTRACT_MERGE) $$merged $$lef $(ABSTRACT_COMMON).part || exit 1; \
+	    mv $(ABSTRACT_COMMON).part $(ABSTRACT_COMMON); merged=$(ABSTRACT_COMMON); \
+	  done; \
 	  status=0; \
-	  for lef in $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE); do \
+	  for lef in $(ABSTRACT_COMMON_INPUTS); do \
 	    echo; echo "abstract-common: obstructions of $$lef within the common abstract"; \
 	    $(ABSTRACT_COMPARE) --obstructions-within $(ABSTRACT_COMMON) $$lef || status=1; \
 	  done; \

@@ -114,3 +114,14 @@ group that had run by then passed apart from those above:
 ``placement``, ``coverage``, ``macros``, ``crossings``, ``bench``, ``rtl``,
 ``parasitics``, ``electrical``, ``corners``, ``power``, ``ir`` and
 ``routing``. ``slack`` passed its 40 other items, setup among them.
+
+.. code-block:: text
+
+   final figures (router's extraction)   setup slow func +54.7 ps, hold fast func +7.1 ps
+                                         placed cells 69,478, cell area 11,349.2 um2, utilization 56.1%
+   sign-off ir                           VDD 1.75%, VSS 1.79% (12.5 mV), 3 mW for each of 16 SRAMs
+   sign-off power                        92.8 mW on the workload, of which 40.8 mW in the 16 SRAMs
+
+The IR drop lies inside the specification's estimate of 1.8 to 1.9%, and
+both figures are estimates, since the SRAMs' power is their Liberty's and
+the limits' 3 mW each.

@@ -284,6 +284,26 @@ the sign-off deck's result is in the record.
      - 0
      - 68,120, 67,842 and 68,233
      - 11,255, 11,239 and 11,256 um2
+   * - `19 <19_sram64_placement.rst>`_, memory derivative, first placement
+     - cf36aed
+     - detailed placement, global route
+     - +42.2 ps
+     - 0
+     - not run
+     - 0
+     - not routed
+     - 62,995
+     - 10,741 um2
+   * - `20 <20_sram64_trial.rst>`_, memory derivative, first full pass
+     - 0d05ff9
+     - routed, views, trial sign-off stopped in the DRC deck
+     - +54.7 ps
+     - 0
+     - +7.1 ps (sign-off -3.9 ps)
+     - 0
+     - 8, M4 spacing between the halves
+     - 69,478
+     - 11,349 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the

@@ -61,6 +61,29 @@ def read_lefs(paths):
     return sizes, classes, layers
 
 
+def wide_spacing(paths, layer):
+    # Largest spacing of a layer's spacing table, which wide metal needs to any other shape
+    largest = 0.0
+    for path in paths:
+        inside = table = False
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[:2] == ["LAYER", layer]:
+                inside = True
+            elif inside and words[:2] == ["END", layer]:
+                break
+            elif inside and words[0] == "SPACINGTABLE":
+                table = True
+            elif inside and table and words[0] == "WIDTH" and len(words) >= 3:
+                values = [word.rstrip(";") for word in words[1:] if word != ";"]
+                largest = max(largest, float(values[-1]))
+                if line.rstrip().endswith(";"):
+                    table = False
+    return largest
+
+
 def read_macro_pins(paths, macro):
     # Pin shapes of one macro, in microns in its own frame
     pins = {}
@@ -376,7 +399,11 @@ def main():
                 return y / units
         return None
 
-    # Banks: orientation, south edge, stacking, row order and east margin
+    # Banks: orientation, south edge, stacking, row order and east margin. Each SRAM's M4 obstruction covers
+    # its outline, so stacked halves stand at least the M4 spacing of wide metal apart.
+    m4_wide_spacing = wide_spacing(args.lef, "M4")
+    if uppers and m4_wide_spacing <= 0:
+        problems.append("no M4 spacing table in the technology LEF")
     flipped = {"FN": "S", "N": "FS"}
     stack = None
     if sorted(banks) != sorted(order):
@@ -407,6 +434,10 @@ def main():
             if abs(upper["y"] - planned_y) > 0.0005:
                 problems.append(f"{upper['name']} at y {upper['y']:.3f} um, not {planned_y:.3f} um on the M4 tracks "
                                 f"above {comp['name']}")
+            between = upper["y"] - comp["y"] - height
+            if between < m4_wide_spacing - 0.0005:
+                problems.append(f"{upper['name']} stands {between:.3f} um above {comp['name']}, less than the M4 spacing "
+                                f"of wide metal, {m4_wide_spacing:.3f} um")
         xs = [banks[b]["x"] for b in order if banks[b]["placed"]]
         if xs != sorted(xs):
             problems.append("banks out of the planned west-to-east order")

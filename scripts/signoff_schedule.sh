@@ -30,10 +30,12 @@ elapsed() {
   echo "$(( ($(date +%s) - start) / 60 )) min"
 }
 
-# Clear the marks that each layout's sign-off leaves when its command ends
-rm -f "$out/signoff.ended" "$out/$eco/signoff.ended" "$out/$grade/signoff.ended"
+# Clear the marks that each layout's sign-off leaves when its command ends, and the logs of an earlier run,
+# so that the summary reads only this run's
+rm -f "$out/signoff.ended" "$out/$eco/signoff.ended" "$out/$grade/signoff.ended" \
+  "$out/base.log" "$out/$eco.log" "$out/grade$grade.log" "$out/grade$grade.build.log"
 for derivative in $derivatives; do
-  rm -f "$out/$derivative/signoff.ended"
+  rm -f "$out/$derivative/signoff.ended" "$out/$derivative.log" "$out/$derivative.build.log"
 done
 
 # Build the grade and the derivatives beside the base and revision 1

@@ -67,6 +67,17 @@ def die_size(path):
     sys.exit("views_check: no DIEAREA in %s" % path)
 
 
+def sram_count(path, sram):
+    # Count the placed SRAMs of one cell in the DEF's components
+    count = 0
+    with open(path) as definition:
+        for line in definition:
+            fields = line.split()
+            if len(fields) > 2 and fields[0] == "-" and fields[2] == sram:
+                count += 1
+    return count
+
+
 def read_lef(path, name):
     with open(path) as lef:
         text = lef.read()
@@ -172,6 +183,7 @@ def main():
     parser.add_argument("--sdcs", nargs="+", required=True)
     parser.add_argument("--regions", required=True)
     parser.add_argument("--notes", required=True)
+    parser.add_argument("--sram", required=True, help="the SRAM cell that the layout holds")
     parser.add_argument("--latency-slew", type=float, default=20.0)
     args = parser.parse_args()
 
@@ -377,6 +389,19 @@ def main():
         else:
             passed("%s names the layout (%s) and its die, %.3f x %.3f um" % (
                 os.path.basename(args.notes), layout.group(1).rstrip("."), die_width, die_height))
+
+        # The notes name the SRAM that the top level must supply, and how many the layout holds
+        placed = sram_count(args.definition, args.sram)
+        named = re.search(r"^SRAMs: (\d+) (\S+)\.$", notes, re.M)
+        if placed == 0:
+            fault("the layout holds no %s" % args.sram)
+        elif not named:
+            fault("%s does not name the layout's SRAMs" % os.path.basename(args.notes))
+        elif int(named.group(1)) != placed or named.group(2) != args.sram:
+            fault("%s names %s %s where the layout holds %d %s" % (
+                os.path.basename(args.notes), named.group(1), named.group(2), placed, args.sram))
+        else:
+            passed("%s names the layout's %d %s" % (os.path.basename(args.notes), placed, args.sram))
 
     # Report the clock latency that the models give
     if latency_rows:

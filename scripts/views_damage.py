@@ -33,7 +33,7 @@ def rewrite(bad, name, change):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["edge", "layer", "obstruction", "supply", "area", "empty", "helper", "period", "budget", "die"])
+    parser.add_argument("case", choices=["edge", "layer", "obstruction", "supply", "area", "empty", "helper", "period", "budget", "die", "sram"])
     parser.add_argument("good")
     parser.add_argument("bad")
     parser.add_argument("--name", required=True)
@@ -98,6 +98,12 @@ def main():
             return re.sub(r"^(Die: )([\d.]+)", lambda die: "%s%.3f" % (die.group(1), float(die.group(2)) + 0.864),
                           text, count=1, flags=re.M)
         rewrite(args.bad, "README.txt", widen)
+    elif args.case == "sram":
+        # Give the notes eight SRAMs more than the layout holds
+        def recount(text):
+            return re.sub(r"^(SRAMs: )(\d+)", lambda line: "%s%d" % (line.group(1), int(line.group(2)) + 8),
+                          text, count=1, flags=re.M)
+        rewrite(args.bad, "README.txt", recount)
     print("views_damage: %s in %s" % (args.case, args.bad))
 
 
