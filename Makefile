@@ -453,7 +453,7 @@ ci-place: scan
 ci-steps:
 	@echo signoff-function bank-test sram64-bank fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
-	  check-floorplan-bad eco-bench eco-bench-bad grade-early
+	  check-floorplan-bad eco-bench eco-bench-bad grade-early sram64-early
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE)).toml
@@ -517,7 +517,7 @@ grade-early:
 compact-early:
 	$(MAKE) --no-print-directory GRADE=$(DERIVATIVE_NAME) signoff-early
 
-# The memory derivative's early check is left out of CI for the same reason; its bank test runs there
+# The memory derivative's placement and early check, and its bank test, run in CI
 .PHONY: sram64-early sram64-bank
 sram64-early:
 	$(MAKE) --no-print-directory GRADE=$(MEMORY_DERIVATIVE_NAME) signoff-early
