@@ -4,7 +4,8 @@
 # The speed grade and the derivatives are built beside the base. Two sign-offs take up to about 37 GB, so at
 # most two run at once: the base and revision 1 first, side by side, then the grade and each derivative in
 # turn, as soon as a sign-off ends. A layout's slot is free once its sign-off command has ended, while its
-# project checks go on. All need the base's final layout, which their frozen checks start from.
+# project checks go on, as long as no more than three layouts are at work. All need the base's final layout,
+# which their frozen checks start from.
 # Usage: signoff_schedule.sh OUT ECO GRADE DERIVATIVE..., from the project's root, with MAKE set.
 
 set -u
@@ -69,18 +70,21 @@ if [ $base_build = 0 ]; then
   runs="$runs $eco_run:$out/$eco/signoff.ended"
 fi
 
-# Wait until fewer than two of the started layouts have their sign-off command going
+# Wait until fewer than two of the started layouts have their sign-off command going and fewer than three
+# are still at work, since a layout's own checks take about 4 GB beside the sign-offs
 wait_for_slot() {
   while :; do
     going=0
+    working=0
     for run in $runs; do
       pid=${run%%:*}
       mark=${run#*:}
-      if kill -0 "$pid" 2>/dev/null && [ ! -f "$mark" ]; then
-        going=$((going + 1))
+      if kill -0 "$pid" 2>/dev/null; then
+        working=$((working + 1))
+        [ -f "$mark" ] || going=$((going + 1))
       fi
     done
-    [ $going -lt 2 ] && return
+    [ $going -lt 2 ] && [ $working -lt 3 ] && return
     sleep 20
   done
 }

@@ -8,8 +8,9 @@ the rows to the staircase decoder. Corrected rows come back on a return port,
 and the block rebuilds 257b-transcoded 400GbE blocks, adapts the rate with
 idle blocks and hands two blocks per client cycle to the host-side PCS. It is
 one flat level, `snowbell_rfa`, in ASAP7 at 1.0 GHz at the slow corner, with
-a 1.1 GHz speed grade in the same outline and pins and a compact derivative
-at 1.0 GHz in a die an eighth smaller.
+a 1.1 GHz speed grade in the same outline and pins, a compact derivative
+at 1.0 GHz in a die an eighth smaller, and a memory derivative at 1.0 GHz
+in the base's outline and pins whose banks each hold two 256x64 SRAMs.
 
 ![Snowbell-RFA layout, cells coloured by clock region](runs/images/readme_layout.png)
 
@@ -206,6 +207,13 @@ project's own checks.
 | `make GRADE=compact views` | The derivative's hand-off views in `build/compact/views/` |
 | `make GRADE=compact port-order` | Each port's edge, layer and bit order and each layer's pin interleaving on each edge against the base, with `port-order-bad` |
 | `make compact-early` | The sign-off's early check on the derivative's global placement, left out of CI for its time |
+| `make GRADE=sram64 gds` | The memory derivative from revision 1's patched sources and the two-SRAM bank wrapper, synthesis to GDS, in `build/sram64/` |
+| `make GRADE=sram64 holdeco` | The memory derivative's hold repair on sign-off's extraction of its routed layout, between routing and fill |
+| `make GRADE=sram64 views` | The memory derivative's hand-off views in `build/sram64/views/` |
+| `make GRADE=sram64 abstract-common` | One abstract for revision 1, the grade and the memory derivative, with the union of their obstructions |
+| `make sram64-bank` | The bank testbench on the two-SRAM wrapper, and on its copy with the read halves crossed |
+| `make sram64-early` | The sign-off's early check on the memory derivative's global placement |
+| `make path-families` | The worst setup path of each family on a placement, with the bank read paths of each SRAM |
 | `make signoff` | The base, revision 1, the 1.1 GHz grade and the compact derivative with their views, at most two sign-offs at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
@@ -230,12 +238,12 @@ want results kept between clones.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | Changes made on the metal masks: RTL and testbench patches and the layout script of each revision |
-| `macros/` | Simulation models of the SRAM and of the kit cells instantiated in the RTL |
+| `eco/` | Changes made on the metal masks: RTL and testbench patches and the layout script of each revision; and the memory derivative's bank wrapper patch |
+| `macros/` | Simulation models of the two SRAMs and of the kit cells instantiated in the RTL |
 | `model/`, `tb/` | Reference model and self-checking testbench, locked beside the limits since release 1.0, as the RTL is since release 1.2 |
 | `tests/` | Bank, four-state, scan shift, counter, gate and hunt benches, the proof's miter, and damaged inputs for the checks |
 | `constraints/` | Functional and scan shift constraints, in ps and fF |
-| `flow/` | Layout, view and picture scripts and settings, one file per stage, and the own settings of the 1.1 GHz grade and the compact derivative |
+| `flow/` | Layout, view and picture scripts and settings, one file per stage, and the own settings of the 1.1 GHz grade and the compact and memory derivatives |
 | `tools/` | Everything that names a tool |
 | `mk/`, `scripts/` | The project's own checks and generators |
 | `signoff/` | Sign-off configurations of the base, revision 1, the 1.1 GHz grade and the compact derivative, the locked limits and the pending list |
