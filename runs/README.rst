@@ -304,6 +304,26 @@ the sign-off deck's result is in the record.
      - 8, M4 spacing between the halves
      - 69,478
      - 11,349 um2
+   * - `21 <21_sram64_closure.rst>`_, memory derivative, halves apart, hold on sign-off's extraction
+     - f259e5c
+     - routed, hold stage, views, own floorplan check
+     - sign-off extraction +44.9 ps
+     - 0
+     - +7.1 ps, sign-off extraction -12.3 ps before and +3.2 ps after the hold stage
+     - 0
+     - 0
+     - 69,352
+     - not kept
+   * - `22 <22_sram64_trial.rst>`_, memory derivative, third layout
+     - ddfcc16
+     - routed, hold stage, views, trial sign-off, own checks
+     - sign-off +45.0 ps
+     - 0
+     - sign-off +4.5 ps
+     - 0
+     - 0
+     - 69,663
+     - 11,373 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the
