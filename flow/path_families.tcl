@@ -9,7 +9,11 @@ if {$built} {
   read_constraints
   propagate_clocks
 }
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Name a pin's family by its unit, or by the SRAM half that it belongs to
 proc family_of {pin} {

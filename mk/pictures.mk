@@ -113,15 +113,17 @@ congestion:
 	@sed -n '/^Layer  *Resource/,/^Total/p' $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.log
 	@test -s $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.png && echo "$@: $(PICTURE_DIR)/$(CONGESTION_STAGE)_congestion.png"
 
-# Worst setup path of each family at the slow corner in functional mode, with the bank read paths of each SRAM
+# Worst setup path of each family at the slow corner in functional mode, with the bank read paths of each SRAM.
+# On a routed stage PATH_SPEF names parasitics, such as the hand-off SPEF, which is extracted as sign-off extracts.
 .PHONY: path-families
 PATH_STAGE ?= place
+PATH_SPEF ?=
 
 path-families:
 	@test -f $(BUILD)/$(PATH_STAGE)/$(DESIGN_NAME).odb || { echo "$@: no database in $(BUILD)/$(PATH_STAGE)"; exit 1; }
 	@mkdir -p $(PICTURE_DIR)/$(PATH_STAGE)
 	@FLOW_INPUT_DB=$(BUILD)/$(PATH_STAGE)/$(DESIGN_NAME).odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT_DIR=$(PICTURE_DIR)/$(PATH_STAGE) \
-	  FLOW_CLOCKS=$(if $(filter place scan,$(PATH_STAGE)),ideal,propagated) \
+	  FLOW_CLOCKS=$(if $(filter place scan,$(PATH_STAGE)),ideal,propagated) FLOW_SPEF=$(PATH_SPEF) \
 	  $(RUN_PNR) flow/path_families.tcl > $(PICTURE_DIR)/$(PATH_STAGE)/path_families.log 2>&1 \
 	  || { tail -20 $(PICTURE_DIR)/$(PATH_STAGE)/path_families.log; exit 1; }
 	@grep -q "^Path families: " $(PICTURE_DIR)/$(PATH_STAGE)/path_families.log || { echo "$@: no report"; exit 1; }
