@@ -30,6 +30,16 @@ commit (61,560), with 96.4 um2 more cell area. The added cells were not
 sorted by net, so how many of them drive the address, ``we`` and ``ce`` nets,
 which now reach two SRAMs in each bank, is not known.
 
+The placement's density picture (``make GRADE=sram64 picture``) was drawn
+from the same placement rebuilt from commit cf36aed in a folder of its own,
+which gave the same summary. The sixteen SRAMs stand in the base's eight
+columns, and the cells fill the band above the row and the strips beside
+it, with the densest bins over the hunter and the compactor in the
+north-west and over the deframer in the north-east.
+
+.. image:: images/sram64_place_density_run19.png
+   :width: 640
+
 Congestion
 ----------
 
