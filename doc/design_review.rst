@@ -657,3 +657,129 @@ design work, and its four cases come first in the table (P1 to P4).
      - note
      - Run 17 records the item's trial, 595 changes on the north edge.
      - Accepted
+
+The memory derivative
+---------------------
+
+The memory derivative changes the memory and the bank columns, so it was
+reviewed on its own by one reviewer who had no part in it. The review read
+the requirements, the specification's section Memory derivative, the
+derivative's settings, sign-off configuration and limits, the bank wrapper's
+patch and the SRAM model, the bank testbench, the floorplan, clock tree and
+hold repair scripts, the floorplan check, the sign-off schedule and run
+records 19 and 20. It recomputed the pin heights, the channel pins, the hold
+pins, the bank clock load and the IR and power estimates, and it ran the bank
+testbench on faulty wrappers of its own. The plan of the derivative was
+reviewed before design work, and its four cases come first in the table (P1
+to P4).
+
+.. list-table:: Findings on the memory derivative
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - P1
+     - An upper half flipped in y at 42.000 um above the core edge has all
+       139 pins 0.024 um off the M4 tracks, with M4 blocked over the SRAM.
+       Unflipped, the lower clock pins lie 42 um below the bank spine and
+       take most of the 30 ps bank clock lead.
+     - major
+     - The upper halves are flipped, so that a pair's four clock pins meet
+       at mid-channel, and stand at the first height with their pins on
+       track and the M4 wide-metal spacing to the lower half (44.232 um).
+       The floorplan check's ``sram_pin_grid`` item tests every SRAM signal
+       pin against the M4 tracks, with a failing copy that places one half
+       half a track off.
+     - SRAM_P1_STATUS
+   * - P2
+     - A failing copy of the bank testbench with the halves swapped on both
+       the write and the read side reads back every word as written, so it
+       could not fail.
+     - major
+     - The bank testbench runs on the new wrapper (``make sram64-bank``),
+       and its failing copy crosses the read halves only, with the writes
+       straight. It fails with 60 half mismatches. Both run in CI.
+     - SRAM_P2_STATUS
+   * - P3
+     - Both modes' constraints derate the SRAM by the name
+       ``fakeram_256x128``, which matches nothing when only
+       ``fakeram_256x64`` is loaded, and the constraints feed every
+       layout's synthesis digest.
+     - major
+     - The derated SRAM is the mode variable ``DERATED_SRAM``, which
+       defaults to ``fakeram_256x128``. The derivative's settings and
+       sign-off modes set it to ``fakeram_256x64``, and sign-off's ``sdc``
+       item judges the derivative's constraints. The four released
+       layouts' final DEFs kept run 18's digests after the change.
+     - SRAM_P3_STATUS
+   * - P4
+     - The block places sixteen SRAMs where the requirements plan eight.
+     - minor
+     - The specification's section Memory derivative and the integration
+       notes say so, with the reason, a second memory source to qualify
+       with one outline and one pin map.
+     - Stated
+   * - M1
+     - The views' notes of the derivative said that the GDS holds eight
+       ``fakeram_256x128`` black boxes, where it holds sixteen
+       ``fakeram_256x64``, so a top level that followed them would merge
+       the wrong SRAM.
+     - major
+     - The notes give the layout's SRAM cell and count, read from the final
+       DEF, and the view check fails when they differ from the DEF, with a
+       failing copy (``views-bad``, case ``sram``).
+     - SRAM_M1_STATUS
+   * - M2
+     - The derivative's hold repair on sign-off's extraction could not use
+       the kit's hold cells, and padded with 419 buffers.
+     - minor
+     - The stage frees the hold cells as the route stage does. The
+       hold-cell breakdown reports against the route stage's 7 ps margin.
+     - SRAM_M2_STATUS
+   * - M3
+     - The specification's hold section still argued that the 7 ps margin
+       leaves +2 ps at sign-off, after run 20 had shown -3.9 ps.
+     - minor
+     - The section describes the measured loss and the stage that repairs
+       hold on sign-off's extraction.
+     - Fixed
+   * - M4
+     - The floorplan check took the halves' gap from the same setting as
+       the floorplan, so halves 0.024 um apart, as in run 20, passed it.
+     - minor
+     - The check reads the M4 spacing of wide metal from the technology LEF
+       and fails a gap below it, with a failing copy whose upper half
+       stands one track lower.
+     - SRAM_M4_STATUS
+   * - M5
+     - The sign-off schedule's summary could print an earlier run's result
+       for a layout whose build failed.
+     - minor
+     - The schedule removes the layouts' logs of an earlier run at its
+       start.
+     - SRAM_M5_STATUS
+   * - M6
+     - A ``HOLD_ECO_MARGIN`` left in the environment would have put the
+       base through the derivative's hold stage.
+     - minor
+     - The Makefile clears it for the base, as it sets the base's periods.
+     - Fixed
+   * - M7
+     - The table of runs had no rows for runs 19 and 20, and run 20's
+       record lacked the IR drop and power that its sign-off measured.
+     - minor
+     - Both are added.
+     - Fixed
+   * - M8
+     - Under the new schedule a layout's slot frees when its sign-off
+       command ends, so up to three layouts' own checks can run beside two
+       sign-offs, and the memory this takes was not measured.
+     - note
+     - A layout's own checks took about 4 GB in run 22. The schedule starts
+       a layout only while fewer than two sign-offs and fewer than three
+       layouts are at work, and the release run records its peak memory.
+     - SRAM_M8_STATUS

@@ -16,12 +16,13 @@ of the release run of version 1.4 (run 18), those of the grade's section
 from the grade and those of the derivative's section from the derivative of
 the same run.
 
-You receive revision 1 of the layout, its 1.1 GHz speed grade and its compact
-derivative. Revision 1 is the base layout (revision 0) with a metal-only
-change, and its hand-off views are built from it. The grade and the
-derivative are layouts of their own with revision 1's function, described in
-the sections Speed grade 1.1 GHz and Compact derivative. The rest of this note
-gives revision 1's figures.
+You receive revision 1 of the layout, its 1.1 GHz speed grade, its compact
+derivative and its memory derivative. Revision 1 is the base layout
+(revision 0) with a metal-only change, and its hand-off views are built from
+it. The grade and the two derivatives are layouts of their own with revision
+1's function, described in the sections Speed grade 1.1 GHz, Compact
+derivative and Memory derivative. The rest of this note gives revision 1's
+figures.
 
 
 Revision 1

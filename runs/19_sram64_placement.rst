@@ -33,9 +33,9 @@ which now reach two SRAMs in each bank, is not known.
 The placement's density picture (``make GRADE=sram64 picture``) was drawn
 from the same placement rebuilt from commit cf36aed in a folder of its own,
 which gave the same summary. The sixteen SRAMs stand in the base's eight
-columns, and the cells fill the band above the row and the strips beside
-it, with the densest bins over the hunter and the compactor in the
-north-west and over the deframer in the north-east.
+columns. The cells fill the band above the row, the east strip and the
+north-east, while the north-west corner, the middle of the north edge and
+part of the west strip beside the row stay sparse.
 
 .. image:: images/sram64_place_density_run19.png
    :width: 640
