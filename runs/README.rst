@@ -324,6 +324,16 @@ the sign-off deck's result is in the record.
      - 0
      - 69,663
      - 11,373 um2
+   * - `23 <23_release.rst>`_, release 1.5, base, revision 1, grade, compact and memory derivatives
+     - 604ea66
+     - clean rebuild, change, grade, two derivatives, GDS, views, five sign-offs, own checks
+     - sign-off: base +72.2 ps, grade +42.7 ps, compact +114.8 ps, memory +45.0 ps
+     - 0
+     - sign-off: base +0.7 ps, grade +5.8 ps, compact +3.9 ps, memory +4.5 ps
+     - 0
+     - 0
+     - 68,120, 67,842, 68,233 and 69,663
+     - 11,255, 11,239, 11,256 and 11,373 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the

@@ -67,3 +67,20 @@ snowbell_rfa_eco1,setup_slack_ns,0.072197
 snowbell_rfa_eco1,synth_cells,55748
 snowbell_rfa_eco1,timed_endpoints,69038
 snowbell_rfa_eco1,wire_length_um,597398
+snowbell_rfa_sram64,bench_cycles,6513
+snowbell_rfa_sram64,bench_hunt_lock_cycles,4106
+snowbell_rfa_sram64,bench_line_rate_pct,100
+snowbell_rfa_sram64,bench_return_rate_pct,100
+snowbell_rfa_sram64,cell_area_um2,11373.2
+snowbell_rfa_sram64,core_area_um2,40602.4
+snowbell_rfa_sram64,die_area_um2,42834.4
+snowbell_rfa_sram64,excepted_endpoints,1286
+snowbell_rfa_sram64,exceptions,31
+snowbell_rfa_sram64,hold_slack_ns,0.004534
+snowbell_rfa_sram64,max_delays_ns,12.25
+snowbell_rfa_sram64,period_ns,1
+snowbell_rfa_sram64,power_mw,140.802
+snowbell_rfa_sram64,setup_slack_ns,0.045008
+snowbell_rfa_sram64,synth_cells,57532
+snowbell_rfa_sram64,timed_endpoints,69198
+snowbell_rfa_sram64,wire_length_um,582308
