@@ -694,7 +694,7 @@ to P4).
        The floorplan check's ``sram_pin_grid`` item tests every SRAM signal
        pin against the M4 tracks, with a failing copy that places one half
        half a track off.
-     - Passed, run 22
+     - Passed, run 23
    * - P2
      - A failing copy of the bank testbench with the halves swapped on both
        the write and the read side reads back every word as written, so it
@@ -703,7 +703,7 @@ to P4).
      - The bank testbench runs on the new wrapper (``make sram64-bank``),
        and its failing copy crosses the read halves only, with the writes
        straight. It fails with 60 half mismatches. Both run in CI.
-     - Passed, run 22 and CI
+     - Passed, run 23 and CI
    * - P3
      - Both modes' constraints derate the SRAM by the name
        ``fakeram_256x128``, which matches nothing when only
@@ -715,7 +715,8 @@ to P4).
        sign-off modes set it to ``fakeram_256x64``, and sign-off's ``sdc``
        item judges the derivative's constraints. The four released
        layouts' final DEFs kept run 18's digests after the change.
-     - Passed, run 22; DEF digests matched in development builds
+     - Passed, run 23, where the four released layouts kept run 18's
+       DEF digests
    * - P4
      - The block places sixteen SRAMs where the requirements plan eight.
      - minor
@@ -732,14 +733,14 @@ to P4).
      - The notes give the layout's SRAM cell and count, read from the final
        DEF, and the view check fails when they differ from the DEF, with a
        failing copy (``views-bad``, case ``sram``).
-     - Fixed, run 22
+     - Fixed, run 23
    * - M2
      - The derivative's hold repair on sign-off's extraction could not use
        the kit's hold cells, and padded with 419 buffers.
      - minor
      - The stage frees the hold cells as the route stage does. The
        hold-cell breakdown reports against the route stage's 7 ps margin.
-     - Fixed, run 22
+     - Fixed, run 23
    * - M3
      - The specification's hold section still argued that the 7 ps margin
        leaves +2 ps at sign-off, after run 20 had shown -3.9 ps.
@@ -754,7 +755,7 @@ to P4).
      - The check reads the M4 spacing of wide metal from the technology LEF
        and fails a gap below it, with a failing copy whose upper half
        stands one track lower.
-     - Fixed, run 22
+     - Fixed, run 23
    * - M5
      - The sign-off schedule's summary could print an earlier run's result
        for a layout whose build failed.
@@ -782,4 +783,4 @@ to P4).
      - A layout's own checks took about 4 GB in run 22. The schedule starts
        a layout only while fewer than two sign-offs and fewer than three
        layouts are at work, and the release run records its peak memory.
-     - Open until the release run
+     - Measured, run 23: 35.2 GB at the peak

@@ -12,9 +12,10 @@ The tables marked as generated are written by
 routed build, the sign-off run and the hand-off views of the same layout,
 which the generated file names in its first lines. Write them again after
 every new layout. The tables in this version come from the revision 1 layout
-of the release run of version 1.4 (run 18), those of the grade's section
-from the grade and those of the derivative's section from the derivative of
-the same run.
+of the release run of version 1.5 (run 23), those of the grade's section
+from the grade and those of each derivative's section from that derivative
+of the same run. The four layouts that release 1.4 held came out of run 23
+with the same final DEFs, byte for byte, as in run 18.
 
 You receive revision 1 of the layout, its 1.1 GHz speed grade, its compact
 derivative and its memory derivative. Revision 1 is the base layout

@@ -21,108 +21,121 @@ top level needs in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from the release run of 1.4, run 18 in
+Every figure comes from the release run of 1.5, run 23 in
 [runs/](runs/README.rst): one `make signoff` on a clean checkout of commit
-7fe5822, which built the base layout, made revision 1 from it as a
-metal-only change, built the 1.1 GHz speed grade and the compact derivative
-of revision 1 beside them and signed off all four. The table gives revision
-1, which is the delivered 1.0 GHz layout, the grade and the derivative. The
-base gave revision 1's figures, apart from those of the change itself. Bank
-timing rests on the SRAM's typical-only view with a 10% derate, so every
-figure that involves a bank path is an estimate. The grade is specified in
-the specification's section Speed grade 1.1 GHz, the derivative in its
-section Compact derivative.
+604ea66, which built the base layout, made revision 1 from it as a
+metal-only change, built the 1.1 GHz speed grade, the compact derivative and
+the memory derivative of revision 1 beside them and signed off all five. The
+table gives revision 1, which is the delivered 1.0 GHz layout, the grade and
+the two derivatives. The base gave revision 1's figures, apart from those of
+the change itself. Bank timing rests on the SRAMs' typical-only views with a
+10% derate, and SRAM power on their Liberty and the limits' 3 mW each, so
+every figure that involves an SRAM is an estimate. The grade is specified in
+the specification's section Speed grade 1.1 GHz, the derivatives in its
+sections Compact derivative and Memory derivative.
 
-| Target | Specification | Revision 1, 1.0 GHz | Grade, 1.1 GHz | Compact derivative, 1.0 GHz | Source |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed (base: 28) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | `signoff run` |
-| Line and client periods | 1,000 and 1,250 ps; grade 909 and 1,136 ps | 1,000 and 1,250 ps | 909 and 1,136 ps | 1,000 and 1,250 ps | sign-off `sdc` |
-| Setup slack, slow corner | 0 or more | +72.2 ps func, +844.0 ps shift | +42.7 ps func, +814.9 ps shift | +114.8 ps func, +987.1 ps shift | sign-off `slack` |
-| Hold slack, fast corner | 0 or more | +0.7 ps func, +0.7 ps shift | +5.8 ps func, +5.8 ps shift | +3.9 ps func, +3.9 ps shift | sign-off `slack` |
-| Hold slack, slow corner | 0 or more | +14.5 ps func, +14.5 ps shift | +13.2 ps func, +13.2 ps shift | +18.9 ps func, +18.9 ps shift | sign-off `slack` |
-| Sustained throughput, line and return | 100% | 100%, 100% | 100%, 100% | 100%, 100% | bench run `workload` |
-| Insertion delay, clk_line | 350 ps or less | 324.8 ps | 325.4 ps | 339.5 ps | region report |
-| Insertion delay, clk_cli | 350 ps or less | 247.1 ps | 250.5 ps | 229.6 ps | region report |
-| Skew, clk_line across all four regions with banks | 80 ps or less | 39.8 ps | 50.0 ps | 56.6 ps | region report |
-| Skew, clk_cli | 80 ps or less | 11.1 ps | 9.8 ps | 9.7 ps | region report |
-| Gate trunk arrival spread | 25 ps or less | 0.2 ps | 0.2 ps | 0.1 ps | region report |
-| clk_line flops behind a regional gate | 90% or more | 98.6% | 98.6% | 98.6% | region report |
-| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.4 mW against 73.7 mW on the workload; closed regions 20.1 to 0.3 mW | 29.7 mW against 80.3 mW on the workload; closed regions 21.9 to 0.3 mW | 27.5 mW against 74.2 mW on the workload; closed regions 20.3 to 0.3 mW | `make power-modes` |
-| SLVT share | 35% or less | 3.0% | 3.5% | 3.9% | `make vt-share` |
-| Leakage, SS and TT | none given | 1.643 and 1.099 mW | 1.668 and 1.103 mW | 1.673 and 1.104 mW | `make leakage-report` |
-| Utilization | 56% at 1.6:1; the grade is reported against 56%, the derivative against 64% | 55.8%, 1.600:1 | 55.8% (cell area 11,239 um2 against 11,255), 1.600:1 | 64.0% against 64%, 1.600:1 | sign-off `placement` |
-| Die | 261.792 x 163.620 um, fixed at RTL freeze; the derivative at most 37,500 um2 | 42,834.4 um2 | 42,834.4 um2, same outline, pins and pin order | 244.944 x 153.090 um, 37,498.5 um2 against at most 37,500; same ports, edges and bit order as the base | sign-off `goals`, `frozen` |
-| Static IR drop | 3% per rail, 3 mW a bank (grade 3.3 mW) | 1.28% (9.0 mV) | 1.57% (11.0 mV) | 1.48% (10.4 mV) | sign-off `ir` |
-| Power on the workload | none given | 96.3 mW, of which 44.6 mW in the banks | 105.0 mW, of which 48.8 mW in the banks | 96.8 mW, of which 44.6 mW in the banks | sign-off `power` |
-| Placed instances | about 50,000 | 68,120, of which 918 spare cells | 67,842, of which 918 spare cells | 68,233, of which 864 spare cells | sign-off `placement` |
-| Spare cells | 1% to 2% of placed instances, at most 30 um apart | 918 in 51 clusters, 23.1 um apart at most, 3 used by revision 1 | 918 in 51 clusters, 23.2 um apart at most | 864 in 48 clusters, 21.8 um apart at most | `make check-floorplan` |
-| Revision 1, metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0, with 11 nets rerouted on M1 to M7 | a layout of its own | a layout of its own | sign-off `frozen` |
-| One abstract for both | same outline, pins and pin order | the common abstract | the common abstract | its own abstract | `make GRADE=1100 abstract-compare`, `abstract-common` |
-| Hold delay cells | none given | 3,615 | 3,816 | 3,996 | `make hold-breakdown` |
-| Scan | 16 chains, 1,110 flops at most | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | `make scan-shift`, `make scan-trace` |
-| Gate enables after reset, four-state | defined | defined | defined | defined | `make fourstate` |
-| Line and branch coverage | none given | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | sign-off `coverage` |
-| Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic | sign-off `mutants` |
-| Hand-off views timed alone | equal to sign-off | every endpoint within 1 ps | every endpoint within 1 ps | every endpoint within 1 ps | `make views-timing` |
+| Target | Specification | Revision 1, 1.0 GHz | Grade, 1.1 GHz | Compact derivative, 1.0 GHz | Memory derivative, 1.0 GHz | Source |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed (base: 28) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | `signoff run` |
+| Line and client periods | 1,000 and 1,250 ps; grade 909 and 1,136 ps | 1,000 and 1,250 ps | 909 and 1,136 ps | 1,000 and 1,250 ps | 1,000 and 1,250 ps | sign-off `sdc` |
+| Setup slack, slow corner | 0 or more | +72.2 ps func, +844.0 ps shift | +42.7 ps func, +814.9 ps shift | +114.8 ps func, +987.1 ps shift | +45.0 ps func, +939.3 ps shift | sign-off `slack` |
+| Hold slack, fast corner | 0 or more | +0.7 ps func, +0.7 ps shift | +5.8 ps func, +5.8 ps shift | +3.9 ps func, +3.9 ps shift | +4.5 ps func, +4.5 ps shift | sign-off `slack` |
+| Hold slack, slow corner | 0 or more | +14.5 ps func, +14.5 ps shift | +13.2 ps func, +13.2 ps shift | +18.9 ps func, +18.9 ps shift | +23.9 ps func, +16.9 ps shift | sign-off `slack` |
+| Sustained throughput, line and return | 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | bench run `workload` |
+| Insertion delay, clk_line | 350 ps or less | 324.8 ps | 325.4 ps | 339.5 ps | 332.8 ps | region report |
+| Insertion delay, clk_cli | 350 ps or less | 247.1 ps | 250.5 ps | 229.6 ps | 257.4 ps | region report |
+| Skew, clk_line across all four regions with banks | 80 ps or less | 39.8 ps | 50.0 ps | 56.6 ps | 58.8 ps, with 16 SRAM clock pins | region report |
+| Skew, clk_cli | 80 ps or less | 11.1 ps | 9.8 ps | 9.7 ps | 11.2 ps | region report |
+| Gate trunk arrival spread | 25 ps or less | 0.2 ps | 0.2 ps | 0.1 ps | 0.1 ps | region report |
+| clk_line flops behind a regional gate | 90% or more | 98.6% | 98.6% | 98.6% | 98.6% | region report |
+| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.4 mW against 73.7 mW on the workload; closed regions 20.1 to 0.3 mW | 29.7 mW against 80.3 mW on the workload; closed regions 21.9 to 0.3 mW | 27.5 mW against 74.2 mW on the workload; closed regions 20.3 to 0.3 mW | 28.9 mW against 94.4 mW on the workload; closed regions 20.1 to 0.3 mW | `make power-modes` |
+| SLVT share | 35% or less | 3.0% | 3.5% | 3.9% | 3.0% | `make vt-share` |
+| Leakage, SS and TT | none given | 1.643 and 1.099 mW | 1.668 and 1.103 mW | 1.673 and 1.104 mW | 2.673 and 2.129 mW | `make leakage-report` |
+| Utilization | 56% at 1.6:1; the grade and the memory derivative are reported against 56%, the compact derivative against 64% | 55.8%, 1.600:1 | 55.8% (cell area 11,239 um2 against 11,255), 1.600:1 | 64.0% against 64%, 1.600:1 | 56.1%, 1.600:1 | sign-off `placement` |
+| Die | 261.792 x 163.620 um, fixed at RTL freeze; the derivative at most 37,500 um2 | 42,834.4 um2 | 42,834.4 um2, same outline, pins and pin order | 244.944 x 153.090 um, 37,498.5 um2 against at most 37,500; same ports, edges and bit order as the base | 42,834.4 um2, same outline, pins and pin order | sign-off `goals`, `frozen` |
+| Static IR drop | 3% per rail, 3 mW an SRAM (grade 3.3 mW) | 1.28% (9.0 mV) | 1.57% (11.0 mV) | 1.48% (10.4 mV) | 1.97% (13.8 mV), 16 SRAMs | sign-off `ir` |
+| Power on the workload | none given | 96.3 mW, of which 44.6 mW in the banks | 105.0 mW, of which 48.8 mW in the banks | 96.8 mW, of which 44.6 mW in the banks | 140.8 mW, of which 88.8 mW in the 16 SRAMs | sign-off `power` |
+| Placed instances | about 50,000 | 68,120, of which 918 spare cells | 67,842, of which 918 spare cells | 68,233, of which 864 spare cells | 69,663, of which 918 spare cells | sign-off `placement` |
+| Spare cells | 1% to 2% of placed instances, at most 30 um apart | 918 in 51 clusters, 23.1 um apart at most, 3 used by revision 1 | 918 in 51 clusters, 23.2 um apart at most | 864 in 48 clusters, 21.8 um apart at most | 918 in 51 clusters, 22.9 um apart at most | `make check-floorplan` |
+| Revision 1, metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0, with 11 nets rerouted on M1 to M7 | a layout of its own | a layout of its own | a layout of its own | sign-off `frozen` |
+| One abstract | same outline, pins and pin order | the common abstract of three | the common abstract of three | its own abstract | the common abstract of three | `make GRADE=1100 abstract-compare`, `make GRADE=sram64 abstract-common` |
+| Hold delay cells | none given | 3,615 | 3,816 | 3,996 | 4,276, of which 906 at bank inputs | `make hold-breakdown` |
+| Scan | 16 chains, 1,110 flops at most | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | `make scan-shift`, `make scan-trace` |
+| Gate enables after reset, four-state | defined | defined | defined | defined | defined | `make fourstate` |
+| Line and branch coverage | none given | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | sign-off `coverage` |
+| Mutants caught | the sign-off's bars | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic | sign-off `mutants` |
+| Hand-off views timed alone | equal to sign-off | every endpoint within 1 ps | every endpoint within 1 ps | every endpoint within 1 ps | every endpoint within 1 ps | `make views-timing` |
 
 ## Status
 
-Release 1.4 is signed off. Its release run gave SIGNOFF PASS for the base
-layout, for revision 1, for the 1.1 GHz grade and for the compact derivative,
-and every check of the project's own passed on each: the region report, SLVT
-share, utilization, leakage, four-state check, scan shift through every
-chain and the netlist trace of every chain, the floorplan and scan targets
-with the spare cells, the gap count proof, the counter and gated-clock
-benches, the hand-off views timed alone, the power while the line hunts and
-the hold-cell breakdown, each with its failing copy where it has one, on the
-grade the abstract compare and the common abstract, and on the derivative
-the port order check. Nothing stands in [signoff/pending](signoff/pending).
+Release 1.5 is signed off. Its release run gave SIGNOFF PASS for the base
+layout, for revision 1, for the 1.1 GHz grade, for the compact derivative
+and for the memory derivative, and every check of the project's own passed
+on each: the region report, SLVT share, utilization, leakage, four-state
+check, scan shift through every chain and the netlist trace of every chain,
+the floorplan and scan targets with the spare cells, the gap count proof,
+the counter and gated-clock benches, the hand-off views timed alone, the
+power while the line hunts and the hold-cell breakdown, each with its
+failing copy where it has one, on the grade and the memory derivative the
+abstract compare and the common abstract, on the compact derivative the
+port order check, and on the memory derivative the bank testbench on its
+two-SRAM wrapper. Nothing stands in [signoff/pending](signoff/pending).
 
-New in release 1.4:
+New in release 1.5:
 
-- The compact derivative of revision 1, `snowbell_rfa_compact` (runs 16 to
-  18): revision 1's function at 1,000 and 1,250 ps in a die of 244.944 x
-  153.090 um (37,498.5 um2, an eighth less than 42,834.4 um2) at 64%
-  utilization, with the base's ports on the same edges and layers and each
-  port's bits in the same order. Its bank row stands 12.5 um further west
-  than the base's, so that the east strip holds the client FIFO, and its
-  hold repair aims at 7 ps. The specification's section Compact derivative
-  derives its floorplan, and its settings stand in a file of their own.
-- The derivative's sign-off configuration keeps the ports against the base's
-  final DEF of the same run, but not the pin order. The sign-off's
-  `pin_order` item compares the order of all pins along an edge across
-  layers, and on the shorter north edge the decoder output pins on M5 and
-  the return pins on M7 interleave otherwise than in the base, which gave
-  595 changes (run 17). The project's port order check (`make GRADE=compact
-  port-order`) stands in: it compares each port's edge, layer and bit order,
-  and the order of all pins on each layer of each edge, with the base's, and
-  holds `clk_line` at mid-height, with five failing copies.
-- The floorplan check's outline item also reads the die area goal of the
-  layout's limits and checks the planned core in whole sites and rows.
-- The views' notes give the die of their own layout, and the view check
-  fails on notes that give another die, since all four layouts' views are
-  named `snowbell_rfa`.
-- `make signoff` builds and signs off the four layouts, at most two
-  sign-offs at once. The run took 168 minutes with a peak of 36.2 GB in use.
-- The base, revision 1 and the grade come out of this commit with the same
-  sign-off record as in release 1.3.
+- The memory derivative of revision 1, `snowbell_rfa_sram64` (runs 19 to
+  23): revision 1's function at 1,000 and 1,250 ps in the base's outline,
+  with the base's ports, pins and pin order, and each bank wrapper holding
+  two `fakeram_256x64` SRAMs, `u_low` for bits 63:0 and `u_high` for bits
+  127:64, from a patch in `eco/sram64`. The block places sixteen SRAMs where
+  the requirements plan eight, to qualify a second memory source with one
+  outline and one pin map. The upper halves are flipped in y and stand
+  0.072 um above the lower ones, so that their pins lie on the M4 tracks and
+  the two SRAMs' M4 obstructions keep the kit's wide-metal spacing. The
+  specification's section Memory derivative derives its floorplan, and its
+  settings stand in a file of their own.
+- The derivative repairs hold once more after routing, on the routed DEF
+  extracted as sign-off extracts it (`make GRADE=sram64 holdeco`), since the
+  router's extraction gave its first layout +7.1 ps at FF where sign-off
+  found -3.9 ps (run 20).
+- The constraints take the derated SRAM's name from the mode variable
+  `DERATED_SRAM`, which defaults to `fakeram_256x128`. The four released
+  layouts' final DEFs kept run 18's digests.
+- One abstract serves revision 1, the grade and the memory derivative
+  (`make GRADE=sram64 abstract-common`).
+- The floorplan check tests every SRAM signal pin against the M4 tracks and
+  the stacked halves' orientation and gap, and the views' notes name the
+  layout's SRAM cell and count, each with failing copies.
+- `make signoff` builds and signs off the five layouts, at most two
+  sign-offs and three layouts at work at once. The run took 196 minutes with
+  a peak of 35.2 GB in use.
+- CI runs the memory derivative's bank testbench, placement and early
+  sign-off, 20 steps in 17.2 minutes on a clean clone of commit abe67e8.
 
 Still open, none of them a limit of the specification:
 
 - Hold slack at the fast corner is +0.7 ps in both modes on revision 1, on
-  one path into the bank write data. The grade keeps +5.8 ps and the
-  derivative +3.9 ps with their 7 ps repair margin.
+  one path into the bank write data. The grade keeps +5.8 ps, the compact
+  derivative +3.9 ps and the memory derivative +4.5 ps.
+- The router's extraction gives the clock spines and the trees' upper nets a
+  tenth to a half of the capacitance that sign-off's extraction gives them,
+  and the trees are balanced on it (run 20). Only the memory derivative
+  repairs hold on sign-off's extraction. How much that stage mends changes
+  from layout to layout: 363 ends in run 21, 4 in runs 22 and 23.
 - The input ports keep about two delay cells a bit on every layout. Their
   hold check binds in shift at the fast corner, where the budget's reference
   register and the capture register share the scan clock path without
   credit for it (run 07).
 - The bank row's channels hold no spares, so a fix there takes spares up to
   86 um away in the base, at about 65 ps of wire, and up to 82.1 um away in
-  the derivative (run 17).
+  the compact derivative (run 17). The reach was not measured on the memory
+  derivative.
 - The tree builder's topology moves with small changes of the placement. The
   base and the grade needed different leaf cluster limits, each found by
-  trying a few at the tree stage (runs 09 and 13). The derivative kept the
-  base's limit, and no other was tried (run 17).
+  trying a few at the tree stage (runs 09 and 13). Both derivatives kept the
+  base's limit, and no other was tried. The memory derivative's banks tree
+  came out with 146 leaves in four levels in run 20 and 122 in three in
+  run 23.
 - The grade assumes neighbours that run at 1.1 GHz and 880 MHz with the same
   port delays in ps, which the requirements do not give. The ID does not tell
   the grades apart; the views' notes and constraints do.
@@ -137,14 +150,20 @@ Still open, none of them a limit of the specification:
   covers the base's placed netlist with the scan enable held low; the
   sign-off runs prove each routed netlist, and the scan path rests on the
   shift simulation and the netlist trace.
-- The ID does not tell the derivative from revision 1. The views' notes and
-  the abstract's size do.
-- CI runs the early sign-off on the placements of the base and the grade but
-  not on the derivative's, which took CI to 23.6 minutes against its 20.
-  Without it CI took 16.8 minutes on a clean clone of commit 7fe5822.
-- Revision 1's, the grade's and the derivative's frozen checks start from
+- The ID does not tell the derivatives from revision 1. The views' notes
+  name the layout, its die and its SRAMs, and the compact derivative's
+  abstract has its own size.
+- CI runs the early sign-off on the placements of the base, the grade and
+  the memory derivative but not on the compact derivative's, which took CI
+  to 23.6 minutes against its 20 (run 18).
+- The sign-off's `pin_order` item is not used for the compact derivative;
+  the project's port order check stands in (run 17).
+- The SRAM power and the IR drop rest on the kit's Liberty and the limits'
+  3 mW an SRAM. The memory derivative's sixteen SRAMs draw twice the eight's
+  power and leakage in that model.
+- Revision 1's, the grade's and the derivatives' frozen checks start from
   the base that the same run rebuilds, so a later change of a base script
-  makes a new revision 0 on which all three must be made and signed off
+  makes a new revision 0 on which all four must be made and signed off
   again.
 
 ## Releases
@@ -159,26 +178,31 @@ kept in the repository that holds main.
 | 1.2 | 6ecc36f, base and revision 1 | run 11, 78 minutes | SIGNOFF PASS for both, every project check passed on both |
 | 1.3 | b8cdb2c, base, revision 1 and the 1.1 GHz grade | run 15, 136 minutes | SIGNOFF PASS for all three, every project check passed on each |
 | 1.4 | 7fe5822, base, revision 1, the 1.1 GHz grade and the compact derivative | run 18, 168 minutes | SIGNOFF PASS for all four, every project check passed on each |
+| 1.5 | 604ea66, base, revision 1, the 1.1 GHz grade, the compact derivative and the memory derivative | run 23, 196 minutes | SIGNOFF PASS for all five, every project check passed on each |
 
-Release 1.4 is commit 7fe5822 for all four layouts: the base layout,
-revision 1, the 1.1 GHz grade and the compact derivative. Its release run
-rebuilt everything from a clean checkout with one `make signoff
-SIGNOFF_FLAGS=--record CPUS=0-14` at the default four threads, and every
-figure above comes from it. The later commits add only the run records,
-this README, the design review's statuses, the integration notes' generated
-figures and their references to that run, and its sign-off record.
+Release 1.5 is commit 604ea66 for all five layouts: the base layout,
+revision 1, the 1.1 GHz grade, the compact derivative and the memory
+derivative. Its release run rebuilt everything from a clean checkout with
+one `make signoff SIGNOFF_FLAGS=--record CPUS=0-14` at the default four
+threads, and every figure above comes from it. The later commits add only
+run records, a report script for the records, this README, the design
+review's statuses, the integration notes and their generated figures, and
+the sign-off record.
 
 The hand-off of each layout is the folder that its views step writes:
-`make ECO=eco1 views` for revision 1, `make GRADE=1100 views` for the grade
-and `make GRADE=compact views` for the derivative, each listed with its
+`make ECO=eco1 views` for revision 1, `make GRADE=1100 views` for the grade,
+`make GRADE=compact views` for the compact derivative and `make
+GRADE=sram64 views` for the memory derivative, each listed with its
 sizes in the integration notes' generated figures: GDS (the banks stay black
 boxes, since the kit gives them no layout), LEF abstract, Liberty models for
 both modes at the slow and fast corners, SPEF, netlist, stand-alone
 constraints for each mode and corner, and the region report. The common
-abstract `snowbell_rfa_common.lef` in the grade's folder serves revision 1
-and the grade. The derivative has its own abstract. How to use them, and
-what revision 1, the grade and the derivative change for the top level, is
-in [doc/integration.rst](doc/integration.rst).
+abstract `snowbell_rfa_common.lef` in the memory derivative's folder serves
+revision 1, the grade and the memory derivative, and the one in the grade's
+folder revision 1 and the grade. The compact derivative has its own
+abstract. How to use them, and what revision 1, the grade and the
+derivatives change for the top level, is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -214,7 +238,7 @@ project's own checks.
 | `make sram64-bank` | The bank testbench on the two-SRAM wrapper, and on its copy with the read halves crossed |
 | `make sram64-early` | The sign-off's early check on the memory derivative's global placement |
 | `make path-families` | The worst setup path of each family on a placement, with the bank read paths of each SRAM |
-| `make signoff` | The base, revision 1, the 1.1 GHz grade and the compact derivative with their views, at most two sign-offs at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
+| `make signoff` | The base, revision 1, the 1.1 GHz grade and the compact and memory derivatives with their views, at most two sign-offs and three layouts at work at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
 | `make signoff-function` | Sign-off of lock, design, bench, coverage and mutants |
 | `make region-report` | Insertion delay, skew and trunk arrival per clock region |
 | `make views-timing` | The hand-off netlist, SPEF and constraints timed alone, against the sign-off run |
