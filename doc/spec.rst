@@ -2418,3 +2418,40 @@ the banks' clock stops, and only their leakage rises, by 1.03 mW. These
 figures rest on the kit's typical-only abstract model of the SRAM, in which
 the energy does not depend on the word width. The views of a qualified
 memory will replace them.
+
+Measured figures
+----------------
+
+The release run of version 1.5 (run 23) built and signed off the derivative
+from a clean checkout. The table sets its figures beside the estimates
+above. Every figure that involves an SRAM rests on the kit's typical-only
+model and is an estimate too.
+
+.. list-table:: Estimates and release figures of the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derived above
+     - Run 23
+   * - Upper half height, router markers between the halves
+     - 44.232 um, none
+     - 44.232 um, none
+   * - Banks' dynamic power on the workload, TT
+     - 35 to 40 mW
+     - 39.1 mW
+   * - Block's power on the workload, TT
+     - 90 to 95 mW
+     - 94.4 mW
+   * - SRAM leakage
+     - 2.06 mW
+     - 2.06 mW (2.673 mW for the block at SS)
+   * - Static IR drop
+     - 1.8 to 1.9%, 2.6% at most
+     - 1.97% (13.8 mV)
+   * - Hold cells
+     - about 4,000 to 4,180
+     - 4,276, of which 906 at bank inputs
+   * - Hold at FF at sign-off
+     - +2 ps or more
+     - +4.5 ps in both modes
