@@ -110,7 +110,9 @@ New in release 1.5:
   sign-offs and three layouts at work at once. The run took 196 minutes with
   a peak of 35.2 GB in use.
 - CI runs the memory derivative's bank testbench, placement and early
-  sign-off, 20 steps in 17.2 minutes on a clean clone of commit abe67e8.
+  sign-off: 20 steps passed in 17.2 minutes on a clean clone of commit
+  abe67e8 beside a trial sign-off, and in 14.4 minutes on one of commit
+  d57cbba with the machine otherwise idle.
 
 Still open, none of them a limit of the specification:
 
