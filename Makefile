@@ -687,6 +687,7 @@ include mk/port_order.mk
 include mk/entry_gates.mk
 include mk/activity.mk
 include mk/equiv_revision.mk
+include mk/rate_sweep.mk
 ifneq ($(ECO),)
 include mk/eco.mk
 endif

@@ -166,12 +166,18 @@ that passed sign-off (run 02).
        pairs meet a full FIFO and be dropped.
      - serious
      - Idle blocks are deleted whenever the writer's view is at least four
-       entries. Deleting only when full loses packet data with the client
-       clock 1% slow, 300-block packets and equal idle gaps. An empty cycle
-       that is counted and accepted by the host PCS costs less than lost
-       data, so the underruns of R1 are accepted.
-     - ``rate`` with the client clock slow
-     - Passed
+       entries. The review's case, with the client clock 1% slow, 300-block
+       packets and equal idle gaps, still loses pairs at that level, because
+       it lies outside the client clock tolerance of 0.3% that the
+       specification derives (Sizes and margins, Rates). An empty cycle that
+       is counted and accepted by the host PCS costs less than lost data, so
+       the underruns of R1 are accepted.
+     - ``rate`` with the client clock 1.1% slow (1,264 ps): packets of up to
+       50 blocks with up to 6 idle blocks between them, then packets of up
+       to 1,202 blocks with none, which must overflow. ``make rate-sweep``
+       repeats it from 1,248 to 1,264 ps (run 27).
+     - Passed. No pair was lost with the short packets at 1,264 ps or in
+       any traffic at 1,252 ps. The review's 300-block case was not run.
    * - S7
      - A client reset inside a ``clk_line`` stop left the client stream
        dead. The writer never saw the reset, and the reader waited for a

@@ -331,8 +331,8 @@ cycle given below.
    * - Any access that fails at once (see the error table)
      - Cycle 1, with ``apb_pslverr``
    * - CONTROL read or write, counter read
-     - When the domain's acknowledge returns, about cycle 4 with the domain's
-       clock running, and no later than cycle 64
+     - When the domain's acknowledge returns, in cycle 4 with the domain's
+       clock at its rated frequency, and no later than cycle 64
 
 Every CONTROL access and every counter read goes through the toggle handshake
 of its domain (``clk_line`` for CONTROL and the counters at 0x010 to 0x01C,
@@ -610,16 +610,21 @@ resets together once.
        included, fail.
      - The block hunts from the first word after the synchronized release,
        with CONTROL unchanged. Handshake accesses to the line domain fail
-       until the line reset flag has been acknowledged, a few pclk cycles
-       after the release. ``cli_valid`` stays low until the FIFO's write
-       side is ready and the read side has seen it.
+       until the line reset flag has been acknowledged, at most five pclk
+       cycles after the pin rises with ``clk_line`` at its rated frequency
+       and the pin held low for at least four pclk cycles. ``cli_valid``
+       stays low until the FIFO's write side is ready and the read side has
+       seen it.
    * - Client
      - ``cli_valid`` is low. Pairs formed meanwhile are dropped without being
        counted. Handshake accesses to the client domain fail. The line side
        keeps running.
-     - ``cli_valid`` stays low for at least three ``clk_cli`` cycles after
-       the reset ends, and until the reader has seen the cleared write
-       pointer. The reader then sends idle pairs while the FIFO is empty and
+     - Handshake accesses to the client domain fail until the client reset
+       flag has been acknowledged, at most five pclk cycles after the pin
+       rises with ``clk_cli`` at its rated frequency and the pin held low for
+       at least four pclk cycles. ``cli_valid`` stays low for at least three
+       ``clk_cli`` cycles after the reset ends, and until the reader has seen
+       the cleared write pointer. The reader then sends idle pairs while the FIFO is empty and
        the line is locked, and after that the pairs written from 15 line
        cycles after the write side sees the reader ready, which may start
        inside a packet.
@@ -694,7 +699,11 @@ says so, and either order is correct.
      - The ingress gate opens at the next edge, or stays open if it has not
        yet closed, and the framer starts a fresh hunt with searched set 0. The
        compacted stream has kept its symbol phase, so on an unchanged line the
-       FAW may be found at offset 0 of that set.
+       FAW is found at offset 0 within set 0's first run of 1021 words. That
+       run counts from the pair that the first word forms with the last word
+       before it. After a failed check, set 0 also searches the words that
+       reach the hunter in the three cycles after the checked word, ahead of
+       its run, so the next FAW is found one frame after the failed check.
    * - CONTROL.enable cleared in the cycle of a lock
      - The disable wins, and the lock is dropped.
    * - Lock found during the four-cycle drain
@@ -709,7 +718,7 @@ says so, and either order is correct.
        miss_limit ends lock at the next failed check. The count is 3 bits
        wide and wraps after 8 misses, so after failed checks at miss_limit 0
        a new limit of 1 to 7 ends lock at the next failed check only if the
-       misses since the last good check, modulo 8, plus that check reach it The
+       misses since the last good check, modulo 8, plus that check reach it. The
        count then goes on from its wrapped value.
    * - Client reset while the line is unlocked
      - The deframer gate opens until the FIFO's write side has cleared its

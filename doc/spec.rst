@@ -114,7 +114,8 @@ it.
 
 A frame is 1021 compacted words. Word 0 holds the 128-bit frame alignment word
 (``rfa_pkg::FAW``, symbol 0 in bits ``[7:0]``) in symbols 0 to 15, followed by
-48 symbols of overhead that the block ignores. Words 1 to 1020 are rows 0 to
+48 symbols of overhead that the block ignores. The FAW is
+0x2A8E68A668C60D24A3BC52FC011875D1, so symbol 0 is 0xD1. Words 1 to 1020 are rows 0 to
 1019. A row carries four 128-bit blocks, and lane ``l`` of a row is its bits
 ``[128l+127:128l]``.
 
@@ -199,8 +200,12 @@ in the cycle it leaves lock, and a half-sent frame is not completed.
 
 The compactor keeps its slip across a lock loss and a disable, so the
 compacted stream keeps its symbol phase. Only a line reset clears the slip.
-The fresh hunt still starts at set 0, and on an unchanged line it may find the
-FAW at offset 0 of that first set.
+The fresh hunt still starts at set 0. After a failed check, set 0 also
+searches the words that reach the hunter in the three cycles after the checked
+word, ahead of its run of 1021 words, so on an unchanged line the next FAW is
+found at offset 0, one frame after the failed check, and that first run spans
+up to 1024 words. After a loss of signal, a disable or a reset, the first pair
+is formed with the last word before it, and the run counts from that pair.
 
 
 Deinterleaver
@@ -733,6 +738,18 @@ An APB reset works the same way in the other direction. The pclk end raises a
 flag to each domain, which resets its end of the handshake, and in the line
 domain CONTROL, and then acknowledges.
 
+The pclk end acknowledges a domain's flag at most four pclk edges after the
+flag rises, three for its synchronizer and its acknowledge register and one
+for a first stage that resolves late. A reset pin held low for at least four
+pclk cycles therefore finds the acknowledge waiting when the domain's reset
+ends, at the fourth or fifth edge of its clock after the pin rises. The
+domain end sees it through its own synchronizer and drops the flag three
+edges after that release, within 8 ns of the pin at 1.0 GHz and 10 ns at
+800 MHz, so inside the first two pclk cycles. The pclk end takes three more
+edges to see the flag low and drop its acknowledge, and one more for a late
+first stage, so handshake accesses to the domain work again at most five
+pclk cycles after the pin rises.
+
 
 Clock-domain crossings
 ======================
@@ -1191,6 +1208,24 @@ and the stripped slots leave gaps. The client port carries two blocks per
 capacity, far more than the offset of two PLLs. Idle insertion fills the
 spare cycles.
 
+Inside a frame the spare is smaller. The info rows bring 512 bits in four line
+cycles out of five, and a pair holds 514 bits, so during a run of rows pairs
+arrive at 0.797 per ns, and the client takes 0.8 per ns. The client keeps up
+with that run only while its period is at most 1.25 x 514/512 = 1.2549 line
+periods, 0.39% over its rated 1,250 ps. Beyond that the true fill grows through
+the frame, and the writer's view, which runs 3 to 5 entries above it (FIFO view
+offset), soon shows a full FIFO.
+
+No pair is lost while ``clk_cli`` runs at most 0.3% slower than its rated
+frequency, with ``clk_line`` at its own. With a slower client clock, pairs are
+dropped and counted in OVERFLOW: in all-data traffic from about 0.4% slow, and
+at 1% slow in long packets even with idle gaps between them, because the fill
+then grows by about 0.3 pairs for every 100 blocks of a packet and the gaps
+drain it only afterwards. In the bench's rate runs of run 27, packets of up to
+1,202 blocks with no idle between them lost no pair at 1,252 ps, and 1, 7 and
+12 pairs at 1,256, 1,260 and 1,264 ps. Packets of up to 50 blocks with up to 6
+idle blocks between them lost none at 1,264 ps (1.1% slow).
+
 Timing budgets
 --------------
 
@@ -1254,14 +1289,14 @@ Idle deletion at a view of 4 entries therefore runs in ordinary traffic. In the
 workload run at the nominal client rate the view sits at 4 to 5 with the FIFO
 truly empty, so most idles are deleted and the reader inserts idle pairs
 between packets instead. Inside a packet the same empty FIFO gives an empty
-client cycle, counted in UNDERRUN, in about 2% of client cycles. The view
-reaches 6, and a data pair is lost, only when the client clock runs slower
-than the return rate and no idle is left to delete.
+client cycle, counted in UNDERRUN, in about 2% of client cycles. A pair is
+lost when it arrives while the writer sees six entries, and Rates gives the
+client clock tolerance within which that does not happen.
 
 A deletion level of 6, deleting only at a full FIFO, gives fewer underruns but
-loses packet data with the client clock 1% slow, 300-block packets and idle
-gaps of the same length. The level stays at 4, because an empty cycle that is
-counted and that the host PCS accepts costs less than lost data.
+leaves no idle deleted until the writer already sees a full FIFO. The level
+stays at 4, because an empty cycle that is counted and that the host PCS
+accepts costs less than lost data.
 
 Skew window and bank hold
 -------------------------

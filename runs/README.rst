@@ -374,6 +374,26 @@ the sign-off deck's result is in the record.
      - 0
      - 61,993
      - 10,612 um2
+   * - `27 <27_client_tolerance.rst>`_, client clock tolerance, bench rate runs
+     - the commit that adds this row
+     - bench runs on revision 1's RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `28 <28_released_rebuild.rst>`_, the five released layouts with the later scripts
+     - 7447fe1
+     - final DEF, digests only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not kept
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the

@@ -207,12 +207,19 @@ Release 1.5 is commit 604ea66 for all five layouts: the base layout,
 revision 1, the 1.1 GHz grade, the compact derivative and the memory
 derivative. Its release run rebuilt everything from a clean checkout with
 one `make signoff SIGNOFF_FLAGS=--record CPUS=0-14` at the default four
-threads, and every figure above comes from it. The later commits add only
-run records, a report script for the records, this README, the design
-review's statuses, the integration notes and their generated figures, and
-the sign-off record.
+threads, and every figure above comes from it, apart from the revision 2
+column. The later commits add revision 2 and change scripts that every
+layout runs: `flow/cts.tcl` and `flow/clock_balance.tcl` split a clock gate
+below a tree's root into copies and balance their trees, `flow/spares.tcl`
+clocks each spare flop from its neighbours' regional clock, `flow/route.tcl`
+repairs setup on the routes to a margin of its own, `flow/config.mk` holds
+their settings, and `make signoff` builds six layouts. No sign-off ran on
+the five released layouts with these scripts. Rebuilt with them, all five
+gave release run 23's final DEF digests (run 28), but the hand-off of release
+1.5 is the one built from 604ea66.
 
-The hand-off of each layout is the folder that its views step writes:
+The hand-off of each layout is the folder that its views step writes at
+604ea66:
 `make ECO=eco1 views` for revision 1, `make GRADE=1100 views` for the grade,
 `make GRADE=compact views` for the compact derivative and `make
 GRADE=sram64 views` for the memory derivative, each listed with its
@@ -279,6 +286,7 @@ project's own checks.
 | `make gate-activity` | Monitor of gated-clock edges while an enable is low, in six bench runs |
 | `make los-reset-proof` | Proof that the framer's outputs do not depend on the gap count's reset |
 | `make counter-saturation` | Counter bench through saturation, in two simulators |
+| `make rate-sweep` | The bench's rate run at six client clock offsets from 1,248 to 1,264 ps, with the pairs lost at each |
 
 Most checks have a `-bad` twin that damages its input and passes only when
 the check fails on it. Each stage is redone only when the content of its
