@@ -453,7 +453,7 @@ ci-place: scan
 ci-steps:
 	@echo signoff-function bank-test sram64-bank fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
-	  check-floorplan-bad eco-bench eco-bench-bad grade-early sram64-early
+	  check-floorplan-bad eco-bench eco-bench-bad grade-early sram64-early rev2-fifo-reset
 
 # The locked limits of the layout; a layout held to another layout's limits names that file in its settings
 LIMITS_FILE ?= signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE)).limits.toml
@@ -529,6 +529,11 @@ sram64-early:
 
 sram64-bank:
 	$(MAKE) --no-print-directory GRADE=$(MEMORY_DERIVATIVE_NAME) bank-halves bank-halves-bad
+
+# Revision 2's FIFO restart test, and its failing copies on revision 1's FIFO, run in CI
+.PHONY: rev2-fifo-reset
+rev2-fifo-reset:
+	$(MAKE) --no-print-directory GRADE=$(REVISION2_NAME) fifo-reset fifo-reset-bad
 
 # Revision 2's placement and early check, left out of CI: it took 7.5 minutes beside a sign-off, where CI took
 # 15.3 minutes without it, against the 20 minutes that CI may take
@@ -688,6 +693,7 @@ include mk/entry_gates.mk
 include mk/activity.mk
 include mk/equiv_revision.mk
 include mk/rate_sweep.mk
+include mk/fifo_reset.mk
 ifneq ($(ECO),)
 include mk/eco.mk
 endif

@@ -5,7 +5,8 @@ Snowbell-RFA design review
 The plan of Snowbell-RFA was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. The
 first review found R1 to R9, and a second review of the same plan found S1 to
-S6. S7 was found later by a directed probe of the RTL. Each fix below is part
+S6. S7 was found later by a directed probe of the RTL, and S8 by a unit
+simulation of the FIFO with skewed crossing wires. Each fix below is part
 of the *Snowbell-RFA specification*. The bench runs are named by their
 plusarg.
 
@@ -191,6 +192,22 @@ that passed sign-off (run 02).
        state for an answer, and the test below caught twelve stale pairs.
      - ``reset_cli`` and ``reset_line`` with the other clock stopped
      - Passed
+   * - S8
+     - A line reset cleared the write pointer in one step that changed
+       several bits, while the reader still read it. With the ready flag's
+       wire 400 ps slower than the pointer bits', within the constraints'
+       bound, the reader sent an old pair with ``cli_valid`` high after the
+       reset. A client reset did the same to the read pointer and the
+       writer's fill.
+     - serious
+     - Revision 2 keeps each pointer through its own side's reset and clears
+       it only while the other side no longer reads it (specification,
+       Revision 2, FIFO restart). Revisions 0 and 1 keep the defect.
+     - ``make GRADE=rev2 fifo-reset``, a unit test with skewed crossing
+       wires and resets at every clock phase, and ``fifo-reset-bad`` on
+       revision 1's FIFO
+     - Passed on revision 2 (run 29). The test fails on revision 1's FIFO,
+       as ``fifo-reset-bad`` requires.
 
 Layout changes
 --------------

@@ -384,8 +384,8 @@ since the top level must supply that SRAM's views.
 Revision 2
 ==========
 
-Revision 2, ``snowbell_rfa_rev2``, has revision 1's function and registers
-in a layout of its own, built with less power and fewer cells. Clock gates
+Revision 2, ``snowbell_rfa_rev2``, has revision 1's function and registers,
+with the client FIFO's restart after a reset mended, in a layout of its own, built with less power and fewer cells. Clock gates
 stop the register groups that load in under half of the cycles, such as the
 client FIFO's entries, and the functional ports are unclocked in scan
 shift. ``make GRADE=rev2 views`` writes its hand-off views into
@@ -406,7 +406,8 @@ shift. ``make GRADE=rev2 views`` writes its hand-off views into
        ports, pins, pin order and outline with the base's final layout of
        the same run.
    * - Function, registers, ID
-     - Unchanged. ID reads 0x5B7A0101.
+     - Unchanged, apart from the FIFO's restart after a reset. ID reads
+       0x5B7A0101.
    * - Periods, functional port budgets, uncertainties
      - ``clk_line`` 1,000 ps, ``clk_cli`` 1,250 ps, ``pclk`` and
        ``scan_clk`` 10 ns, the same functional budgets
@@ -428,6 +429,11 @@ shift. ``make GRADE=rev2 views`` writes its hand-off views into
        keep the tester budget of 0 to 4 ns against ``scan_clk``. The
        shift models (``snowbell_rfa_shift_slow.lib`` and ``_fast``) and the
        stand-alone ``shift_*.sdc`` carry this.
+   * - FIFO restart after a reset
+     - Each side of the client FIFO keeps its pointer until the other side
+       no longer reads it, so after a line reset ``cli_valid`` carries no
+       old pair, whatever the skew between the FIFO's crossing wires within
+       their bound. The ports behave as before in traffic.
    * - Clock gates inside
      - Seventeen more gates below the regional gates and on the roots.
        The insertion delay and skew that the top level balances against are
@@ -453,7 +459,7 @@ revision 2: a route that clears the common abstract clears the metal of
 either.
 
 The ID register, the abstract and the pins do not tell revision 2 from
-revision 1, since the function is the same. The first lines of the views
+revision 1. The first lines of the views
 folder's ``README.txt`` name the layout. Keep that name with the views in
 your release records. A netlist check can tell them apart too, since
 revision 2's netlist holds cells named ``u_cli_fifo.g_entry_gate[0].u_gate.u_cell``

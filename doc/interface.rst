@@ -737,6 +737,13 @@ says so, and either order is correct.
      - The reset reaches the other side of the FIFO once that side's clock
        runs again. That side clears its pointer and restarts as after a reset
        with both clocks running.
+   * - Line reset in revisions 0 and 1, with the FIFO's ready flag wire
+       slower than its pointer wires
+     - One old pair can reach the client with ``cli_valid`` high just after
+       the reset, and a client reset can give the writer a wrong fill for a
+       cycle. Revision 2 keeps each pointer until the other side no longer
+       reads it, so there ``cli_valid`` carries only pairs written before the
+       reset until the read side sees it, and none repeats.
    * - Return rows while the deframer waits for row 0
      - Ignored and not counted.
    * - ``dec_in_sof`` before row 1019 of the current frame

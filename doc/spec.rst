@@ -408,8 +408,8 @@ Client FIFO
 
 The FIFO holds six pairs of 514 bits in flops. It is written on
 ``clk_deframer`` and read on ``clk_cli``. Each pointer is a 6-bit Johnson code
-with 12 states, so it changes one bit per step, and it crosses through exactly
-two synchronizer flops and no other register. ``fifo_view`` is the writer's
+with 12 states, so it changes one bit per step in traffic, and it crosses
+through exactly two synchronizer flops and no other register. ``fifo_view`` is the writer's
 view of the fill, the write pointer minus the synchronized read pointer, from
 0 to 6.
 
@@ -486,6 +486,14 @@ its own, because a running pointer passes through that state every twelve
 pairs. The writer waits for the reader's flag to fall first, and the reader
 waits for the writer's clear flag. The two settling cycles on each side keep
 a synchronizer's reset value from passing for either.
+
+In revisions 0 and 1 a reset clears its own side's pointer at once, in a step
+that can change several bits, while the other side may still read that
+pointer. When the ready flag's path is slower than the pointer bits' paths,
+which the constraints allow, the reader can send an old pair with
+``cli_valid`` high just after a line reset, and the writer can compute a
+wrong fill for a cycle just after a client reset. Revision 2 mends this (see
+FIFO restart in Revision 2).
 
 Clocks and regions
 ==================
@@ -2497,15 +2505,17 @@ Revision 2
 
 Revision 2, ``snowbell_rfa_rev2``, is a fifth layout with revision 1's
 function (see Revisions) at the 1.0 GHz block's clocks, in the base's
-outline, ports, pins and pin order. It is built on all layers with less
+outline, ports, pins and pin order, with the client FIFO's restart after a
+reset mended. It is built on all layers with less
 power and fewer cells, so the top level can take it in place of revision 1
-with the same abstract. Its sources are revision 1's patched copies with one
-more patch, ``eco/rev2/rtl.patch``, applied after those of ``eco/eco1``. You
-build it with ``make GRADE=rev2``, and its settings stand in
-``flow/derivative_rev2.mk``. The ID register reads 0x5B7A0101, as revision 1
-does, because the function is the same.
+with the same abstract. Its sources are revision 1's patched copies with two
+more patches, ``eco/fifo_reset/rtl.patch`` and then ``eco/rev2/rtl.patch``,
+applied after those of ``eco/eco1``. You build it with ``make GRADE=rev2``,
+and its settings stand in ``flow/derivative_rev2.mk``. The ID register reads
+0x5B7A0101, as revision 1 does, so it does not tell the two apart.
 
-Revision 2 makes three changes. Register groups that load in under half of
+Revision 2 makes four changes. The client FIFO keeps each pointer until the
+other side no longer reads it. Register groups that load in under half of
 the workload's cycles get clock gates of their own. The functional ports
 are unclocked in scan shift, as the reset pins are. Hold is repaired a last
 time on routes extracted as sign-off extracts them.
@@ -2758,6 +2768,47 @@ exception. Each copy sits where a leaf buffer stood, so its clock arrives
 about one buffer earlier than its registers', and its enable, which starts at
 registers of the same region, loses that much of its cycle.
 
+FIFO restart
+------------
+
+Each side of the FIFO reads the other side's pointer until it sees that side
+not ready. In revision 2 no pointer therefore moves by more than one bit while
+the other side reads it. A side keeps its pointer through its own reset and
+clears it in one step only when the other side no longer reads it.
+
+.. list-table:: Pointer clears in revision 2
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Pointer
+     - Cleared while
+   * - Write pointer
+     - The writer sees the reader not ready, two or more cycles after its own
+       reset ended
+   * - Read pointer
+     - The reader sees the writer not ready, or holds and sees the writer's
+       clear flag, two or more ``clk_cli`` cycles after its own reset ended
+
+The writer raises ``fifo_wr_clear`` while it is ready, sees the reader not
+ready and holds its pointer cleared, without waiting for the read pointer.
+The reader then clears its own pointer, and it comes out of hold only with
+both pointers seen cleared. The ready flags rise on the conditions of the
+table FIFO ready flags, and the writer also waits for its own pointer to be
+cleared. A line reset therefore leaves ``cli_valid`` to the pairs written
+before it until the reader sees the writer not ready, and a client reset
+leaves the writer's fill to the read pointer the reader held. The pointers
+hold no defined value after power-up until both sides have been reset once,
+which the resets' power-up rule ensures.
+
+``make GRADE=rev2 fifo-reset`` runs the FIFO with both ready synchronizers and
+with each crossing wire delayed within the constraints' bound, the ready
+flags up to 950 ps behind the pointer bits. It asserts line and client resets
+at every phase of the two clocks, with the FIFO empty and unlocked and in
+traffic, and checks that no pair repeats, that ``cli_valid`` stays low after
+a line reset with the FIFO empty, and that each side reads only pointer
+states that the other side held. ``fifo-reset-bad`` runs the same test on
+revision 1's FIFO and passes only if that fails.
+
 Equivalence
 -----------
 
@@ -2767,8 +2818,10 @@ netlist equal to revision 2's RTL. ``make GRADE=rev2 equiv-revision`` adds
 three proofs. Revision 2's synthesized netlist equals revision 2's RTL. Each
 of the five patched unit instances (the client FIFO, the deframer, the
 deinterleaver and both counter blocks), synthesized alone from revision 2's
-RTL, equals revision 1's RTL of that unit, with the new test enable held at
-0 and the gates read as the cells they are. The top level differs from
+RTL, equals the reference RTL of that unit, with the new test enable held at
+0 and the gates read as the cells they are. The reference is revision 1's RTL
+with the FIFO restart patch, so the unit proofs cover the gates and not the
+FIFO restart, which rests on its own test. The top level differs from
 revision 1's only by the five ``test_en`` connections, which the target
 checks in the text. Its failing copy gives one entry gate another entry's
 enable and fails in the unit proofs. One proof of revision 2's whole netlist

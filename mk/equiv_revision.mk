@@ -1,10 +1,13 @@
-# Equivalence of revision 2 and revision 1
+# Equivalence of revision 2 and revision 1 with the FIFO restart
 
 .PHONY: equiv-revision equiv-revision-whole equiv-revision-bad
 
 EQUIV_REVISION_DIR = $(VERIFY_DIR)/equiv_revision
 EQUIV_REVISION_SOURCES = build/flow/$(ECO_NAME)/src
-EQUIV_REVISION_RTL = $(addprefix $(EQUIV_REVISION_SOURCES)/,$(DESIGN_FILES))
+
+# The reference is revision 1 with the patches that change the function, so that the proofs cover the rest
+EQUIV_REVISION_REFERENCE = $(EQUIV_REVISION_DIR)/reference
+EQUIV_REVISION_RTL = $(addprefix $(EQUIV_REVISION_REFERENCE)/,$(DESIGN_FILES))
 EQUIV_REVISION_TOP_FILE = $(filter %/$(DESIGN_TOP).sv,$(DESIGN_FILES))
 EQUIV_REVISION_BUDGET_S ?= $(EQUIV_BUDGET_S)
 
@@ -23,7 +26,7 @@ EQUIV_REVISION_BAD_DONOR = g_entry_gate[0].u_gate.u_cell
 define equiv_revision_sources
 	@if [ "$(GRADE)" != "$(REVISION2_NAME)" ]; then echo "$@: only for GRADE=$(REVISION2_NAME)"; exit 1; fi
 	@missing=""; \
-	for file in $(EQUIV_REVISION_SOURCES)/design.json $(EQUIV_REVISION_RTL); do \
+	for file in $(EQUIV_REVISION_SOURCES)/design.json $(addprefix $(EQUIV_REVISION_SOURCES)/,$(DESIGN_FILES)); do \
 	  [ -f $$file ] || missing="$$missing $$file"; \
 	done; \
 	if [ -n "$$missing" ]; then \
@@ -42,6 +45,14 @@ define equiv_revision_sources
 	    || { echo "$@: FAIL: $(EQUIV_REVISION_SOURCES)/$$file with $(DERIVATIVE_PATCHES) differs from $(ECO_SRC)/$$file"; exit 1; }; \
 	done
 	@echo "$@: $(EQUIV_REVISION_SOURCES) with $(DERIVATIVE_PATCHES) gives $(ECO_SRC)"
+	@rm -rf $(EQUIV_REVISION_REFERENCE)
+	@mkdir -p $(EQUIV_REVISION_REFERENCE)
+	@( cd $(EQUIV_REVISION_SOURCES) && cp --parents $(DESIGN_FILES) $(abspath $(EQUIV_REVISION_REFERENCE))/ )
+	@for patch in $(FUNCTION_PATCHES); do \
+	  ( cd $(EQUIV_REVISION_REFERENCE) && patch -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 < $(CURDIR)/$$patch ) \
+	    > $(EQUIV_REVISION_REFERENCE)/patch.log 2>&1 || { cat $(EQUIV_REVISION_REFERENCE)/patch.log; echo "$@: FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "$@: the reference is $(EQUIV_REVISION_SOURCES)$(if $(FUNCTION_PATCHES), with $(FUNCTION_PATCHES))"
 endef
 
 # Write the inputs of a check of the whole netlist into $(1): the stages of revision 2's synthesis, the
@@ -98,7 +109,7 @@ endef
 
 # Check that the top of revision 2 differs from revision 1's only in the test enables of the units
 define equiv_revision_top
-	@old=$(EQUIV_REVISION_SOURCES)/$(EQUIV_REVISION_TOP_FILE); new=$(ECO_SRC)/$(EQUIV_REVISION_TOP_FILE); \
+	@old=$(EQUIV_REVISION_REFERENCE)/$(EQUIV_REVISION_TOP_FILE); new=$(ECO_SRC)/$(EQUIV_REVISION_TOP_FILE); \
 	removed=$$(diff $$old $$new | grep -c '^<'); \
 	added=$$(diff $$old $$new | grep -c '^>'); \
 	enables=$$(diff $$old $$new | grep -cE '^> +\.test_en +\(scan_en\),$$'); \
@@ -123,8 +134,8 @@ define equiv_revision_unit_list
 	@echo "$@: the $(words $(EQUIV_REVISION_UNITS)) units listed are every instance of a patched unit in the top"
 endef
 
-# Prove each unit of $(2) as synthesized alone from revision 2 against revision 1's RTL of the unit and
-# against revision 2's, in folders below $(1), after the commands $(3) if any. Revision 1's unit gets a test
+# Prove each unit of $(2) as synthesized alone from revision 2 against the reference's RTL of the unit and
+# against revision 2's, in folders below $(1), after the commands $(3) if any. The reference's unit gets a test
 # enable that nothing reads, so that the ports agree, and it is held low as scan_en is in the top.
 define equiv_revision_units
 	@for entry in $(2); do \
@@ -135,8 +146,8 @@ define equiv_revision_units
 	  python3 -c 'import re, sys; \
 	    text, count = re.subn(r"^(\s*input\s+logic\s+)(\w*rst_n,)$$", r"\1\2\n\1test_en,", open(sys.argv[1]).read(), count=1, flags=re.M); \
 	    count == 1 and open(sys.argv[2], "w").write(text); sys.exit(count != 1)' \
-	    $(EQUIV_REVISION_SOURCES)/rtl/$$module.sv $$dir/golden/$$module.sv \
-	    || { echo "$@: FAIL: no reset input found in $(EQUIV_REVISION_SOURCES)/rtl/$$module.sv"; exit 1; }; \
+	    $(EQUIV_REVISION_REFERENCE)/rtl/$$module.sv $$dir/golden/$$module.sv \
+	    || { echo "$@: FAIL: no reset input found in $(EQUIV_REVISION_REFERENCE)/rtl/$$module.sv"; exit 1; }; \
 	  golden_files=$$(for file in $(EQUIV_REVISION_RTL); do \
 	    if [ $$(basename $$file) = $$module.sv ]; then echo $$dir/golden/$$module.sv; else echo $$file; fi; done); \
 	  clocks=$$(sed -nE 's/^\s*input\s+logic\s+(\w*clk),$$/\1/p' $(ECO_SRC)/rtl/$$module.sv); \
@@ -158,7 +169,7 @@ define equiv_revision_units
 	    ( cd $$(realpath $$dir/revision$$revision) && $(RUN_EQUIV) --config job.yaml > check.log 2>&1 ); \
 	    echo $$? > $$dir/revision$$revision/exit; \
 	  done; \
-	  echo "$@: $$entry, clocks $$(echo $$clocks), against revision 1: exit $$(cat $$dir/revision1/exit)," \
+	  echo "$@: $$entry, clocks $$(echo $$clocks), against the reference: exit $$(cat $$dir/revision1/exit)," \
 	    "against revision 2: exit $$(cat $$dir/revision2/exit) ($$(( $$(date +%s) - start )) s)"; \
 	done
 endef
@@ -168,7 +179,7 @@ ifeq ($(GRADE),$(REVISION2_NAME))
 equiv-revision equiv-revision-whole equiv-revision-bad: $(NETLIST)
 endif
 
-# Revision 2's netlist against revision 2's RTL, each patched unit against revision 1's, and the top's change
+# Revision 2's netlist against revision 2's RTL, each patched unit against the reference's, and the top's change
 equiv-revision:
 	$(call equiv_revision_sources,$(EQUIV_REVISION_DIR)/patched)
 	$(call equiv_revision_top)
@@ -186,15 +197,15 @@ equiv-revision:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "equiv-revision: FAIL: $$failed unit checks did not pass, see $(EQUIV_REVISION_DIR)/units"; exit 1; fi
 	@echo "equiv-revision: PASS: $(NETLIST) equals revision 2's RTL, and each of its $(words $(EQUIV_REVISION_UNITS))" \
-	  "patched unit instances, synthesized alone, equals revision 1's RTL of the unit"
+	  "patched unit instances, synthesized alone, equals the reference's RTL of the unit"
 
-# The same netlist against revision 1's RTL in one check, with the clock gates read as enables. The checker
+# The same netlist against the reference's RTL in one check, with the clock gates read as enables. The checker
 # finds no relation between the registers of the two designs in 600 s, so this ends with no answer.
 equiv-revision-whole:
 	$(call equiv_revision_sources,$(EQUIV_REVISION_DIR)/whole_patched)
 	$(call equiv_revision_netlist_inputs,$(EQUIV_REVISION_DIR)/whole,$(EQUIV_REVISION_RTL))
 	$(call equiv_revision_netlist_run,$(EQUIV_REVISION_DIR)/whole,gates)
-	$(call equiv_revision_netlist_pass,$(EQUIV_REVISION_DIR)/whole,revision 1's RTL with its clock gates read as enables)
+	$(call equiv_revision_netlist_pass,$(EQUIV_REVISION_DIR)/whole,the reference's RTL with its clock gates read as enables)
 
 # Move the enable of one gate onto another in a netlist: $(1) netlist, $(2) gate, $(3) gate whose enable it takes
 define equiv_revision_swap_enable

@@ -112,7 +112,7 @@ reason = "handshake fields, held while the request is outstanding and taken when
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cli_fifo.wr_ptr*", "u_cli_fifo.rd_ptr*"]
-reason = "FIFO pointers in a Johnson code, one bit changing per step"
+reason = "FIFO pointers in a Johnson code, one bit changing per step while the other side reads them; a side clears its pointer in one step only while the other side does not read it"
 
 [[crossing]]
 scheme = "synchroniser"

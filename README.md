@@ -267,10 +267,11 @@ project's own checks.
 | `make GRADE=sram64 abstract-common` | One abstract for revision 1, the grade and the memory derivative, with the union of their obstructions |
 | `make sram64-bank` | The bank testbench on the two-SRAM wrapper, and on its copy with the read halves crossed |
 | `make sram64-early` | The sign-off's early check on the memory derivative's global placement |
-| `make GRADE=rev2 gds` | Revision 2 from revision 1's patched sources and the gate patch, with its own shift constraints, synthesis to GDS through the last hold stage, in `build/rev2/` |
+| `make GRADE=rev2 gds` | Revision 2 from revision 1's patched sources with the FIFO restart and gate patches, with its own shift constraints, synthesis to GDS through the last hold stage, in `build/rev2/` |
 | `make GRADE=rev2 views` | Revision 2's hand-off views in `build/rev2/views/` |
 | `make GRADE=rev2 entry-gates` | Monitor of revision 2's 17 register group gates against revision 1's load conditions, with `entry-gates-bad` |
-| `make GRADE=rev2 equiv-revision` | Revision 2's netlist against its RTL, and each patched unit against revision 1's RTL of the unit |
+| `make GRADE=rev2 equiv-revision` | Revision 2's netlist against its RTL, and each patched unit against revision 1's RTL with the FIFO restart patch |
+| `make GRADE=rev2 fifo-reset` | The FIFO with its ready synchronizers and skewed crossing wires through line and client resets at every clock phase, with `fifo-reset-bad` on revision 1's FIFO |
 | `make ECO=eco1 activity-report` | Load share and clock pin power of every register group in the workload run, with `activity-report-bad` |
 | `make path-families` | The worst setup path of each family on a placement, with the bank read paths of each SRAM |
 | `make signoff` | The base, revision 1, the 1.1 GHz grade, the compact and memory derivatives and revision 2 with their views, at most two sign-offs and three layouts at work at once, the project's own checks on each, the pictures and the integration figures, with the run's peak memory |
@@ -298,10 +299,10 @@ want results kept between clones.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | Changes made on the metal masks: RTL and testbench patches and the layout script of each revision; the memory derivative's bank wrapper patch and revision 2's gate patch |
+| `eco/` | Changes made on the metal masks: RTL and testbench patches and the layout script of each revision; the memory derivative's bank wrapper patch, revision 2's FIFO restart patch and its gate patch |
 | `macros/` | Simulation models of the two SRAMs and of the kit cells instantiated in the RTL |
 | `model/`, `tb/` | Reference model and self-checking testbench, locked beside the limits since release 1.0, as the RTL is since release 1.2 |
-| `tests/` | Bank, four-state, scan shift, counter, gate and hunt benches, the proof's miter, and damaged inputs for the checks |
+| `tests/` | Bank, four-state, scan shift, counter, gate, FIFO restart and hunt benches, the proof's miter, and damaged inputs for the checks |
 | `constraints/` | Functional and scan shift constraints, and revision 2's scan shift constraints, in ps and fF |
 | `flow/` | Layout, view and picture scripts and settings, one file per stage, and the own settings of the 1.1 GHz grade, the compact and memory derivatives and revision 2 |
 | `tools/` | Everything that names a tool |
