@@ -847,14 +847,14 @@ reviewed before design work, and its four cases come first (L1 to L4).
        into its flop's scan input.
      - Trial on revision 1's layout passed every timing item (run 24). The
        scan shift check and its failing copy passed on the five released
-       layouts; on revision 2: the scan shift with random inputs passed on 16 chains and both failing copies failed as they must, and sign-off passed with the ports unclocked in shift (run 26).
+       layouts; on revision 2: the scan shift with random inputs passed on 16 chains and both failing copies failed as they must, and sign-off passed with the ports unclocked in shift (runs 26 and 29).
    * - L2
      - Functional mode still needs about one hold cell a bit at the input
        registers, so the first target of 1,800 cells could not be met.
      - serious
      - Target at most 2,400 cells, derived from the functional need and the
        margin's cost.
-     - Open: 3,452 hold cells in run 26, against 3,615 in revision 1. The input ports keep 1.47 a bit in functional mode at FF, and the gated branches add about 640 between registers, at crossings and at scan links (see R1).
+     - Open: 4,438 hold cells in run 29 (3,452 in run 26), against 3,615 in revision 1. The input ports take 2.44 a bit in functional mode at FF, a median of 54.7 ps where 25.3 ps was needed, and 652 chains between registers, at scan links and at crossings are not needed on sign-off's parasitics (see R1).
    * - L3
      - An entry gate adds a stage on registers among the latest of
        ``clk_line``, about 346 to 356 ps against 350 ps.
@@ -864,14 +864,14 @@ reviewed before design work, and its four cases come first (L1 to L4).
        gate into copies at its register clusters, fed through a buffer on
        the spine's wire and a tree of their own, so the gated registers keep
        the tree's depth.
-     - Passed, run 26: the region report gives 348.9 ps of insertion and 70.0 ps of skew, the FIFO entries behind 124 gate copies.
+     - Passed, run 29: the region report gives 341.8 ps of insertion and 58.7 ps of skew (run 26: 348.9 and 70.0 ps), the FIFO entries behind 124 gate copies.
    * - L4
      - The first power target of 68.0 mW needed 5.7 mW, about 2 mW of it on
        groups not yet named.
      - moderate
      - Target at most 70.0 mW, with the gated groups taken from the
        workload's activity report.
-     - Activity report on revision 1 (commit 2ee483a). Power table by group at TT in run 26: 68.79 mW against 73.74 mW, registers 24.97 against 28.22 mW and logic 15.06 against 16.72 mW, the clock trees 7.89 against 7.92 mW. Met.
+     - Activity report on revision 1 (commit 2ee483a). Power table by group at TT in run 29: 69.13 mW against 73.74 mW, registers 24.97 against 28.22 mW and logic 15.36 against 16.72 mW, the clock trees 7.88 against 7.92 mW. Met (run 26: 68.79 mW).
    * - R1
      - Revision 2's first layout held 3,092 hold cells with ``hold`` names
        against the target of 2,400: about 1.4 a bit at the input ports, and
@@ -884,7 +884,7 @@ reviewed before design work, and its four cases come first (L1 to L4).
        balanced on the extracted routes, and the client root's copies with
        that root's tree. A tighter skew bound for the tree builder (8 ps)
        was tried and added cells (3,339 against 3,125).
-     - Open, run 26: 3,196 cells at a last hold stage of 4 ps, 3,452 at 6 ps, which the hold target needs. The target of 2,400 is missed after three attempts.
+     - Open: 3,196 cells at a last hold stage of 4 ps and 3,452 at 6 ps in run 26; 4,438 at 6 ps in run 29, with the FIFO restart. The target of 2,400 is missed after three attempts.
    * - R2
      - The first layout's setup was +27.3 ps on the router's extraction and
        +41.5 ps on sign-off's, on the hunter's count paths, against +40 ps,
@@ -893,21 +893,21 @@ reviewed before design work, and its four cases come first (L1 to L4).
      - Setup repair on the routes aims at 35 ps (``ROUTE_SETUP_MARGIN``).
        The same aim on the tree stage's estimate was tried first and added
        13 ps of insertion.
-     - Passed, run 26: +69.8 ps at SS in func at sign-off, held by a goal.
+     - Passed, run 29: +80.1 ps at SS in func at sign-off (run 26: +69.8 ps), held by a goal.
    * - R3
      - ``GRADE=rev2`` named a limits file that does not exist, so the power
        report and the floorplan check could not run on revision 2.
      - moderate
      - A layout names its limits file in its settings (``LIMITS_FILE``);
        revision 2 names the base's.
-     - Fixed: the power report and the floorplan check ran on revision 2 in run 26 and passed.
+     - Fixed: the power report and the floorplan check ran on revision 2 in runs 26 and 29 and passed.
    * - R4
      - The tree of the client counter's gate copies was balanced with
        nothing, and ``clk_cli`` skew rose from 10.6 to 49.0 ps.
      - moderate
      - The copies' tree on each other root is delayed to meet that root's
        own tree.
-     - Fixed, run 26: clk_cli skew 15.1 ps.
+     - Fixed: clk_cli skew 15.1 ps in run 26 and 19.4 ps in run 29.
    * - R5
      - Seven spare flops took a FIFO entry's or a prefetch entry's gated
        clock, since the spares vote on their neighbours' clock nets, and
@@ -917,7 +917,7 @@ reviewed before design work, and its four cases come first (L1 to L4).
        The floorplan check's ``spare_clocks`` item fails on a spare flop
        behind such a gate, with a failing copy that puts one behind the
        first FIFO entry gate.
-     - Fixed, run 26: the region report counts 3,341 flops behind the deframer region's gate copies and 1,024 behind the banks region's, exactly the gated groups' bits, and ``spare_clocks`` passes on revision 2's placement; its failing copy fails.
+     - Fixed, runs 26 and 29: the region report counts 3,341 flops behind the deframer region's gate copies and 1,024 behind the banks region's, exactly the gated groups' bits, and ``spare_clocks`` passes on revision 2's placement; its failing copy fails.
    * - R6
      - Revision 2's configuration held none of its own targets, so a run
        could pass sign-off with every target missed.
@@ -926,7 +926,7 @@ reviewed before design work, and its four cases come first (L1 to L4).
        (+3 ps) and cell area (10,900 um2). Power, hold cells and the hunt's
        power are the project's own reports, with their misses in the README
        and ``signoff/pending``.
-     - Passed, run 26: goals 8 of 8. At a last hold stage of 4 ps the shift hold goal failed at +2.1 ps, and the stage now aims at 6 ps.
+     - Passed, runs 26 and 29: goals 8 of 8. At a last hold stage of 4 ps the shift hold goal failed at +2.1 ps, and the stage now aims at 6 ps.
    * - R7
      - The design review had no table for revision 2.
      - moderate

@@ -2758,10 +2758,11 @@ registers (run 26). On revision 2's own placement the tree stage gave
 352.5 ps of ``clk_line`` insertion and 75.0 ps of skew on placement
 parasitics (run 25), against 340.0 and 42.7 ps for revision 1. Revision 1
 lost 15.2 ps of insertion from that estimate to sign-off's extraction of the
-routed layout, so about 337 ps was expected. The routed layout gave
+routed layout, so about 337 ps was expected. The first signed-off layout gave
 348.9 ps (run 26), because the deframer's other registers, left on a tree
-built with the FIFO on it, spread from 289.5 to 348.9 ps, so the insertion
-target holds with 1.1 ps to spare.
+built with the FIFO on it, spread from 289.5 to 348.9 ps. The layout with
+the FIFO restart gives 341.8 ps and 58.7 ps of skew (run 29), 8.2 ps inside
+the limit.
 
 The gates' enables are timed against each copy's own clock, with no
 exception. Each copy sits where a leaf buffer stood, so its clock arrives
@@ -2846,33 +2847,33 @@ simulation.
 Measured figures
 ----------------
 
-Revision 2's layout of run 26 (commit 4651b43's settings) was signed off
-on its own, without a recorded row, and every project check passed on it.
-The table sets its figures beside the targets and the derivation above.
-Sign-off passed 29 items, among them the goals of setup, hold and cell
-area, and failed only ``record``, because revision 2 has no row in
-``runs/signoff.csv`` until a run with ``--record`` writes one.
+Revision 2's layout of run 29 (commit ff16129's settings, with the FIFO
+restart) was signed off on its own, without a recorded row, and every
+project check passed on it. The table sets its figures beside the targets
+and the derivation above. Sign-off passed 29 items, among them the goals of
+setup, hold and cell area, and failed only ``record``, because revision 2 has
+no row in ``runs/signoff.csv`` until a run with ``--record`` writes one.
 
-.. list-table:: Targets, derivation and run 26
+.. list-table:: Targets, derivation and run 29
    :header-rows: 1
    :widths: 34 22 20 24
 
    * - Figure
      - Target
      - Derived above
-     - Run 26 (revision 1, run 23)
+     - Run 29 (revision 1, run 23)
    * - Workload power at TT, project's report
      - 70.0 mW or less
      - 69.5 to 70.5 mW
-     - 68.79 mW (73.74 mW)
+     - 69.13 mW (73.74 mW)
    * - Hold delay cells
      - 2,400 or less
      - 2,050 to 2,400
-     - 3,452, missed (3,615)
+     - 4,438, missed (3,615)
    * - Cell area
      - 10,900 um2 or less
      - about 10,600 um2
-     - 10,612.5 um2 (11,254.6 um2)
+     - 10,714.1 um2 (11,254.6 um2)
    * - Hold at FF at sign-off, func and shift
      - +3 ps or more
      - about +4 to +6 ps
@@ -2880,31 +2881,33 @@ area, and failed only ``record``, because revision 2 has no row in
    * - Setup at SS in func at sign-off
      - +40 ps or more
      - none derived
-     - +69.8 ps (+72.2 ps)
+     - +80.1 ps (+72.2 ps)
    * - Power while the line hunts
      - 27.40 mW or less
      - a little lower
-     - 27.17 mW (27.40 mW)
+     - 27.38 mW (27.40 mW)
    * - ``clk_line`` insertion, skew
      - 350 ps, 80 ps
      - about 337 ps
-     - 348.9 and 70.0 ps (324.8 and 39.8 ps)
+     - 341.8 and 58.7 ps (324.8 and 39.8 ps)
    * - Gated share, trunk spread
      - 90%, 25 ps
      - unchanged
      - 98.6%, 0.2 ps (98.6%, 0.2 ps)
 
-The power target is met with 1.2 mW to spare, all of it in the registers
-and logic: the clock trees took 7.89 mW against 7.92 mW, since the gate
+The power target is met with 0.9 mW to spare, all of it in the registers
+and logic: the clock trees took 7.88 mW against 7.92 mW, since the gate
 copies and their trees cost about what the stopped leaf nets saved. The
-hold-cell target is missed. The output ports' cells of shift went, but the
-input ports keep 1,624 cells, 1.47 a bit, bound in functional mode at FF,
-where the derivation took one a bit, and the skew that the gated branches
-add inside the deframer and banks regions costs about 640 cells between
-registers, at crossings and at scan links. Three attempts (the tree stage's
-aim lowered to 2 ps, a tighter skew bound for the tree builder, the copies'
-trees balanced on the extracted routes) brought the count from 3,975 to
-3,196 at a last hold stage of 4 ps, and the 6 ps that the hold target
-needs added 256. The insertion delay keeps 1.1 ps to the limit, because
-the deframer's other registers spread from 289.5 to 348.9 ps on the tree
-that was built with the FIFO on it.
+power while the line hunts stays 0.02 mW under revision 1's.
+
+The hold-cell target is missed, by more than in the first signed-off layout
+(3,452 in run 26). The input ports take 2,706 cells, 2.44 a bit, bound in
+functional mode at FF, where the derivation took one a bit. Their chains add
+a median of 54.7 ps where 25.3 ps was needed, since the earlier stages
+repaired on the tree stage's estimate and the router's extraction, and 652
+chains between registers, at scan links and at crossings are not needed on
+sign-off's parasitics at all (run 29). Three attempts on the first layout
+(the tree stage's aim lowered to 2 ps, a tighter skew bound for the tree
+builder, the copies' trees balanced on the extracted routes) brought the
+count from 3,975 to 3,196 at a last hold stage of 4 ps, and the 6 ps that
+the hold target needs added 256 there.

@@ -394,6 +394,16 @@ the sign-off deck's result is in the record.
      - not run
      - not kept
      - not kept
+   * - `29 <29_rev2_fifo_restart.rst>`_, revision 2 with the FIFO restart, signed off
+     - ff16129
+     - GDS, views, sign-off without a recorded row, own checks
+     - sign-off +80.1 ps
+     - 0
+     - sign-off +6.0 ps
+     - 0
+     - 0
+     - 63,192
+     - 10,714 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the

@@ -11,8 +11,9 @@ one flat level, `snowbell_rfa`, in ASAP7 at 1.0 GHz at the slow corner, with
 a 1.1 GHz speed grade in the same outline and pins, a compact derivative
 at 1.0 GHz in a die an eighth smaller, and a memory derivative at 1.0 GHz
 in the base's outline and pins whose banks each hold two 256x64 SRAMs.
-Revision 2, with clock gates on its lightly loaded registers and less power
-in the same outline and pins, is in work.
+Revision 2, with clock gates on its lightly loaded registers, less power
+and the client FIFO's restart after a reset mended, in the same outline and
+pins, is in work.
 
 ![Snowbell-RFA layout, cells coloured by clock region](runs/images/readme_layout.png)
 
@@ -35,36 +36,36 @@ the change itself. Bank timing rests on the SRAMs' typical-only views with a
 every figure that involves an SRAM is an estimate. The grade is specified in
 the specification's section Speed grade 1.1 GHz, the derivatives in its
 sections Compact derivative and Memory derivative. The revision 2 column
-comes from run 26, which signed off revision 2's layout on its own and ran
-every project check on it. It is not released (see Status), and its section
+comes from run 29, which signed off revision 2's layout with the FIFO
+restart on its own and ran every project check on it. It is not released (see Status), and its section
 Revision 2 in the specification derives each of its targets.
 
-| Target | Specification | Revision 1, 1.0 GHz | Grade, 1.1 GHz | Compact derivative, 1.0 GHz | Memory derivative, 1.0 GHz | Revision 2, 1.0 GHz (run 26, not released) | Source |
+| Target | Specification | Revision 1, 1.0 GHz | Grade, 1.1 GHz | Compact derivative, 1.0 GHz | Memory derivative, 1.0 GHz | Revision 2, 1.0 GHz (run 29, not released) | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed (base: 28) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | 29 checks passed, `record` failed for want of a recorded row; no release run yet | `signoff run` |
 | Line and client periods | 1,000 and 1,250 ps; grade 909 and 1,136 ps | 1,000 and 1,250 ps | 909 and 1,136 ps | 1,000 and 1,250 ps | 1,000 and 1,250 ps | 1,000 and 1,250 ps | sign-off `sdc` |
-| Setup slack, slow corner | 0 or more | +72.2 ps func, +844.0 ps shift | +42.7 ps func, +814.9 ps shift | +114.8 ps func, +987.1 ps shift | +45.0 ps func, +939.3 ps shift | +69.8 ps func, +974.9 ps shift; target +40 ps func | sign-off `slack` |
+| Setup slack, slow corner | 0 or more | +72.2 ps func, +844.0 ps shift | +42.7 ps func, +814.9 ps shift | +114.8 ps func, +987.1 ps shift | +45.0 ps func, +939.3 ps shift | +80.1 ps func, +726.8 ps shift; target +40 ps func | sign-off `slack` |
 | Hold slack, fast corner | 0 or more | +0.7 ps func, +0.7 ps shift | +5.8 ps func, +5.8 ps shift | +3.9 ps func, +3.9 ps shift | +4.5 ps func, +4.5 ps shift | +6.0 ps func, +6.0 ps shift; target +3 ps | sign-off `slack` |
-| Hold slack, slow corner | 0 or more | +14.5 ps func, +14.5 ps shift | +13.2 ps func, +13.2 ps shift | +18.9 ps func, +18.9 ps shift | +23.9 ps func, +16.9 ps shift | +19.5 ps func, +11.0 ps shift | sign-off `slack` |
+| Hold slack, slow corner | 0 or more | +14.5 ps func, +14.5 ps shift | +13.2 ps func, +13.2 ps shift | +18.9 ps func, +18.9 ps shift | +23.9 ps func, +16.9 ps shift | +22.1 ps func, +19.9 ps shift | sign-off `slack` |
 | Sustained throughput, line and return | 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | bench run `workload` |
-| Insertion delay, clk_line | 350 ps or less | 324.8 ps | 325.4 ps | 339.5 ps | 332.8 ps | 348.9 ps | region report |
-| Insertion delay, clk_cli | 350 ps or less | 247.1 ps | 250.5 ps | 229.6 ps | 257.4 ps | 243.1 ps | region report |
-| Skew, clk_line across all four regions with banks | 80 ps or less | 39.8 ps | 50.0 ps | 56.6 ps | 58.8 ps, with 16 SRAM clock pins | 70.0 ps | region report |
-| Skew, clk_cli | 80 ps or less | 11.1 ps | 9.8 ps | 9.7 ps | 11.2 ps | 15.1 ps | region report |
+| Insertion delay, clk_line | 350 ps or less | 324.8 ps | 325.4 ps | 339.5 ps | 332.8 ps | 341.8 ps | region report |
+| Insertion delay, clk_cli | 350 ps or less | 247.1 ps | 250.5 ps | 229.6 ps | 257.4 ps | 276.1 ps | region report |
+| Skew, clk_line across all four regions with banks | 80 ps or less | 39.8 ps | 50.0 ps | 56.6 ps | 58.8 ps, with 16 SRAM clock pins | 58.7 ps | region report |
+| Skew, clk_cli | 80 ps or less | 11.1 ps | 9.8 ps | 9.7 ps | 11.2 ps | 19.4 ps | region report |
 | Gate trunk arrival spread | 25 ps or less | 0.2 ps | 0.2 ps | 0.1 ps | 0.1 ps | 0.2 ps | region report |
 | clk_line flops behind a regional gate | 90% or more | 98.6% | 98.6% | 98.6% | 98.6% | 98.6%, 4,365 of them behind 164 gate copies | region report |
-| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.4 mW against 73.7 mW on the workload; closed regions 20.1 to 0.3 mW | 29.7 mW against 80.3 mW on the workload; closed regions 21.9 to 0.3 mW | 27.5 mW against 74.2 mW on the workload; closed regions 20.3 to 0.3 mW | 28.9 mW against 94.4 mW on the workload; closed regions 20.1 to 0.3 mW | 27.2 mW against 68.8 mW on the workload (target 70.0 mW); closed regions 16.9 to 0.3 mW | `make power-modes` |
-| SLVT share | 35% or less | 3.0% | 3.5% | 3.9% | 3.0% | 3.3% | `make vt-share` |
-| Leakage, SS and TT | none given | 1.643 and 1.099 mW | 1.668 and 1.103 mW | 1.673 and 1.104 mW | 2.673 and 2.129 mW | 1.650 and 1.099 mW | `make leakage-report` |
-| Utilization | 56% at 1.6:1; the grade and the memory derivative are reported against 56%, the compact derivative against 64% | 55.8%, 1.600:1 | 55.8% (cell area 11,239 um2 against 11,255), 1.600:1 | 64.0% against 64%, 1.600:1 | 56.1%, 1.600:1 | 54.3% (cell area 10,612.5 um2 against at most 10,900), 1.600:1 | sign-off `placement` |
+| Power while the line hunts (analysis beside item 4) | only ingress runs | 27.4 mW against 73.7 mW on the workload; closed regions 20.1 to 0.3 mW | 29.7 mW against 80.3 mW on the workload; closed regions 21.9 to 0.3 mW | 27.5 mW against 74.2 mW on the workload; closed regions 20.3 to 0.3 mW | 28.9 mW against 94.4 mW on the workload; closed regions 20.1 to 0.3 mW | 27.4 mW against 69.1 mW on the workload (target 70.0 mW) | `make power-modes` |
+| SLVT share | 35% or less | 3.0% | 3.5% | 3.9% | 3.0% | 3.6% | `make vt-share` |
+| Leakage, SS and TT | none given | 1.643 and 1.099 mW | 1.668 and 1.103 mW | 1.673 and 1.104 mW | 2.673 and 2.129 mW | 1.669 and 1.102 mW | `make leakage-report` |
+| Utilization | 56% at 1.6:1; the grade and the memory derivative are reported against 56%, the compact derivative against 64% | 55.8%, 1.600:1 | 55.8% (cell area 11,239 um2 against 11,255), 1.600:1 | 64.0% against 64%, 1.600:1 | 56.1%, 1.600:1 | 54.5% (cell area 10,714.1 um2 against at most 10,900), 1.600:1 | sign-off `placement` |
 | Die | 261.792 x 163.620 um, fixed at RTL freeze; the derivative at most 37,500 um2 | 42,834.4 um2 | 42,834.4 um2, same outline, pins and pin order | 244.944 x 153.090 um, 37,498.5 um2 against at most 37,500; same ports, edges and bit order as the base | 42,834.4 um2, same outline, pins and pin order | 42,834.4 um2, same outline, pins and pin order | sign-off `goals`, `frozen` |
-| Static IR drop | 3% per rail, 3 mW an SRAM (grade 3.3 mW) | 1.28% (9.0 mV) | 1.57% (11.0 mV) | 1.48% (10.4 mV) | 1.97% (13.8 mV), 16 SRAMs | 1.36% (9.5 mV) | sign-off `ir` |
-| Power on the workload | none given | 96.3 mW, of which 44.6 mW in the banks | 105.0 mW, of which 48.8 mW in the banks | 96.8 mW, of which 44.6 mW in the banks | 140.8 mW, of which 88.8 mW in the 16 SRAMs | 91.4 mW, of which 44.6 mW in the banks | sign-off `power` |
-| Placed instances | about 50,000 | 68,120, of which 918 spare cells | 67,842, of which 918 spare cells | 68,233, of which 864 spare cells | 69,663, of which 918 spare cells | 61,993, of which 918 spare cells | sign-off `placement` |
-| Spare cells | 1% to 2% of placed instances, at most 30 um apart | 918 in 51 clusters, 23.1 um apart at most, 3 used by revision 1 | 918 in 51 clusters, 23.2 um apart at most | 864 in 48 clusters, 21.8 um apart at most | 918 in 51 clusters, 22.9 um apart at most | 918 in 51 clusters, 22.9 um apart at most | `make check-floorplan` |
+| Static IR drop | 3% per rail, 3 mW an SRAM (grade 3.3 mW) | 1.28% (9.0 mV) | 1.57% (11.0 mV) | 1.48% (10.4 mV) | 1.97% (13.8 mV), 16 SRAMs | 1.37% (9.6 mV) | sign-off `ir` |
+| Power on the workload | none given | 96.3 mW, of which 44.6 mW in the banks | 105.0 mW, of which 48.8 mW in the banks | 96.8 mW, of which 44.6 mW in the banks | 140.8 mW, of which 88.8 mW in the 16 SRAMs | 91.8 mW, of which 44.6 mW in the banks | sign-off `power` |
+| Placed instances | about 50,000 | 68,120, of which 918 spare cells | 67,842, of which 918 spare cells | 68,233, of which 864 spare cells | 69,663, of which 918 spare cells | 63,192, of which 918 spare cells | sign-off `placement` |
+| Spare cells | 1% to 2% of placed instances, at most 30 um apart | 918 in 51 clusters, 23.1 um apart at most, 3 used by revision 1 | 918 in 51 clusters, 23.2 um apart at most | 864 in 48 clusters, 21.8 um apart at most | 918 in 51 clusters, 22.9 um apart at most | 918 in 51 clusters, 23.0 um apart at most | `make check-floorplan` |
 | Revision 1, metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0, with 11 nets rerouted on M1 to M7 | a layout of its own | a layout of its own | a layout of its own | a layout of its own | sign-off `frozen` |
 | One abstract | same outline, pins and pin order | the common abstract of three | the common abstract of three | its own abstract | the common abstract of three | the common abstract of revision 1 and revision 2 | `make GRADE=1100 abstract-compare`, `make GRADE=sram64 abstract-common` |
-| Hold delay cells | none given | 3,615 | 3,816 | 3,996 | 4,276, of which 906 at bank inputs | 3,452 against at most 2,400: missed, open | `make hold-breakdown` |
+| Hold delay cells | none given | 3,615 | 3,816 | 3,996 | 4,276, of which 906 at bank inputs | 4,438 against at most 2,400: missed, open | `make hold-breakdown` |
 | Scan | 16 chains, 1,110 flops at most | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted and traced | 16 chains, 1,110 at most, shifted with random functional inputs and traced | `make scan-shift`, `make scan-trace` |
 | Gate enables after reset, four-state | defined | defined | defined | defined | defined | defined, with the 17 group gates | `make fourstate` |
 | Line and branch coverage | none given | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | sign-off `coverage` |
@@ -86,21 +87,25 @@ abstract compare and the common abstract, on the compact derivative the
 port order check, and on the memory derivative the bank testbench on its
 two-SRAM wrapper.
 
-Revision 2, `snowbell_rfa_rev2` (runs 24 to 26), is not released. Its
-layout of run 26 passed 29 sign-off items, among them its own goals of
-setup, hold and cell area, and every project check with its failing
-copies. Sign-off's `record` item failed because revision 2 has no row in
-`runs/signoff.csv` until a `make signoff SIGNOFF_FLAGS=--record` writes
-one, and that six-layout release run has not been made. Release 1.5
-remains the release. Of revision 2's own targets, the workload power
-(68.8 mW against at most 70.0), cell area (10,612.5 against at most
-10,900 um2), hold at FF (+6.0 ps against +3 ps), setup (+69.8 ps against
-+40 ps) and power while the line hunts (27.2 against 27.4 mW) are met. The
-hold-cell target is missed: 3,452 against at most 2,400, after three
-attempts, because the input ports keep 1.47 cells a bit in functional mode
-and the skew of the gated branches adds about 640 cells between registers
-(row `hold_cells_rev2` in [signoff/pending](signoff/pending)). The clk_line
-insertion delay keeps 1.1 ps to its limit of 350 ps.
+Revision 2, `snowbell_rfa_rev2` (runs 24 to 29), is not released. It
+carries the FIFO restart (`eco/fifo_reset/rtl.patch`): a reset of one side
+of the client FIFO no longer clears that side's pointer while the other side
+reads it, so a line reset can no longer send an old pair with `cli_valid`
+high (finding S8). Its layout of run 29, built again with that patch, passed
+29 sign-off items, among them its own goals of setup, hold and cell area,
+and every project check with its failing copies, and the FIFO restart test
+passed on its sources. Sign-off's `record` item failed because revision 2
+has no row in `runs/signoff.csv` until a `make signoff
+SIGNOFF_FLAGS=--record` writes one, and that six-layout release run has not
+been made. Release 1.5 remains the release, and its five layouts keep the
+FIFO defect. Of revision 2's own targets, the workload power (69.1 mW
+against at most 70.0), cell area (10,714.1 against at most 10,900 um2), hold
+at FF (+6.0 ps against +3 ps), setup (+80.1 ps against +40 ps) and power
+while the line hunts (27.38 against 27.40 mW) are met. The hold-cell target
+is missed: 4,438 against at most 2,400, more than run 26's 3,452 and
+revision 1's 3,615, because the input ports' chains add a median of 54.7 ps
+where 25.3 ps was needed and 652 chains are not needed on sign-off's
+parasitics (row `hold_cells_rev2` in [signoff/pending](signoff/pending)).
 
 New in release 1.5:
 
@@ -136,6 +141,15 @@ New in release 1.5:
   d57cbba with the machine otherwise idle.
 
 Still open, none of them a limit of the specification:
+
+- The five released layouts keep the FIFO defect of finding S8: with the
+  FIFO's ready flag wire slower than its pointer wires, within the
+  constraints' bound, a line reset can send one old pair with `cli_valid`
+  high, and a client reset can give the writer a wrong fill for a cycle.
+  Only revision 2 carries the mend, and it is not released. The crossing
+  reasons of their sign-off configurations say so.
+- The FIFO restart test runs one clock ratio, resets of four cycles and a
+  one-cycle late capture as its model of metastability (run 29).
 
 - Hold slack at the fast corner is +0.7 ps in both modes on revision 1, on
   one path into the bank write data. The grade keeps +5.8 ps, the compact
