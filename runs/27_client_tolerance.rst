@@ -31,6 +31,11 @@ up to 6 idle blocks between them. ``overflow`` and ``missing`` are OVERFLOW
 and the non-idle blocks missing from the client stream in the phase with no
 idle, which lasts about 3,400 line cycles.
 
+The sweep fails on a log that it cannot read. Run with the simulator
+replaced by a command that prints nothing (``make rate-sweep RUN_SIM=true``
+with a build folder of its own), it stopped at the first log with
+``rate-sweep: FAIL: ... lacks the period, the counters or the verdict``.
+
 Not checked
 -----------
 
