@@ -402,16 +402,23 @@ foreach {west east} $::env(BANK_PAIRS) {
   set stage $::env(CTS_BANK_STAGE_DELAY)
   for {set round 0} {$round < 3} {incr round} {
     set ranked {}
+    set late {}
     foreach net $candidates {
       set driver [driver_of $net]
       set source_arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
       set spare [expr {$bank_target - $stage - $source_arrival}]
       if {$spare < 0} {
+        lappend late [list [expr {-$spare}] $net $source_arrival]
         continue
       }
       set driver_box [[$driver getInst] getBBox]
       set distance [expr {abs([um [$driver_box xMin]] - [um $x]) + abs([um [$driver_box yMin]] - [um $y])}]
       lappend ranked [list [expr {$spare + 0.3 * $distance}] $net $source_arrival]
+    }
+
+    # Take the earliest net when none leaves room for the stage, and let the balancing below catch up
+    if {[llength $ranked] == 0} {
+      set ranked $late
     }
     lassign [lindex [lsort -real -index 0 $ranked] 0] score source source_arrival
     [$buffer findITerm A] disconnect

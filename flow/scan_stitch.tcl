@@ -337,7 +337,8 @@ while {[llength $queue] > 0} {
     }
     incr fanout
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
       lappend queue [[$inst findITerm Y] getNet]
     } elseif {[[$iterm getMTerm] getName] eq "SE" && [[$inst getMaster] findMTerm SI] ne "NULL"} {
       incr enables
