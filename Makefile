@@ -22,21 +22,20 @@ include flow/config.mk
 ifneq ($(GRADE),)
 include $(GRADE_SETTINGS)
 else
-# The base's periods are set here, so that a grade's left in the environment cannot reach the base, and so
-# is its lack of a hold repair on sign-off's extraction
+# The base's periods are set here, so that a grade's left in the environment cannot reach the base
 export LINE_PERIOD_PS = 1000
 export CLIENT_PERIOD_PS = 1250
-HOLD_ECO_MARGIN =
 endif
 include tools/tools.mk
 include tools/sim.mk
 
+# Every layout is built from a patched copy of the frozen sources: the base from the copy with the patches
+# that change the function, and a grade or derivative from revision 1's, with its own patches added
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_FILES ?= $(DESIGN_FILES)
-ifneq ($(GRADE),)
-GRADE_SOURCES = $(BUILD)/eco1/src/design.json
-RTL_FILES := $(addprefix $(BUILD)/eco1/src/,$(DESIGN_FILES))
-endif
+BASE_SRC = $(BUILD)/src
+SYNTH_SOURCE_ROOT = $(if $(GRADE),$(BUILD)/eco1/src,$(BASE_SRC))
+SYNTH_SOURCES = $(SYNTH_SOURCE_ROOT)/design.json
+RTL_FILES := $(addprefix $(SYNTH_SOURCE_ROOT)/,$(DESIGN_FILES))
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SYNTH_PARAMETERS ?=
@@ -54,8 +53,9 @@ ECO ?=
 BASE_FINAL_DIR = $(BUILD)/final
 FINAL_DIR = $(if $(ECO),$(BUILD)/$(ECO)/final,$(BASE_FINAL_DIR))
 
-# The change's checks read the patched sources and write beside its layout; a grade's read revision 1's
-CHECK_SOURCE_ROOT = $(if $(ECO),$(BUILD)/$(ECO)/src/,$(if $(GRADE),$(BUILD)/eco1/src/))
+# The checks read the layout's own sources, and a change's write beside its layout
+CHECK_SOURCE_ROOT = $(if $(ECO),$(BUILD)/$(ECO)/src/,$(SYNTH_SOURCE_ROOT)/)
+LAYOUT_SOURCES = $(CHECK_SOURCE_ROOT)design.json
 CHECK_RTL_FILES = $(addprefix $(CHECK_SOURCE_ROOT),$(DESIGN_FILES))
 CHECK_BENCH_FILES = $(addprefix $(CHECK_SOURCE_ROOT),model/rfa_model_pkg.sv tb/rfa_tb.sv)
 ifneq ($(GRADE),)
@@ -115,8 +115,8 @@ endef
 # Synthesis
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: $(GRADE_SOURCES) FORCE
-	$(call digest,$(RTL_FILES) $(or $(GRADE_SOURCES),design.json) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VARIABLES))
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_SOURCES) FORCE
+	$(call digest,$(RTL_FILES) $(SYNTH_SOURCES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VARIABLES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(words $(RTL_FILES)) files, top $(DESIGN_TOP)"
@@ -200,12 +200,19 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	@grep -E "^(Global route|After global route repair|Detailed route|worst slack|tns)" $(ROUTE_DIR)/route.log
 
 # Hold repair on sign-off's extraction of the routed design, for a layout whose settings give HOLD_ECO_MARGIN.
-# The routes are extracted by OpenROAD from the routed DEF, as for the hand-off views.
+# Each mode and corner is repaired in a session of its own, on routes extracted by OpenROAD from the last DEF,
+# with the views' copies of the kit's libraries, so that each session times the design as sign-off and the
+# views do. The port budgets count from the register nearest the mean clock arrival, and with both corners
+# loaded another register is chosen: on one layout that put an input of the shift mode 14 ps later at the
+# slow corner than sign-off does, and a hold miss of 7.3 ps went unrepaired.
 HOLD_ECO_MARGIN ?=
 HOLD_ECO_DIR = $(BUILD)/holdeco
 HOLD_ECO_DB = $(HOLD_ECO_DIR)/$(DESIGN_NAME).odb
+HOLD_ECO_KIT = $(HOLD_ECO_DIR)/kit
+HOLD_ECO_SESSIONS = fast:func fast:shift slow:func slow:shift
 HOLD_ECO_VARIABLES = LINE_PERIOD_PS CLIENT_PERIOD_PS DERATED_SRAM LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS \
-  SET_RC_TCL RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER HOLD_ECO_MARGIN HOLD_CELLS HOLD_REPAIR_ARGS
+  SET_RC_TCL RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER HOLD_ECO_MARGIN HOLD_CELLS HOLD_REPAIR_ARGS \
+  HOLD_ECO_SESSIONS
 FINAL_INPUT_DB = $(if $(HOLD_ECO_MARGIN),$(HOLD_ECO_DB),$(ROUTE_DB))
 
 .PHONY: holdeco
@@ -213,16 +220,28 @@ holdeco: $(HOLD_ECO_DB)
 
 $(HOLD_ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call digest,$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/views_extract.tcl \
-	  flow/hold_eco.tcl,$(HOLD_ECO_VARIABLES))
+	  flow/hold_eco.tcl scripts/clock_gate_arcs.py,$(HOLD_ECO_VARIABLES))
 
 $(HOLD_ECO_DB): $(HOLD_ECO_DIR)/inputs.sha256
 	@echo "holdeco: $(ROUTE_DB)"
-	@VIEWS_DIR=$(HOLD_ECO_DIR) VIEWS_DEF=$(ROUTE_DIR)/$(DESIGN_NAME).def $(PIN) openroad -no_splash -threads $(THREADS) -exit \
-	  flow/views_extract.tcl > $(HOLD_ECO_DIR)/extract.log 2>&1 || { tail -20 $(HOLD_ECO_DIR)/extract.log; exit 1; }
-	@FLOW_FAST_CORNER=1 FLOW_INPUT_DB=$(ROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT_DIR=$(HOLD_ECO_DIR) \
-	  FLOW_SPEF=$(HOLD_ECO_DIR)/$(DESIGN_NAME)_fast.spef \
-	  $(RUN_PNR) flow/hold_eco.tcl > $(HOLD_ECO_DIR)/hold_eco.log 2>&1 || { tail -30 $(HOLD_ECO_DIR)/hold_eco.log; exit 1; }
-	@grep -E "^Before repair|endpoints with hold violations|hold buffers|^Violations left|^Detailed route" $(HOLD_ECO_DIR)/hold_eco.log
+	@python3 scripts/clock_gate_arcs.py $(HOLD_ECO_KIT) $(VIEWS_SEQ_LIBS) > $(HOLD_ECO_DIR)/kit.log \
+	  || { cat $(HOLD_ECO_DIR)/kit.log; exit 1; }
+	@db=$(ROUTE_DB); def=$(ROUTE_DIR)/$(DESIGN_NAME).def; \
+	for session in $(HOLD_ECO_SESSIONS); do \
+	  corner=$${session%%:*}; mode=$${session#*:}; dir=$(HOLD_ECO_DIR)/$${corner}_$$mode; \
+	  mkdir -p $$dir; \
+	  VIEWS_DIR=$$dir VIEWS_DEF=$$def $(PIN) openroad -no_splash -threads $(THREADS) -exit flow/views_extract.tcl \
+	    > $$dir/extract.log 2>&1 || { tail -20 $$dir/extract.log; exit 1; }; \
+	  LIB_FILES="$(call kit_libs,$(HOLD_ECO_KIT),$(LIB_FILES))" FAST_LIB_FILES="$(call kit_libs,$(HOLD_ECO_KIT),$(FAST_LIB_FILES))" \
+	    FLOW_CORNER=$$corner FLOW_INPUT_DB=$$db FLOW_SDC=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ) \
+	    FLOW_OUT_DIR=$$dir FLOW_SPEF=$$dir/$(DESIGN_NAME)_$$corner.spef \
+	    $(RUN_PNR) flow/hold_eco.tcl > $$dir/hold_eco.log 2>&1 || { tail -30 $$dir/hold_eco.log; exit 1; }; \
+	  echo "holdeco: $$mode at the $$corner corner"; \
+	  grep -E "^Before repair|endpoints with hold violations|hold buffers|^Violations left|^Detailed route" $$dir/hold_eco.log \
+	    | sed 's/^/  /'; \
+	  db=$$dir/$(DESIGN_NAME).odb; def=$$dir/$(DESIGN_NAME).def; \
+	done; \
+	cp $$db $@.new && cp $$def $(HOLD_ECO_DIR)/$(DESIGN_NAME).def && mv $@.new $@
 
 # Fill, final database, DEF and netlist
 final: $(FINAL_DB)
@@ -270,7 +289,8 @@ VIEWS_LAYOUT = $(if $(GRADE),$(GRADE_DESCRIPTION),$(if $(ECO),revision 1$(comma)
 # The kit's sequential libraries as run-time copies whose clock gates pass the clock when held open
 VIEWS_KIT = $(VIEWS_DIR)/kit
 VIEWS_SEQ_LIBS = $(foreach lib,$(LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
-views_kit = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(VIEWS_KIT)/$(patsubst %.gz,%,$(notdir $(lib))),$(lib)))
+kit_libs = $(foreach lib,$(2),$(if $(findstring _SEQ_,$(notdir $(lib))),$(1)/$(patsubst %.gz,%,$(notdir $(lib))),$(lib)))
+views_kit = $(call kit_libs,$(VIEWS_KIT),$(1))
 VIEWS_LIB_FILES = $(call views_kit,$(LIB_FILES))
 VIEWS_FAST_LIB_FILES = $(call views_kit,$(FAST_LIB_FILES))
 views_libs = $(if $(filter fast,$(1)),$(VIEWS_FAST_LIB_FILES),$(VIEWS_LIB_FILES))
@@ -453,7 +473,7 @@ ci-place: scan
 ci-steps:
 	@echo signoff-function bank-test sram64-bank fourstate fourstate-bad los-reset-proof los-reset-proof-bad counter-saturation \
 	  counter-saturation-bad gate-activity gate-activity-bad ci-place equiv-place signoff-early check-floorplan \
-	  check-floorplan-bad eco-bench eco-bench-bad grade-early sram64-early rev2-fifo-reset
+	  check-floorplan-bad eco-bench eco-bench-bad grade-early sram64-early fifo-reset fifo-reset-bad grade-fifo-reset
 
 # The locked limits of the layout; a layout held to another layout's limits names that file in its settings
 LIMITS_FILE ?= signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE)).limits.toml
@@ -462,7 +482,7 @@ LIMITS_FILE ?= signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE)).limits.toml
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE)).toml
 SIGNOFF_OUT = build/signoff$(if $(ECO),/$(ECO))$(if $(GRADE),/$(GRADE))
 
-signoff-function:
+signoff-function: $(LAYOUT_SOURCES)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
 # Bank model test: A then B to one word reads back B
@@ -479,7 +499,7 @@ bank-test:
 # integration notes and the README picture come from the signed-off layout
 SIGNOFF_CHECKS = region-report vt-share utilization fourstate scan-shift scan-shift-bad check-floorplan \
   los-reset-proof counter-saturation gate-activity views-timing views-bad views-timing-bad power-modes power-modes-bad \
-  hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad leakage-report leakage-report-bad
+  hold-breakdown hold-breakdown-bad scan-trace scan-trace-bad leakage-report leakage-report-bad fifo-reset fifo-reset-bad
 SIGNOFF_OUTPUTS = readme-picture clock-picture integration-figures
 GRADE_CHECKS = $(LAYOUT_CHECKS) $(SIGNOFF_OUTPUTS)
 SIGNOFF_FLAGS ?=
@@ -530,10 +550,10 @@ sram64-early:
 sram64-bank:
 	$(MAKE) --no-print-directory GRADE=$(MEMORY_DERIVATIVE_NAME) bank-halves bank-halves-bad
 
-# Revision 2's FIFO restart test, and its failing copies on revision 1's FIFO, run in CI
-.PHONY: rev2-fifo-reset
-rev2-fifo-reset:
-	$(MAKE) --no-print-directory GRADE=$(REVISION2_NAME) fifo-reset fifo-reset-bad
+# The FIFO restart test at the speed grade's periods, and its failing copies, run in CI beside the base's
+.PHONY: grade-fifo-reset
+grade-fifo-reset:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) fifo-reset fifo-reset-bad
 
 # Revision 2's placement and early check, left out of CI: it took 7.5 minutes beside a sign-off, where CI took
 # 15.3 minutes without it, against the 20 minutes that CI may take

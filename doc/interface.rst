@@ -612,7 +612,9 @@ resets together once.
        with CONTROL unchanged. Handshake accesses to the line domain fail
        until the line reset flag has been acknowledged, at most five pclk
        cycles after the pin rises with ``clk_line`` at its rated frequency
-       and the pin held low for at least four pclk cycles. ``cli_valid``
+       and the pin held low for at least four pclk cycles. With a shorter
+       pulse, this is at most nine pclk cycles after the pin falls.
+       ``cli_valid``
        stays low until the FIFO's write side is ready and the read side has
        seen it.
    * - Client
@@ -622,7 +624,8 @@ resets together once.
      - Handshake accesses to the client domain fail until the client reset
        flag has been acknowledged, at most five pclk cycles after the pin
        rises with ``clk_cli`` at its rated frequency and the pin held low for
-       at least four pclk cycles. ``cli_valid`` stays low for at least three
+       at least four pclk cycles. With a shorter pulse, this is at most nine
+       pclk cycles after the pin falls. ``cli_valid`` stays low for at least three
        ``clk_cli`` cycles after the reset ends, and until the reader has seen
        the cleared write pointer. The reader then sends idle pairs while the FIFO is empty and
        the line is locked, and after that the pairs written from 15 line
@@ -701,9 +704,8 @@ says so, and either order is correct.
        compacted stream has kept its symbol phase, so on an unchanged line the
        FAW is found at offset 0 within set 0's first run of 1021 words. That
        run counts from the pair that the first word forms with the last word
-       before it. After a failed check, set 0 also searches the words that
-       reach the hunter in the three cycles after the checked word, ahead of
-       its run, so the next FAW is found one frame after the failed check.
+       before it. The first hunt after a failed check is given in the
+       specification, section Loss of lock.
    * - CONTROL.enable cleared in the cycle of a lock
      - The disable wins, and the lock is dropped.
    * - Lock found during the four-cycle drain
@@ -737,13 +739,12 @@ says so, and either order is correct.
      - The reset reaches the other side of the FIFO once that side's clock
        runs again. That side clears its pointer and restarts as after a reset
        with both clocks running.
-   * - Line reset in revisions 0 and 1, with the FIFO's ready flag wire
-       slower than its pointer wires
-     - One old pair can reach the client with ``cli_valid`` high just after
-       the reset, and a client reset can give the writer a wrong fill for a
-       cycle. Revision 2 keeps each pointer until the other side no longer
-       reads it, so there ``cli_valid`` carries only pairs written before the
-       reset until the read side sees it, and none repeats.
+   * - Line or client reset with the FIFO's ready flag wire slower than its
+       pointer wires, within the constraints' bound
+     - Each side keeps its pointer until the other side no longer reads it.
+       After a line reset ``cli_valid`` carries only pairs written before the
+       reset until the read side sees it, and no pair repeats. After a client
+       reset the writer's fill follows the read pointer that the reader held.
    * - Return rows while the deframer waits for row 0
      - Ignored and not counted.
    * - ``dec_in_sof`` before row 1019 of the current frame

@@ -1,5 +1,9 @@
 # Snowbell-RFA flow settings
 
+# Patches that change the function of every layout, applied to a copy of the frozen sources: the client
+# FIFO's restart after a reset
+FUNCTION_PATCHES = eco/fifo_reset/rtl.patch
+
 # Design and kit
 export DESIGN_NAME = snowbell_rfa
 export DESIGN_TOP = snowbell_rfa
@@ -184,3 +188,7 @@ export HOLD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
 # misses are mended
 export ROUTE_HOLD_MARGIN = 0
 export ROUTE_SETUP_MARGIN = 0
+# Hold is repaired once more on the routed design, with the routes extracted as sign-off extracts them. The
+# router's extraction left revision 1 +0.7 ps at FF in release 1.5, and a last repair to 4 ps left revision 2
+# +2.1 ps at sign-off (run 26), so the aim is 6 ps.
+export HOLD_ECO_MARGIN = 6

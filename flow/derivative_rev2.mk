@@ -7,10 +7,8 @@
 export LINE_PERIOD_PS = 1000
 export CLIENT_PERIOD_PS = 1250
 
-# The FIFO's restart after a reset, which keeps each pointer until the other side reads it no more, and the
-# clock gates on the lightly loaded register groups, patched in that order onto revision 1's sources
-FUNCTION_PATCHES = eco/fifo_reset/rtl.patch
-DERIVATIVE_PATCHES = $(FUNCTION_PATCHES) eco/rev2/rtl.patch
+# Clock gates on the lightly loaded register groups, patched onto revision 1's sources
+DERIVATIVE_PATCHES = eco/rev2/rtl.patch
 
 # The base's locked limits, which revision 2 is held to
 LIMITS_FILE = signoff/snowbell_rfa.limits.toml
@@ -37,4 +35,4 @@ ABSTRACT_COMMON_INPUTS = build/flow/eco1/views/$(DESIGN_NAME).lef $(BUILD)/views
 
 # Checks of this layout beside every layout's
 LAYOUT_CHECKS = abstract-compare abstract-compare-bad abstract-common abstract-common-bad check-floorplan-bad \
-  entry-gates entry-gates-bad fourstate-bad activity-report activity-report-bad region-report-bad fifo-reset fifo-reset-bad
+  entry-gates entry-gates-bad fourstate-bad activity-report activity-report-bad region-report-bad

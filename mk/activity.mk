@@ -26,7 +26,7 @@ ACTIVITY_TABLES = $(ACTIVITY_CHECK) report --groups $(ACTIVITY_DIR)/groups.json 
   --netlist $(ACTIVITY_NETLIST) --liberty $(ACTIVITY_LIBERTY) --slew $(ACTIVITY_SLEW_PS) \
   $(addprefix --period ,$(ACTIVITY_PERIODS)) --output $(2)/activity.rst --summary $(2)/activity.json
 
-activity-report:
+activity-report: $(LAYOUT_SOURCES)
 	@mkdir -p $(ACTIVITY_DIR)
 	@rm -f $(ACTIVITY_REPORT) $(ACTIVITY_DIR)/activity.json $(ACTIVITY_VCD) $(ACTIVITY_DIR)/word.v $(ACTIVITY_DIR)/probed.sv
 	@for file in $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) $(ACTIVITY_NETLIST) $(ACTIVITY_LIBERTY); do \

@@ -118,7 +118,7 @@ define fourstate
 	  | grep --line-buffered -E "^fourstate:|FOURSTATE|unknown|closed"
 endef
 
-fourstate:
+fourstate: $(LAYOUT_SOURCES)
 	$(call fourstate,$(FOURSTATE_FILES),$(CHECKS_DIR)/fourstate)
 	@test "$$(cat $(CHECKS_DIR)/fourstate/status)" = 0 && grep -q "^FOURSTATE PASS" $(CHECKS_DIR)/fourstate/fourstate.log \
 	  || { echo "fourstate: FAIL, see $(CHECKS_DIR)/fourstate/fourstate.log"; exit 1; }
@@ -148,7 +148,7 @@ define fourstate_entry_case
 	  || { echo "fourstate-bad: the unknown enable of entry $(FOURSTATE_BAD_ENTRY) was not found alone"; exit 1; }
 endef
 
-fourstate-bad:
+fourstate-bad: $(LAYOUT_SOURCES)
 	@mkdir -p $(dir $(FOURSTATE_BAD_RTL))
 	@sed -E "/^ +en_(ingress|banks|decport|deframer) <= 1'b1;$$/d" $(FOURSTATE_CLOCK_CONTROL) > $(FOURSTATE_BAD_RTL)
 	@test "$$(diff $(FOURSTATE_CLOCK_CONTROL) $(FOURSTATE_BAD_RTL) | grep -c '^<')" = 4 \

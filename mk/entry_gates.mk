@@ -43,7 +43,7 @@ define entry_gate_runs
 	done
 endef
 
-entry-gates:
+entry-gates: $(LAYOUT_SOURCES)
 	$(entry_gate_sources)
 	$(call entry_gate_runs,$(ENTRY_GATE_SOURCES),$(ENTRY_GATE_DIR),$(ENTRY_GATE_RUNS))
 	@failed=""; \
@@ -75,7 +75,7 @@ endef
 
 # Show that the monitor finds one FIFO entry whose enable arrives a cycle late, and one prefetch entry whose
 # gate is held open through its test enable, and no other gate in either copy
-entry-gates-bad:
+entry-gates-bad: $(LAYOUT_SOURCES)
 	$(entry_gate_sources)
 	@mkdir -p $(dir $(ENTRY_GATE_BAD_FIFO))
 	@sed -e '/: g_entry_gate$$/i\  logic wr_load_late;\n  always_ff @(posedge wr_clk) wr_load_late <= wr_load[$(ENTRY_GATE_LATE)];\n' \

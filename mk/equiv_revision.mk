@@ -1,11 +1,11 @@
-# Equivalence of revision 2 and revision 1 with the FIFO restart
+# Equivalence of revision 2 and revision 1
 
 .PHONY: equiv-revision equiv-revision-whole equiv-revision-bad
 
 EQUIV_REVISION_DIR = $(VERIFY_DIR)/equiv_revision
 EQUIV_REVISION_SOURCES = build/flow/$(ECO_NAME)/src
 
-# The reference is revision 1 with the patches that change the function, so that the proofs cover the rest
+# The reference is revision 1's sources
 EQUIV_REVISION_REFERENCE = $(EQUIV_REVISION_DIR)/reference
 EQUIV_REVISION_RTL = $(addprefix $(EQUIV_REVISION_REFERENCE)/,$(DESIGN_FILES))
 EQUIV_REVISION_TOP_FILE = $(filter %/$(DESIGN_TOP).sv,$(DESIGN_FILES))
@@ -48,11 +48,7 @@ define equiv_revision_sources
 	@rm -rf $(EQUIV_REVISION_REFERENCE)
 	@mkdir -p $(EQUIV_REVISION_REFERENCE)
 	@( cd $(EQUIV_REVISION_SOURCES) && cp --parents $(DESIGN_FILES) $(abspath $(EQUIV_REVISION_REFERENCE))/ )
-	@for patch in $(FUNCTION_PATCHES); do \
-	  ( cd $(EQUIV_REVISION_REFERENCE) && patch -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 < $(CURDIR)/$$patch ) \
-	    > $(EQUIV_REVISION_REFERENCE)/patch.log 2>&1 || { cat $(EQUIV_REVISION_REFERENCE)/patch.log; echo "$@: FAIL: $$patch does not apply"; exit 1; }; \
-	done
-	@echo "$@: the reference is $(EQUIV_REVISION_SOURCES)$(if $(FUNCTION_PATCHES), with $(FUNCTION_PATCHES))"
+	@echo "$@: the reference is $(EQUIV_REVISION_SOURCES)"
 endef
 
 # Write the inputs of a check of the whole netlist into $(1): the stages of revision 2's synthesis, the

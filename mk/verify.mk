@@ -217,7 +217,7 @@ define los_proof
 	echo "$@: exit $$(cat $(1)/exit) after $$(( $$(date +%s) - start )) s"
 endef
 
-los-reset-proof:
+los-reset-proof: $(LAYOUT_SOURCES)
 	$(call los_proof,$(LOS_PROOF_DIR)/stuck,if (1'\''b0 || !locked || cmp_valid) begin,whose gap count ignores the line reset)
 	@if [ "$$(cat $(LOS_PROOF_DIR)/stuck/exit)" = 0 ] && [ "$$(cut -d' ' -f1 $(LOS_PROOF_DIR)/stuck/proof/status)" = PASS ] \
 	  && grep -q 'successful proof by k-induction' $(LOS_PROOF_DIR)/stuck/proof.log; then \
@@ -226,7 +226,7 @@ los-reset-proof:
 	  echo "los-reset-proof: FAIL: no k-induction proof, see $(LOS_PROOF_DIR)/stuck/proof.log"; exit 1; \
 	fi
 
-los-reset-proof-bad:
+los-reset-proof-bad: $(LAYOUT_SOURCES)
 	$(call los_proof,$(LOS_PROOF_DIR)/bad,if (!rst_n || cmp_valid) begin,whose gap count keeps running out of lock)
 	@if [ "$$(cut -d' ' -f1 $(LOS_PROOF_DIR)/bad/proof/status)" = FAIL ] \
 	  && grep -q 'returned FAIL for basecase' $(LOS_PROOF_DIR)/bad/proof.log; then \
@@ -252,7 +252,7 @@ define saturation_sim
 	@grep '^counters_tb:' $(2)/sim.log
 endef
 
-counter-saturation:
+counter-saturation: $(LAYOUT_SOURCES)
 	@test -f $(SATURATION_COUNTERS) || { echo "counter-saturation: FAIL: no $(SATURATION_COUNTERS)"; exit 1; }
 	@echo "counter-saturation: $(SATURATION_COUNTERS), $(if $(SATURATION_DEFINES),with its test enable tied low,which has no test enable)"
 	$(call saturation_sim,$(SATURATION_SOURCES),$(SATURATION_DIR)/sim)
@@ -270,7 +270,7 @@ counter-saturation:
 	@echo "counter-saturation: PASS in both simulators"
 
 # Show that the testbench fails when the saturating select is stuck at 0
-counter-saturation-bad:
+counter-saturation-bad: $(LAYOUT_SOURCES)
 	@mkdir -p $(dir $(SATURATION_BAD_RTL))
 	@sed "s/return low\[2\] ? /return 1'b0 ? /" $(SATURATION_COUNTERS) > $(SATURATION_BAD_RTL)
 	@test "$$(diff $(SATURATION_COUNTERS) $(SATURATION_BAD_RTL) | grep -c '^>')" = 1 \
@@ -291,6 +291,7 @@ counter-saturation-bad:
 GATE_DIR = $(VERIFY_DIR)/gate_activity
 GATE_RUNS = hunt lockloss disable gaps reset_line reset_cli
 GATE_SOURCES = $(wildcard macros/*.sv) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/gate_monitor.sv
+GATE_TOP = $(CHECK_SOURCE_ROOT)rtl/snowbell_rfa.sv
 GATE_BAD_RTL = $(GATE_DIR)/bad/snowbell_rfa.sv
 
 # Run the testbench with the monitor: $(1) sources, $(2) folder, for each run in $(runs)
@@ -304,7 +305,7 @@ define gate_runs
 endef
 
 gate-activity: runs = $(GATE_RUNS)
-gate-activity:
+gate-activity: $(LAYOUT_SOURCES)
 	$(call gate_runs,$(GATE_SOURCES),$(GATE_DIR))
 	@failed=0; \
 	for run in $(GATE_RUNS); do \
@@ -316,13 +317,13 @@ gate-activity:
 
 # Show that the monitor finds the decport gate held open through its test enable
 gate-activity-bad: runs = hunt
-gate-activity-bad:
+gate-activity-bad: $(LAYOUT_SOURCES)
 	@mkdir -p $(dir $(GATE_BAD_RTL))
-	@sed "/rfa_clock_gate u_gate_decport (/,/);/ s/(scan_en)/(1'b1)/" rtl/snowbell_rfa.sv > $(GATE_BAD_RTL)
-	@test "$$(diff rtl/snowbell_rfa.sv $(GATE_BAD_RTL) | grep -c '^>')" = 1 \
-	  || { echo "gate-activity-bad: the decport gate's test enable was not found in rtl/snowbell_rfa.sv"; exit 1; }
+	@sed "/rfa_clock_gate u_gate_decport (/,/);/ s/(scan_en)/(1'b1)/" $(GATE_TOP) > $(GATE_BAD_RTL)
+	@test "$$(diff $(GATE_TOP) $(GATE_BAD_RTL) | grep -c '^>')" = 1 \
+	  || { echo "gate-activity-bad: the decport gate's test enable was not found in $(GATE_TOP)"; exit 1; }
 	@echo "gate-activity-bad: $(GATE_BAD_RTL) holds the decport gate open"
-	$(call gate_runs,$(subst rtl/snowbell_rfa.sv,$(GATE_BAD_RTL),$(GATE_SOURCES)),$(GATE_DIR)/bad)
+	$(call gate_runs,$(patsubst $(GATE_TOP),$(GATE_BAD_RTL),$(GATE_SOURCES)),$(GATE_DIR)/bad)
 	@if grep -q '^gate_monitor: FAIL: clk_decport rose' $(GATE_DIR)/bad/hunt.log \
 	  && ! grep -q '^gate_monitor: FAIL: clk_\(ingress\|banks\|deframer\) rose' $(GATE_DIR)/bad/hunt.log \
 	  && ! grep -q '^gate_monitor: PASS' $(GATE_DIR)/bad/hunt.log; then \

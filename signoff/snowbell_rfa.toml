@@ -1,5 +1,6 @@
 include = "signoff/snowbell_rfa.limits.toml"
-design = "design.json"
+# The base: the frozen sources with the patches that change the function, as make copies them
+design = "build/flow/src/design.json"
 
 # The constraint audit of each mode runs in one thread. On the release 1.0 build it took 29.7 minutes in
 # functional mode and 26.7 in shift mode at the slow corner, beside other checks, and on a second machine of
@@ -81,7 +82,7 @@ reason = "handshake fields, held while the request is outstanding and taken when
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cli_fifo.wr_ptr*", "u_cli_fifo.rd_ptr*"]
-reason = "FIFO pointers in a Johnson code, one bit changing per step in traffic; a reset clears a pointer in one step while the other side may still read it, a defect that revision 2 mends"
+reason = "FIFO pointers in a Johnson code, one bit changing per step while the other side reads them; a side clears its pointer in one step only while the other side does not read it"
 
 [[crossing]]
 scheme = "synchroniser"

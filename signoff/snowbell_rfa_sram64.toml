@@ -93,7 +93,7 @@ reason = "handshake fields, held while the request is outstanding and taken when
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cli_fifo.wr_ptr*", "u_cli_fifo.rd_ptr*"]
-reason = "FIFO pointers in a Johnson code, one bit changing per step in traffic; a reset clears a pointer in one step while the other side may still read it, a defect that revision 2 mends"
+reason = "FIFO pointers in a Johnson code, one bit changing per step while the other side reads them; a side clears its pointer in one step only while the other side does not read it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -5,11 +5,29 @@
 module fifo_reset_tb;
   import rfa_pkg::*;
 
-  // Clocks, in ps
-  localparam longint LINE_PS = 1000;
-  localparam longint CLIENT_PS = 1250;
-  localparam longint CLIENT_START_PS = 125;
-  localparam longint PATTERN_PS = 5000;
+  // Clocks, in ps, from the command line
+`ifndef LINE_PS_VALUE
+`define LINE_PS_VALUE 0
+`endif
+`ifndef CLIENT_PS_VALUE
+`define CLIENT_PS_VALUE 0
+`endif
+  localparam longint LINE_PS = `LINE_PS_VALUE;
+  localparam longint CLIENT_PS = `CLIENT_PS_VALUE;
+
+  // Run the clocks in a pattern of five line and four client cycles. The last client cycle of each pattern
+  // is stretched to fill it, so that the two clocks keep one phase relation. It is 1 ps longer at 909 and
+  // 1136 ps, which have no small common multiple, and not stretched at 1000 and 1250 ps.
+  localparam int     LINE_PHASES = 5;
+  localparam int     CLIENT_PHASES = 4;
+  localparam longint PATTERN_PS = LINE_PHASES * LINE_PS;
+  localparam longint CLIENT_STRETCH_PS = PATTERN_PS - CLIENT_PHASES * CLIENT_PS;
+  localparam longint CLIENT_LONGEST_PS = CLIENT_PS + CLIENT_STRETCH_PS;
+
+  // Client edges of a pattern follow the line edges before them by CLIENT_START_PS plus a whole number of
+  // steps, placed in the middle of the line period
+  localparam longint CLIENT_STEP_PS = CLIENT_PS - LINE_PS;
+  localparam longint CLIENT_START_PS = (LINE_PS - (CLIENT_PHASES - 1) * CLIENT_STEP_PS) / 2;
 
   // Crossing wires: write pointer bits 0 to 5, read pointer bits 6 to 11, then the flags
   localparam int WIRES = 15;
@@ -17,16 +35,20 @@ module fifo_reset_tb;
   localparam int WR_CLEAR_WIRE = 13;
   localparam int RD_READY_WIRE = 14;
 
-  // Wirings: ready and clear flags slower than the pointer bits, then equal wires with late capture,
-  // each equal delay in several rounds of draws. An equal delay of 100, 350, 600 or 850 ps lands a
-  // change 25 ps before a capturing edge at one phase of either clock.
+  // Wirings: ready and clear flags slower than the pointer bits, up to 95% of a line period, then equal
+  // wires with late capture, each equal delay in several rounds of draws. Each equal delay lands a change
+  // 25 ps before a capturing edge at one phase of either clock (100, 350, 600 and 850 ps at 1000 and 1250 ps).
   localparam int SKEWED = 6;
   localparam int EQUAL = 4;
   localparam int ROUNDS = 6;
   localparam int WIRINGS = SKEWED + EQUAL * ROUNDS;
-  localparam int FLAG_DELAYS_PS [SKEWED] = '{0, 200, 400, 600, 800, 950};
-  localparam int EQUAL_DELAYS_PS [EQUAL] = '{100, 350, 600, 850};
+  localparam int FLAG_PERCENT [SKEWED] = '{0, 20, 40, 60, 80, 95};
+  localparam int EARLY_PS = 25;
   localparam int LATE_WINDOW_PS = 40;
+
+  // Check that the periods fit the pattern, with the stretch below 1% of a client cycle
+  localparam bit PERIODS_FIT = LINE_PS > 0 && CLIENT_STEP_PS > 0 && CLIENT_START_PS > LATE_WINDOW_PS
+    && CLIENT_STRETCH_PS >= 0 && 100 * CLIENT_STRETCH_PS < CLIENT_PS;
 
   // Pairs
   localparam logic [31:0]  DATA_MARK = 32'hda7a_da7a;
@@ -112,30 +134,49 @@ module fifo_reset_tb;
     .q    (rd_writer_ready)
   );
 
-  // Run the line clock with edges on whole ns and the client clock 125 ps after the line edge
-  // at the start of each 5 ns pattern, so that no two edges of the two clocks meet
-  initial begin
-    #1;
-    forever begin
-      wr_clk = 1'b1;
-      #0.5;
-      wr_clk = 1'b0;
-      #0.5;
-    end
-  end
-
-  initial begin
-    #1.375;
-    forever begin
-      rd_clk = 1'b1;
-      #0.625;
-      rd_clk = 1'b0;
-      #0.625;
-    end
-  end
+  function automatic real ns(input longint ps);
+    return real'(ps) / 1000.0;
+  endfunction
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
+  endfunction
+
+  // Run the line clock from a first edge one period in, and the client clock CLIENT_START_PS after the line
+  // edge at the start of each pattern, so that no two edges of the two clocks meet
+  initial begin
+    if (PERIODS_FIT) begin
+      #(ns(LINE_PS));
+      forever begin
+        wr_clk = 1'b1;
+        #(ns(LINE_PS / 2));
+        wr_clk = 1'b0;
+        #(ns(LINE_PS - LINE_PS / 2));
+      end
+    end
+  end
+
+  initial begin
+    if (PERIODS_FIT) begin
+      #(ns(CLIENT_START_PS + CLIENT_PS));
+      forever begin
+        for (int phase = 1; phase <= CLIENT_PHASES; phase++) begin
+          rd_clk = 1'b1;
+          #(ns(CLIENT_PS / 2));
+          rd_clk = 1'b0;
+          #(ns(CLIENT_PS - CLIENT_PS / 2 + (phase == CLIENT_PHASES - 1 ? CLIENT_STRETCH_PS : 0)));
+        end
+      end
+    end
+  end
+
+  // Find the first client edge after a time later than CLIENT_START_PS
+  function automatic longint next_client_edge(input longint at_ps);
+    longint pattern_start;
+    longint phase;
+    pattern_start = CLIENT_START_PS + (at_ps - CLIENT_START_PS) / PATTERN_PS * PATTERN_PS;
+    phase = (at_ps - pattern_start) / CLIENT_PS + 1;
+    return phase < CLIENT_PHASES ? pattern_start + phase * CLIENT_PS : pattern_start + PATTERN_PS;
   endfunction
 
   // Johnson code helpers
@@ -191,15 +232,11 @@ module fifo_reset_tb;
   function automatic real arrival_ns(input int wire_index);
     longint launched;
     longint arrives;
-    longint period;
-    longint origin;
     longint capture;
     launched = now_ps();
     arrives = launched + delay_ps[wire_index];
     if (late_window_ps > 0 && arrives > CLIENT_START_PS) begin
-      period = to_client(wire_index) ? CLIENT_PS : LINE_PS;
-      origin = to_client(wire_index) ? CLIENT_START_PS : 0;
-      capture = origin + ((arrives - origin) / period + 1) * period;
+      capture = to_client(wire_index) ? next_client_edge(arrives) : (arrives / LINE_PS + 1) * LINE_PS;
       if (capture - arrives <= late_window_ps && late_draw(wire_index, arrives)) begin
         arrives = capture + 1;
       end
@@ -225,29 +262,34 @@ module fifo_reset_tb;
 
   initial force u_dut.u_sync_wr_clear.d = late[WR_CLEAR_WIRE];
 
-  // Set the delays of one wiring and the windows that the checks allow for them
+  // Set the delays of one wiring and the windows that the checks allow for them. The flag delays are rounded
+  // to whole ps.
   task automatic set_wiring(input int wiring);
+    int flag_ps;
+    int equal_ps;
     int wr_max;
     int rd_max;
     if (wiring < SKEWED) begin
+      flag_ps = (LINE_PS * FLAG_PERCENT[wiring] + 50) / 100;
       for (int b = 0; b < 6; b++) begin
         delay_ps[b] = 10 * b;
         delay_ps[6 + b] = 50 - 10 * b;
       end
-      delay_ps[WR_READY_WIRE] = FLAG_DELAYS_PS[wiring];
-      delay_ps[WR_CLEAR_WIRE] = FLAG_DELAYS_PS[wiring];
-      delay_ps[RD_READY_WIRE] = FLAG_DELAYS_PS[wiring];
+      delay_ps[WR_READY_WIRE] = flag_ps;
+      delay_ps[WR_CLEAR_WIRE] = flag_ps;
+      delay_ps[RD_READY_WIRE] = flag_ps;
       late_window_ps = 0;
       round = 0;
-      wiring_name = $sformatf("flags %0d ps, pointer bits 0 to 50 ps", FLAG_DELAYS_PS[wiring]);
+      wiring_name = $sformatf("flags %0d ps, pointer bits 0 to 50 ps", flag_ps);
     end else begin
+      equal_ps = CLIENT_START_PS + (wiring - SKEWED) % EQUAL * CLIENT_STEP_PS - EARLY_PS;
       for (int w = 0; w < WIRES; w++) begin
-        delay_ps[w] = EQUAL_DELAYS_PS[(wiring - SKEWED) % EQUAL];
+        delay_ps[w] = equal_ps;
       end
       late_window_ps = LATE_WINDOW_PS;
       round = (wiring - SKEWED) / EQUAL + 1;
-      wiring_name = $sformatf("all wires %0d ps, late capture within %0d ps, round %0d",
-        EQUAL_DELAYS_PS[(wiring - SKEWED) % EQUAL], LATE_WINDOW_PS, round);
+      wiring_name = $sformatf("all wires %0d ps, late capture within %0d ps, round %0d", equal_ps, LATE_WINDOW_PS,
+        round);
     end
     wr_max = 0;
     rd_max = 0;
@@ -262,8 +304,8 @@ module fifo_reset_tb;
     // cycle more.
     view_lag_ps = 3 * LINE_PS + rd_max + (late_window_ps > 0 ? LINE_PS + late_window_ps + 1 : 0) + 50;
     rd_window_ps = view_lag_ps + LINE_PS;
-    wr_window_ps = 3 * CLIENT_PS + wr_max + (late_window_ps > 0 ? CLIENT_PS + late_window_ps + 1 : 0) + 50
-      + CLIENT_PS;
+    wr_window_ps = 3 * CLIENT_LONGEST_PS + wr_max + (late_window_ps > 0 ? CLIENT_LONGEST_PS + late_window_ps + 1 : 0)
+      + 50 + CLIENT_LONGEST_PS;
   endtask
 
   // Failures
@@ -558,7 +600,7 @@ module fifo_reset_tb;
   // Hold the client reset from client edge `phase` of the pattern for four client cycles, with the
   // port quiet from its first edge until three cycles after it ends
   task automatic client_reset(input int phase);
-    do @(posedge rd_clk); while ((now_ps() + CLIENT_PS - CLIENT_START_PS) % PATTERN_PS / CLIENT_PS != phase);
+    do @(posedge rd_clk); while (((now_ps() - CLIENT_START_PS) % PATTERN_PS / CLIENT_PS + 1) % CLIENT_PHASES != phase);
     @(negedge rd_clk);
     rd_rst_n = 1'b0;
     @(posedge rd_clk);
@@ -701,7 +743,7 @@ module fifo_reset_tb;
       2: group_name = "line reset in traffic";
       default: group_name = "client reset in traffic";
     endcase
-    phases = scenario == 3 ? 4 : 5;
+    phases = scenario == 3 ? CLIENT_PHASES : LINE_PHASES;
     group_failures = 0;
     group_resets = 0;
     failing = 0;
@@ -713,7 +755,8 @@ module fifo_reset_tb;
       for (int phase = 0; phase < phases; phase++) begin
         trial++;
         next_tag = trial * TRIAL_TAGS + 1;
-        phase_name = scenario == 3 ? $sformatf("client edge %0d of 4", phase) : $sformatf("line edge %0d of 5", phase);
+        phase_name = scenario == 3 ? $sformatf("client edge %0d of %0d", phase, CLIENT_PHASES)
+          : $sformatf("line edge %0d of %0d", phase, LINE_PHASES);
         foreach (trial_kinds[k]) trial_kinds[k] = 1'b0;
         case (scenario)
           1: empty_unlocked(phase);
@@ -743,7 +786,14 @@ module fifo_reset_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
-    $display("fifo_reset: seed %0d, %0d wirings, writer and reader phases of the 5 ns pattern", seed, WIRINGS);
+    if (!PERIODS_FIT) begin
+      $display("fifo_reset: FAIL: clk_line %0d ps and clk_cli %0d ps do not fit a pattern of %0d line and %0d client cycles",
+        LINE_PS, CLIENT_PS, LINE_PHASES, CLIENT_PHASES);
+      $fatal(1, "fifo_reset: clock periods");
+    end
+    $display("fifo_reset: seed %0d, %0d wirings, clk_line %0d ps and clk_cli %0d ps, writer and reader phases of the %0g ns pattern%s",
+      seed, WIRINGS, LINE_PS, CLIENT_PS, ns(PATTERN_PS), CLIENT_STRETCH_PS == 0 ? ""
+      : $sformatf(", with its last client cycle %0d ps longer", CLIENT_STRETCH_PS));
     set_wiring(0);
     reset_both();
     checking = 1'b1;
