@@ -200,11 +200,12 @@ in the cycle it leaves lock, and a half-sent frame is not completed.
 
 The compactor keeps its slip across a lock loss and a disable, so the
 compacted stream keeps its symbol phase. Only a line reset clears the slip.
-The fresh hunt still starts at set 0. After a failed check, set 0 also
-searches the words that reach the hunter in the three cycles after the checked
-word, ahead of its run of 1021 words, so on an unchanged line the next FAW is
-found at offset 0, one frame after the failed check, and that first run spans
-up to 1024 words. After a loss of signal, a disable or a reset, the first pair
+The fresh hunt still starts at set 0. After a failed check, the first pair
+searched is that of words 1 and 2 of the frame whose FAW failed. Set 0 also
+searches, without counting them, the words that reach the hunter in the three
+line cycles after word 1, ahead of its run of 1021 words. On an unchanged line
+the next FAW is therefore found at offset 0, one frame after the failed check,
+and that first run spans up to 1024 words. After a loss of signal, a disable or a reset, the first pair
 is formed with the last word before it, and the run counts from that pair.
 
 
@@ -757,6 +758,14 @@ edges after that release, within 8 ns of the pin at 1.0 GHz and 10 ns at
 edges to see the flag low and drop its acknowledge, and one more for a late
 first stage, so handshake accesses to the domain work again at most five
 pclk cycles after the pin rises.
+
+A shorter pulse can end before the acknowledge arrives, so the bound is then
+counted from the pin's fall. The flag rises at the domain's first edge after
+the fall, and the acknowledge follows at most five pclk edges after the fall.
+The domain's reset ends at most four pclk cycles and five edges of its own
+clock after the fall, so the flag drops inside the first six pclk cycles after
+the fall, and handshake accesses to the domain work again at most nine pclk
+cycles after the pin falls.
 
 
 Clock-domain crossings
