@@ -204,7 +204,8 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 # with the views' copies of the kit's libraries, so that each session times the design as sign-off and the
 # views do. The port budgets count from the register nearest the mean clock arrival, and with both corners
 # loaded another register is chosen: on one layout that put an input of the shift mode 14 ps later at the
-# slow corner than sign-off does, and a hold miss of 7.3 ps went unrepaired.
+# slow corner than sign-off does, and a hold miss of 7.3 ps went unrepaired. The final stage takes the overflow,
+# 0 only if every session left none, and the router's markers of all sessions together, an upper bound.
 HOLD_ECO_MARGIN ?=
 HOLD_ECO_DIR = $(BUILD)/holdeco
 HOLD_ECO_DB = $(HOLD_ECO_DIR)/$(DESIGN_NAME).odb
@@ -241,6 +242,13 @@ $(HOLD_ECO_DB): $(HOLD_ECO_DIR)/inputs.sha256
 	    | sed 's/^/  /'; \
 	  db=$$dir/$(DESIGN_NAME).odb; def=$$dir/$(DESIGN_NAME).def; \
 	done; \
+	: > $(HOLD_ECO_DIR)/drc.rpt; \
+	for session in $(HOLD_ECO_SESSIONS); do \
+	  dir=$(HOLD_ECO_DIR)/$$(echo $$session | tr : _); \
+	  [ "$$(cat $$dir/overflow.txt)" = 0 ] || { echo "holdeco: overflow after the $$session session"; exit 1; }; \
+	  cat $$dir/drc.rpt >> $(HOLD_ECO_DIR)/drc.rpt || exit 1; \
+	done; \
+	echo 0 > $(HOLD_ECO_DIR)/overflow.txt; \
 	cp $$db $@.new && cp $$def $(HOLD_ECO_DIR)/$(DESIGN_NAME).def && mv $@.new $@
 
 # Fill, final database, DEF and netlist
