@@ -385,7 +385,7 @@ Revision 2
 ==========
 
 Revision 2, ``snowbell_rfa_rev2``, has revision 1's function and registers,
-with the client FIFO's restart after a reset mended, in a layout of its own, built with less power and fewer cells. Clock gates
+in a layout of its own, built with less power and fewer cells. Clock gates
 stop the register groups that load in under half of the cycles, such as the
 client FIFO's entries, and the functional ports are unclocked in scan
 shift. ``make GRADE=rev2 views`` writes its hand-off views into
@@ -406,8 +406,7 @@ shift. ``make GRADE=rev2 views`` writes its hand-off views into
        ports, pins, pin order and outline with the base's final layout of
        the same run.
    * - Function, registers, ID
-     - Unchanged, apart from the FIFO's restart after a reset. ID reads
-       0x5B7A0101.
+     - Unchanged. ID reads 0x5B7A0101.
    * - Periods, functional port budgets, uncertainties
      - ``clk_line`` 1,000 ps, ``clk_cli`` 1,250 ps, ``pclk`` and
        ``scan_clk`` 10 ns, the same functional budgets
@@ -429,11 +428,6 @@ shift. ``make GRADE=rev2 views`` writes its hand-off views into
        keep the tester budget of 0 to 4 ns against ``scan_clk``. The
        shift models (``snowbell_rfa_shift_slow.lib`` and ``_fast``) and the
        stand-alone ``shift_*.sdc`` carry this.
-   * - FIFO restart after a reset
-     - Each side of the client FIFO keeps its pointer until the other side
-       no longer reads it, so after a line reset ``cli_valid`` carries no
-       old pair, whatever the skew between the FIFO's crossing wires within
-       their bound. The ports behave as before in traffic.
    * - Clock gates inside
      - Seventeen more gates below the regional gates and on the roots.
        The insertion delay and skew that the top level balances against are
@@ -678,6 +672,12 @@ together once, with all clocks running. The bench holds them for 300 ns
 A reset of one side of the client FIFO reaches the other side even when it
 falls entirely inside a stop of that side's clock, once that clock runs
 again.
+
+Each side of the client FIFO keeps its pointer through its own reset and
+clears it only while the other side no longer reads it, so after a line
+reset ``cli_valid`` carries no pair a second time, whatever the skew between
+the FIFO's crossing wires within their bound (specification, Client FIFO,
+Restart after a reset). Every layout behaves so.
 
 
 Scan

@@ -605,18 +605,20 @@ resets together once.
      - During the reset
      - First cycles after it ends
    * - Line
-     - Line words and returned rows are ignored. ``dec_out_valid`` and
-       ``cli_valid`` are low. Handshake accesses to the line domain, CONTROL
-       included, fail.
+     - Line words and returned rows are ignored. ``dec_out_valid`` is low.
+       ``cli_valid`` is low from at most four ``clk_cli`` edges after the
+       third ``clk_line`` edge after the pin falls, within 8 ns at the rated
+       clocks. Until then it carries only pairs written before the reset,
+       each once. Handshake accesses to the line domain, CONTROL included,
+       fail.
      - The block hunts from the first word after the synchronized release,
        with CONTROL unchanged. Handshake accesses to the line domain fail
        until the line reset flag has been acknowledged, at most five pclk
        cycles after the pin rises with ``clk_line`` at its rated frequency
        and the pin held low for at least four pclk cycles. With a shorter
        pulse, this is at most nine pclk cycles after the pin falls.
-       ``cli_valid``
-       stays low until the FIFO's write side is ready and the read side has
-       seen it.
+       ``cli_valid`` stays low until the FIFO's write side is ready and the
+       read side has seen it.
    * - Client
      - ``cli_valid`` is low. Pairs formed meanwhile are dropped without being
        counted. Handshake accesses to the client domain fail. The line side
@@ -625,12 +627,12 @@ resets together once.
        flag has been acknowledged, at most five pclk cycles after the pin
        rises with ``clk_cli`` at its rated frequency and the pin held low for
        at least four pclk cycles. With a shorter pulse, this is at most nine
-       pclk cycles after the pin falls. ``cli_valid`` stays low for at least three
-       ``clk_cli`` cycles after the reset ends, and until the reader has seen
-       the cleared write pointer. The reader then sends idle pairs while the FIFO is empty and
-       the line is locked, and after that the pairs written from 15 line
-       cycles after the write side sees the reader ready, which may start
-       inside a packet.
+       pclk cycles after the pin falls. ``cli_valid`` stays low for at least
+       three ``clk_cli`` cycles after the reset ends, and until the reader has
+       seen both pointers cleared. The reader then sends idle pairs while the
+       FIFO is empty and the line is locked, and after that the pairs written
+       from 15 line cycles after the write side sees the reader ready, which
+       may start inside a packet.
    * - APB
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low. An access
        in progress gets no answer.

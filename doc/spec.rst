@@ -205,8 +205,9 @@ searched is that of words 1 and 2 of the frame whose FAW failed. Set 0 also
 searches, without counting them, the words that reach the hunter in the three
 line cycles after word 1, ahead of its run of 1021 words. On an unchanged line
 the next FAW is therefore found at offset 0, one frame after the failed check,
-and that first run spans up to 1024 words. After a loss of signal, a disable or a reset, the first pair
-is formed with the last word before it, and the run counts from that pair.
+and that first run spans up to 1024 words. After a loss of signal, a disable
+or a reset, the first pair is formed with the last word before it, and the
+run counts from that pair.
 
 
 Deinterleaver
@@ -464,23 +465,42 @@ flag (``fifo_wr_clear``) also crosses into ``clk_cli``, through
      - High again when
    * - ``u_cli_fifo.wr_ready``
      - A line reset
-     - The writer has seen the reader not ready and then the read pointer at
-       its cleared state, at the earliest two cycles after the reset ends
+     - The writer has seen the reader not ready and then both pointers at
+       their cleared state, at the earliest two cycles after the reset ends
    * - ``u_cli_fifo.rd_ready``
      - A client reset, or the reader seeing the writer not ready
-     - The reader sees the writer's clear flag and the write pointer at its
+     - The reader sees the writer's clear flag and both pointers at their
        cleared state, at the earliest two ``clk_cli`` cycles after both have
        ended
 
-The write side drops arriving pairs without counting them while its own flag
-is low. While it sees the reader not ready, it also clears its pointer, and it
-keeps the pointer cleared and drops pairs uncounted for 15 line cycles after
-it sees the reader ready again. It raises ``fifo_wr_clear`` while it sees the
-reader not ready with its pointer and its view of the read pointer both
-cleared.
+Each side reads the other side's pointer until it sees that side not ready,
+so no pointer moves by more than one bit while the other side reads it. A
+side keeps its pointer through its own reset and clears it in one step only
+when the other side no longer reads it, from two cycles of its own clock
+after its own reset ended, once the synchronizers no longer show their reset
+values.
 
-The read side clears its pointer and holds ``cli_valid`` low while its own
-flag is low, which covers every cycle in which it sees the writer not ready.
+.. list-table:: Pointer clears
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Pointer
+     - Cleared while
+   * - Write pointer
+     - The writer sees the reader not ready
+   * - Read pointer
+     - The reader sees the writer not ready, or holds and sees the writer's
+       clear flag
+
+The write side drops arriving pairs without counting them while its own flag
+is low. After a reset it keeps dropping pairs uncounted until it has seen the
+reader ready for 15 line cycles. It raises ``fifo_wr_clear`` while it is
+ready, sees the reader not ready and holds its pointer cleared. Its ready
+flag rises only with its own pointer cleared as well as the read pointer.
+
+The read side holds ``cli_valid`` low while its own flag is low, which
+covers every cycle in which it sees the writer not ready, and it comes out of
+hold only with both pointers seen cleared.
 
 Neither side takes the other's pointer at its cleared state as an answer on
 its own, because a running pointer passes through that state every twelve
@@ -488,13 +508,29 @@ pairs. The writer waits for the reader's flag to fall first, and the reader
 waits for the writer's clear flag. The two settling cycles on each side keep
 a synchronizer's reset value from passing for either.
 
-In revisions 0 and 1 a reset clears its own side's pointer at once, in a step
-that can change several bits, while the other side may still read that
-pointer. When the ready flag's path is slower than the pointer bits' paths,
-which the constraints allow, the reader can send an old pair with
-``cli_valid`` high just after a line reset, and the writer can compute a
-wrong fill for a cycle just after a client reset. Revision 2 mends this (see
-FIFO restart in Revision 2).
+A line reset therefore leaves ``cli_valid`` to the pairs written before it
+until the reader sees the writer not ready, and then holds it low, so no
+pair reaches the host twice. A client reset leaves the writer's fill to the
+read pointer that the reader held. The pointers hold no defined value after
+power-up until both sides have been reset once, which the resets' power-up
+rule ensures.
+
+``make fifo-reset`` runs the FIFO of a layout's sources with both ready
+synchronizers and with each crossing wire delayed within the constraints'
+bound, the ready flags up to 950 ps behind the pointer bits, at that layout's
+clock periods (``GRADE`` and ``ECO`` choose the layout). The clocks run in a
+fixed pattern of five line and four ``clk_cli`` cycles. It asserts line
+resets from each line edge and client resets from each ``clk_cli`` edge of
+that pattern, with the FIFO empty and unlocked and in traffic, under 30
+wirings, 420 resets in all, and checks that no
+pair repeats, that ``cli_valid`` stays low after a line reset with the FIFO
+empty, and that each side reads only pointer states that the other side
+held. ``fifo-reset-bad`` runs the same test on the frozen RTL's FIFO, which
+clears each pointer at its own reset, and passes only if that fails, and on
+two copies of the layout's FIFO with a wrong fill and an early overflow,
+each of which must fail its own check. Since the clocks keep one phase
+relation, the test tries the phases of that pattern only, and not every
+phase that two unrelated oscillators drift through.
 
 Clocks and regions
 ==================
@@ -1350,6 +1386,19 @@ extraction and sign-off read +0.7 ps, 4.5 ps less, so 2 ps more margin
 keeps the grade's sign-off figure at about +2 ps or more if the difference
 stays as large.
 
+Every layout then repairs hold a last time on the routed design
+(``make holdeco``). The routed DEF is extracted as sign-off extracts it, and
+each mode and corner is repaired in a session of its own, with the views'
+copies of the kit's libraries, so that each session times the design as
+sign-off does. The repair pads every end that misses 6 ps
+(``HOLD_ECO_MARGIN``; 3 ps in the memory derivative) on that extraction,
+with the kit's hold cells, and routes the nets that it changed. One session
+per mode and corner is needed because a port's budget counts from the
+register nearest the mean clock arrival, and with both corners loaded
+another register is chosen: on one layout that put an input of the shift
+mode 14 ps later at the slow corner than sign-off does, and a hold miss of
+7.3 ps at that corner went unrepaired.
+
 The input ports need the most delay, about 35 ps a bit at the fast corner in
 shift. Their budget counts from the mean register arrival with a minimum
 delay of 0, and the capture register sits on the same tree, so the nominal
@@ -1483,9 +1532,11 @@ same in both revisions, and the reset value stays 3. In the RTL the change is
 one more term in the framer's miss loss (``cfg_miss_limit != 3'd0``) and the
 new ``rfa_pkg::ID_VALUE``.
 
-The RTL of revision 0 stays frozen. Revision 1's RTL, testbench and model
-are patches that the build applies to copies. The layout of revision 1 is
-made by a script on the base's final database, which wires the change from
+The RTL of revision 0 stays frozen. Every layout is built from a copy of it
+with the client FIFO's restart patch, ``eco/fifo_reset/rtl.patch``, applied
+(see Restart after a reset), and revision 0 is that copy. Revision 1's RTL,
+testbench and model are further patches that the build applies to copies.
+The layout of revision 1 is made by a script on the base's final database, which wires the change from
 spare cells (see Spare cells) and routes the touched nets again. It adds,
 removes, moves and resizes no cell. Revision 1 is signed off with its own
 configuration, which holds the base layers, ports, pins, pin order, outline
@@ -1499,7 +1550,7 @@ Speed grade 1.1 GHz
 The 1.1 GHz speed grade is a second layout of revision 1. It runs ``clk_line``
 at 909 ps (1.1 GHz) and ``clk_cli`` at 1,136 ps (880 MHz), while ``pclk`` and
 ``scan_clk`` stay at 100 MHz. It is synthesized and laid out from revision 1's
-RTL, which is the frozen RTL of revision 0 with revision 1's change, so its
+RTL, which is revision 0's RTL with revision 1's change, so its
 function and registers are those of revision 1 (see Revisions). ID reads
 0x5B7A0101 as in revision 1, and software cannot tell the two layouts apart by
 it. Unlike revision 1, the grade is a complete layout with its own base
@@ -2385,14 +2436,10 @@ The derivative lost 10.9 ps there in its first routed layout (run 20), and
 the clock spines and the trees' upper nets a tenth to a half of the
 capacitance that sign-off's extraction gives them, and the trees are
 balanced on it, so in run 20 the decoder port's registers took their clock
-27 ps later against the bank registers at sign-off than the router saw. No margin on the
-router's extraction can tell which ends sign-off will find short. The
-derivative therefore repairs hold once more after routing, in a stage of its
-own (``make GRADE=sram64 holdeco``): the routed DEF is extracted as sign-off
-extracts it, and the repair pads every end in both modes at the fast corner
-that misses 3 ps (``HOLD_ECO_MARGIN``) on that extraction, with the kit's
-hold cells, and routes the nets it changed. The released layouts leave the
-stage out.
+27 ps later against the bank registers at sign-off than the router saw. No
+margin on the router's extraction can tell which ends sign-off will find
+short. The last repair on the routes extracted as sign-off extracts them (see Hold
+repair) therefore aims at 3 ps in this derivative.
 
 The constraints derate the SRAM's typical-only timing by 0.90 early and 1.10
 late, and they find the SRAM by its cell name. The name comes from the
@@ -2512,22 +2559,18 @@ model and is an estimate too.
 Revision 2
 ==========
 
-Revision 2, ``snowbell_rfa_rev2``, is a fifth layout with revision 1's
+Revision 2, ``snowbell_rfa_rev2``, is a sixth layout with revision 1's
 function (see Revisions) at the 1.0 GHz block's clocks, in the base's
-outline, ports, pins and pin order, with the client FIFO's restart after a
-reset mended. It is built on all layers with less
+outline, ports, pins and pin order. It is built on all layers with less
 power and fewer cells, so the top level can take it in place of revision 1
-with the same abstract. Its sources are revision 1's patched copies with two
-more patches, ``eco/fifo_reset/rtl.patch`` and then ``eco/rev2/rtl.patch``,
-applied after those of ``eco/eco1``. You build it with ``make GRADE=rev2``,
+with the same abstract. Its sources are revision 1's patched copies with one
+more patch, ``eco/rev2/rtl.patch``. You build it with ``make GRADE=rev2``,
 and its settings stand in ``flow/derivative_rev2.mk``. The ID register reads
 0x5B7A0101, as revision 1 does, so it does not tell the two apart.
 
-Revision 2 makes four changes. The client FIFO keeps each pointer until the
-other side no longer reads it. Register groups that load in under half of
+Revision 2 makes two changes. Register groups that load in under half of
 the workload's cycles get clock gates of their own. The functional ports
-are unclocked in scan shift, as the reset pins are. Hold is repaired a last
-time on routes extracted as sign-off extracts them.
+are unclocked in scan shift, as the reset pins are.
 
 Targets
 -------
@@ -2725,13 +2768,12 @@ margin. Run 18 spent 381 cells on 2 ps of margin in the grade, so the aim of
 The router's extraction gives the clock spines and trees a fraction of the
 capacitance that sign-off's gives (2.7 against 34.9 fF on a spine in run
 20). The tree stage and the repair on the router's extraction therefore
-aim at 2 ps only, and a last stage (``make GRADE=rev2 holdeco``) extracts
-the routed DEF as sign-off does and repairs to 6 ps, so that neither
-extraction adds cells for the other's error. On the memory derivative the
-same stage at 3 ps left +4.5 ps at sign-off (run 23). On revision 2 it left
-+2.1 ps at 4 ps, at a scan input port whose budget counts from a mean
-arrival that the two sessions place a little apart, so the stage aims at
-6 ps (run 26).
+aim at 2 ps only, and the last stage (see Hold repair) repairs to 6 ps on
+the routes extracted as sign-off extracts them, so that neither extraction
+adds cells for the other's error. On the memory derivative the same stage
+at 3 ps left +4.5 ps at sign-off (run 23). On revision 2 it left +2.1 ps at
+4 ps, at a scan input port whose budget counts from a mean arrival that the
+two sessions placed a little apart (run 26), so the stage aims at 6 ps.
 
 Clock branch of the gates
 -------------------------
@@ -2769,55 +2811,13 @@ parasitics (run 25), against 340.0 and 42.7 ps for revision 1. Revision 1
 lost 15.2 ps of insertion from that estimate to sign-off's extraction of the
 routed layout, so about 337 ps was expected. The first signed-off layout gave
 348.9 ps (run 26), because the deframer's other registers, left on a tree
-built with the FIFO on it, spread from 289.5 to 348.9 ps. The layout with
-the FIFO restart gives 341.8 ps and 58.7 ps of skew (run 29), 8.2 ps inside
-the limit.
+built with the FIFO on it, spread from 289.5 to 348.9 ps. The layout of
+run 29 gave 341.8 ps and 58.7 ps of skew, 8.2 ps inside the limit.
 
 The gates' enables are timed against each copy's own clock, with no
 exception. Each copy sits where a leaf buffer stood, so its clock arrives
 about one buffer earlier than its registers', and its enable, which starts at
 registers of the same region, loses that much of its cycle.
-
-FIFO restart
-------------
-
-Each side of the FIFO reads the other side's pointer until it sees that side
-not ready. In revision 2 no pointer therefore moves by more than one bit while
-the other side reads it. A side keeps its pointer through its own reset and
-clears it in one step only when the other side no longer reads it.
-
-.. list-table:: Pointer clears in revision 2
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Pointer
-     - Cleared while
-   * - Write pointer
-     - The writer sees the reader not ready, two or more cycles after its own
-       reset ended
-   * - Read pointer
-     - The reader sees the writer not ready, or holds and sees the writer's
-       clear flag, two or more ``clk_cli`` cycles after its own reset ended
-
-The writer raises ``fifo_wr_clear`` while it is ready, sees the reader not
-ready and holds its pointer cleared, without waiting for the read pointer.
-The reader then clears its own pointer, and it comes out of hold only with
-both pointers seen cleared. The ready flags rise on the conditions of the
-table FIFO ready flags, and the writer also waits for its own pointer to be
-cleared. A line reset therefore leaves ``cli_valid`` to the pairs written
-before it until the reader sees the writer not ready, and a client reset
-leaves the writer's fill to the read pointer the reader held. The pointers
-hold no defined value after power-up until both sides have been reset once,
-which the resets' power-up rule ensures.
-
-``make GRADE=rev2 fifo-reset`` runs the FIFO with both ready synchronizers and
-with each crossing wire delayed within the constraints' bound, the ready
-flags up to 950 ps behind the pointer bits. It asserts line and client resets
-at every phase of the two clocks, with the FIFO empty and unlocked and in
-traffic, and checks that no pair repeats, that ``cli_valid`` stays low after
-a line reset with the FIFO empty, and that each side reads only pointer
-states that the other side held. ``fifo-reset-bad`` runs the same test on
-revision 1's FIFO and passes only if that fails.
 
 Equivalence
 -----------
@@ -2829,9 +2829,8 @@ three proofs. Revision 2's synthesized netlist equals revision 2's RTL. Each
 of the five patched unit instances (the client FIFO, the deframer, the
 deinterleaver and both counter blocks), synthesized alone from revision 2's
 RTL, equals the reference RTL of that unit, with the new test enable held at
-0 and the gates read as the cells they are. The reference is revision 1's RTL
-with the FIFO restart patch, so the unit proofs cover the gates and not the
-FIFO restart, which rests on its own test. The top level differs from
+0 and the gates read as the cells they are. The reference is revision 1's
+RTL. The top level differs from
 revision 1's only by the five ``test_en`` connections, which the target
 checks in the text. Its failing copy gives one entry gate another entry's
 enable and fails in the unit proofs. One proof of revision 2's whole netlist
