@@ -143,9 +143,12 @@ export CTS_LINE_MUX = u_mux_line.u_cell
 export CTS_OTHER_MUXES = u_mux_cli.u_cell u_mux_apb.u_cell
 export CTS_REGIONS = ingress banks decport deframer
 export CTS_BUFFERS = BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f
-# Leaf clusters of at most 56 sinks: at the default of 64, the spare flops and the placement that they shift
-# took the deframer tree from two levels to four and clk_line insertion to 379 ps (run 09)
-export CTS_CLUSTER_SIZE = 56
+# Leaf clusters of at most 44 sinks. At 56 the base's placement with the FIFO restart gave the deframer tree four
+# levels below its spine tap and 355.3 ps of clk_line insertion on sign-off's extraction (run 30); at the tree
+# stage 40 and 44 gave the latest tree 22 ps less than 56, 32 and 64 about 16 ps less, and 48 and 52 about 20 ps
+# more, and the routed layout at 44 read 331.2 ps (run 31). Before the restart 56 had been chosen over the
+# default of 64 (run 09).
+export CTS_CLUSTER_SIZE = 44
 export CTS_ROOT_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -30,9 +30,11 @@ export BANK_ROW_X = 39.5
 # router's extraction and sign-off in release runs 11 and 15, so 7 ps is to leave about +2.5 ps at sign-off.
 export HOLD_MARGIN = 7
 
-# Clock trees: the base's leaf clusters of at most 56 sinks. The limit binds only in the ingress tree, where
-# 5,687 sinks take 107 leaves in five levels; in the banks, decport and deframer trees the leaves' slew aim
-# closes a leaf at 23 to 27 sinks first, so their leaves and levels follow from the sink density alone.
+# Clock trees: leaf clusters of at most 56 sinks, the base's limit until run 31. The limit binds only in the
+# ingress tree, where 5,687 sinks take 107 leaves in five levels; in the banks, decport and deframer trees the
+# leaves' slew aim closes a leaf at 23 to 27 sinks first, so their leaves and levels follow from the sink density
+# alone.
+export CTS_CLUSTER_SIZE = 56
 
 # Hand-off views
 GRADE_DESCRIPTION = the compact derivative of revision 1, at 1.0 GHz in a die of 244.944 x 153.090 um

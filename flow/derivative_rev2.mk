@@ -27,6 +27,10 @@ export ROUTE_SETUP_MARGIN = 35
 export HOLD_MARGIN = 2
 export HOLD_ECO_MARGIN = 6
 
+# Clock trees: leaf clusters of at most 56 sinks, the base's limit until run 31, with which this layout meets its
+# insertion and skew targets (run 30)
+export CTS_CLUSTER_SIZE = 56
+
 # Hand-off views
 GRADE_DESCRIPTION = revision 2, the function of revision 1 at 1.0 GHz with clock gates on its lightly loaded registers
 

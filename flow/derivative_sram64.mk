@@ -33,6 +33,10 @@ export HOLD_MARGIN = 7
 # routes extracted as sign-off extracts them, to 3 ps, so that about +2 ps or more is left at sign-off.
 export HOLD_ECO_MARGIN = 3
 
+# Clock trees: leaf clusters of at most 56 sinks, the base's limit until run 31, with which this layout meets its
+# insertion and skew targets (run 30)
+export CTS_CLUSTER_SIZE = 56
+
 # Hand-off views
 GRADE_DESCRIPTION = the memory derivative of revision 1, at 1.0 GHz with two 256x64 SRAMs in each bank
 
