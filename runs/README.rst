@@ -404,8 +404,31 @@ the sign-off deck's result is in the record.
      - 0
      - 63,192
      - 10,714 um2
+   * - `30 <30_release.rst>`_, release run of six layouts with the FIFO restart; base and revision 1 miss insertion
+     - 9bf85f9
+     - GDS, views, sign-off with recorded rows, own checks
+     - sign-off +83.0 ps (base)
+     - 0
+     - sign-off +6.1 ps (base)
+     - 0
+     - 0
+     - 69,273
+     - 11,277 um2
+   * - `31 <31_base_tree.rst>`_, base at 44 sinks; base and revision 1 signed off
+     - e2fcfc7
+     - GDS, views, sign-off with recorded rows, own checks
+     - sign-off +45.5 ps
+     - 0
+     - sign-off +6.0 ps
+     - 0
+     - 0
+     - 69,272
+     - 11,272 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``snowbell_rfa`` for the
 base, ``snowbell_rfa_eco1`` for revision 1, ``snowbell_rfa_1100`` for the
-1.1 GHz grade and ``snowbell_rfa_compact`` for the compact derivative.
+1.1 GHz grade, ``snowbell_rfa_compact`` for the compact derivative,
+``snowbell_rfa_sram64`` for the memory derivative and ``snowbell_rfa_rev2``
+for revision 2. The rows of the base and revision 1 come from run 31, the
+others from run 30.
