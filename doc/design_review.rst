@@ -200,14 +200,16 @@ that passed sign-off (run 02).
        reset. A client reset did the same to the read pointer and the
        writer's fill.
      - serious
-     - Revision 2 keeps each pointer through its own side's reset and clears
-       it only while the other side no longer reads it (specification,
-       Revision 2, FIFO restart). Revisions 0 and 1 keep the defect.
-     - ``make GRADE=rev2 fifo-reset``, a unit test with skewed crossing
-       wires and resets at every clock phase, and ``fifo-reset-bad`` on
-       revision 1's FIFO
-     - Passed on revision 2 (run 29). The test fails on revision 1's FIFO,
-       as ``fifo-reset-bad`` requires.
+     - Each side keeps its pointer through its own reset and clears it only
+       while the other side no longer reads it (specification, Client FIFO,
+       Restart after a reset). Every layout is built with this restart.
+     - ``make fifo-reset``, a unit test with skewed crossing wires and
+       resets at each edge of a fixed pattern of the two clocks, on each
+       layout's sources at that layout's periods, and ``fifo-reset-bad`` on
+       the frozen RTL's FIFO
+     - Passed on every layout's sources at its periods in release runs 30
+       and 31, and the frozen FIFO failed it at 57 of 420 resets (53 at the
+       grade's periods), as ``fifo-reset-bad`` requires.
 
 Layout changes
 --------------
@@ -854,7 +856,7 @@ reviewed before design work, and its four cases come first (L1 to L4).
      - serious
      - Target at most 2,400 cells, derived from the functional need and the
        margin's cost.
-     - Open: 4,438 hold cells in run 29 (3,452 in run 26), against 3,615 in revision 1. The input ports take 2.44 a bit in functional mode at FF, a median of 54.7 ps where 25.3 ps was needed, and 652 chains between registers, at scan links and at crossings are not needed on sign-off's parasitics (see R1).
+     - Open: 4,426 hold cells in run 30 (4,438 in run 29, 3,452 in run 26), against 4,075 in revision 1 (run 31). The input ports take 2.44 a bit in functional mode at FF, a median of 54.7 ps where 25.3 ps was needed, and 652 chains between registers, at scan links and at crossings are not needed on sign-off's parasitics (see R1).
    * - L3
      - An entry gate adds a stage on registers among the latest of
        ``clk_line``, about 346 to 356 ps against 350 ps.
@@ -884,7 +886,7 @@ reviewed before design work, and its four cases come first (L1 to L4).
        balanced on the extracted routes, and the client root's copies with
        that root's tree. A tighter skew bound for the tree builder (8 ps)
        was tried and added cells (3,339 against 3,125).
-     - Open: 3,196 cells at a last hold stage of 4 ps and 3,452 at 6 ps in run 26; 4,438 at 6 ps in run 29, with the FIFO restart. The target of 2,400 is missed after three attempts.
+     - Open: 3,196 cells at a last hold stage of 4 ps and 3,452 at 6 ps in run 26; 4,438 at 6 ps in run 29, with the FIFO restart, and 4,426 in run 30. The target of 2,400 is missed after three attempts.
    * - R2
      - The first layout's setup was +27.3 ps on the router's extraction and
        +41.5 ps on sign-off's, on the hunter's count paths, against +40 ps,

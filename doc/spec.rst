@@ -1054,6 +1054,14 @@ because the kit allows M6 and M7 only at 32 nm or at 160 nm and more, with
 cuts as wide as the metal, which the router does not build. The ingress tree
 and the ungated root are built from their gates.
 
+The trees' leaf clusters hold at most 44 sinks in the base. The tree builder
+sets no level count directly, and its levels follow the number of leaf
+clusters, so the limit is chosen at the tree stage on the layout's own
+placement. On the base's placement, 56 sinks gave the deframer tree four
+levels below its spine tap and 355.3 ps of ``clk_line`` insertion at sign-off
+(run 30), and 44 gave 331.2 ps (run 31). The compact and memory derivatives
+and revision 2 keep 56, and the 1.1 GHz grade takes 64.
+
 Delay cells at the roots balance the trees. They sit ahead of a spine's
 driver, where the edges are still sharp. The trees are first balanced on the
 placement estimate to within 10 ps below the latest. After detailed routing
@@ -1728,7 +1736,7 @@ about 65 ps in a pin channel (see Spare cells), which is a larger share of the
 761 ps.
 
 The grade's clock trees take leaf clusters of up to 64 sinks, the tree
-builder's default, where the base takes 56 (Clock trees). On the grade's
+builder's default, where the base takes 44 (Clock trees). On the grade's
 placement 56 gave the deframer tree four levels and 374.5 ps of ``clk_line``
 insertion, and 64 gave it two levels (run 13).
 
@@ -1980,7 +1988,7 @@ wire.
 Clock tree sizes
 ----------------
 
-The trees keep the base's leaf clusters of at most 56 sinks and its slew aim
+The trees take leaf clusters of at most 56 sinks and the base's slew aim
 of 37.5 ps at the leaves. In ingress the cluster limit binds, and 82 of the
 107 leaves drive exactly 56 sinks. Elsewhere the slew aim closes a leaf first,
 at about 23 sinks in banks, 27 in decport and 26 in deframer. The ingress tree
@@ -2855,53 +2863,56 @@ simulation.
 Measured figures
 ----------------
 
-Revision 2's layout of run 29 (commit ff16129's settings, with the FIFO
-restart) was signed off on its own, without a recorded row, and every
-project check passed on it. The table sets its figures beside the targets
-and the derivation above. Sign-off passed 29 items, among them the goals of
-setup, hold and cell area, and failed only ``record``, because revision 2 has
-no row in ``runs/signoff.csv`` until a run with ``--record`` writes one.
+Revision 2's layout was signed off in release run 30 (commit 9bf85f9) with a
+recorded row, and every project check passed on it. The table sets its
+figures beside the targets, the derivation above and revision 1 of release
+run 31. Sign-off passed 28 items, among them the goals of setup, hold and
+cell area; ``lock`` compared nothing in that run's clone and passed in a
+run of its own.
 
-.. list-table:: Targets, derivation and run 29
+.. list-table:: Targets, derivation and run 30
    :header-rows: 1
    :widths: 34 22 20 24
 
    * - Figure
      - Target
      - Derived above
-     - Run 29 (revision 1, run 23)
+     - Run 30 (revision 1, run 31)
    * - Workload power at TT, project's report
      - 70.0 mW or less
      - 69.5 to 70.5 mW
-     - 69.13 mW (73.74 mW)
+     - 69.12 mW (73.79 mW)
    * - Hold delay cells
      - 2,400 or less
      - 2,050 to 2,400
-     - 4,438, missed (3,615)
+     - 4,426, missed (4,075)
    * - Cell area
      - 10,900 um2 or less
      - about 10,600 um2
-     - 10,714.1 um2 (11,254.6 um2)
+     - 10,707.2 um2 (11,272.3 um2)
    * - Hold at FF at sign-off, func and shift
      - +3 ps or more
      - about +4 to +6 ps
-     - +6.0 and +6.0 ps (+0.7 and +0.7 ps)
+     - +6.1 and +6.1 ps (+6.0 and +6.0 ps)
    * - Setup at SS in func at sign-off
      - +40 ps or more
      - none derived
-     - +80.1 ps (+72.2 ps)
+     - +80.2 ps (+45.5 ps)
    * - Power while the line hunts
      - 27.40 mW or less
      - a little lower
-     - 27.38 mW (27.40 mW)
+     - 27.37 mW (27.50 mW)
    * - ``clk_line`` insertion, skew
      - 350 ps, 80 ps
      - about 337 ps
-     - 341.8 and 58.7 ps (324.8 and 39.8 ps)
+     - 341.9 and 58.7 ps (331.2 and 55.1 ps)
    * - Gated share, trunk spread
      - 90%, 25 ps
      - unchanged
      - 98.6%, 0.2 ps (98.6%, 0.2 ps)
+
+The analysis below is of run 29's layout, whose figures differ from run 30's
+by less than 0.1 mW, 12 hold cells and 7 um2.
 
 The power target is met with 0.9 mW to spare, all of it in the registers
 and logic: the clock trees took 7.88 mW against 7.92 mW, since the gate
