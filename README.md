@@ -139,7 +139,8 @@ New in release 1.6:
   `eco/eco1/layout.tcl` on the base's final database, and every patch in
   `eco/` is applied by the build.
 - CI passed 23 steps in 17.5 minutes on a clean clone of commit e2fcfc7,
-  beside two sign-offs.
+  beside revision 1's sign-off and the base's project checks of run 31, and
+  in 14.8 minutes on one of commit f73d204 with the machine otherwise idle.
 
 Still open, none of them a limit of the specification:
 
